@@ -1,0 +1,87 @@
+{
+  "top": "levuka_tue",
+  "files": [
+    "rtl/tue_sync_2ff.v",
+    "rtl/tue_reset_sync.v",
+    "rtl/tue_clock_gate.v",
+    "rtl/tue_sram_256x128.v",
+    "rtl/tue_sram_256x64.v",
+    "rtl/tue_sram_64x21.v",
+    "rtl/tue_group_fifo.v",
+    "rtl/tue_reorder_buffer.v",
+    "rtl/tue_age_queue.v",
+    "rtl/tue_row_merge.v",
+    "rtl/tue_row_issue.v",
+    "rtl/tue_port_writer.v",
+    "rtl/tue_bank_group.v",
+    "rtl/tue_ingest.v",
+    "rtl/tue_binning_slice.v",
+    "rtl/tue_binning.v",
+    "rtl/tue_governor.v",
+    "rtl/tue_completion.v",
+    "rtl/tue_reg_port.v",
+    "rtl/tue_reg_bank.v",
+    "rtl/levuka_tue.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.1765,
+      "target_ns": 1.1765
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "levuka_tue_tb",
+    "files": [
+      "tb/levuka_tue_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/levuka_tue_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x21"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "drain_per_group",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

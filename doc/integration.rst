@@ -1,0 +1,160 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst: notes for placing Levuka-TUE in the chip
+.. ----------------------------------------------------------------------------
+
+##############################
+Levuka-TUE integration notes
+##############################
+
+=======================
+1 Placement in the chip
+=======================
+
+The chip holds four instances of ``levuka_tue``, one for each packet
+pipeline. Each fills the long, narrow slot between its pipeline's table
+memories on the north side and the host queue DMA on the south side. The
+outline has a 5:1 aspect ratio with the long edges north and south, and it
+was fixed at RTL freeze. The ECO release keeps the outline, every pin and
+every SRAM in place, so either release drops into the same slot.
+
+==================
+2 Pins and order
+==================
+
+The pins are grouped by edge as listed below. Their directions, widths and
+budgets are given in the Levuka-TUE interface, section 1.
+
+=====  ==================================================================
+Edge   Pins
+=====  ==================================================================
+north  ``tm_bubble``, ``tm_wr_valid``, ``tm_wr_row``, ``tm_wr_be``,
+       ``tm_wr_data``, one block of 308 pins per bank group
+south  ``in_valid``, ``in_ready``, ``in_data``, ``cpl_valid``,
+       ``cpl_ready``, ``cpl_data``, centred below the middle of the block
+west   ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, ``reg_*``,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+=====  ==================================================================
+
+The north blocks follow the table memories' bank order from west to east,
+with group 0 westmost, and each sits directly above its group. Within a block
+the order from west to east is ``tm_bubble[g]``, ``tm_wr_valid[g]``, then
+group g's bits of ``tm_wr_row``, ``tm_wr_be`` and ``tm_wr_data``, each from
+its lowest bit. The pin order is handed off as a list, one pin per line from
+west to east. The south pins are centred below the middle of the block, and
+the order of the south and west pins is not fixed.
+
+===========
+3 Clocks
+===========
+
+``clk_core`` is the pipeline's table-write clock at 850 MHz. The table
+memories sample the north write ports on the same clock, so the north edge is
+synchronous and needs no crossing. ``clk_reg`` runs at 100 MHz, asynchronous
+to ``clk_core``, and the four instances may share it. The block's port
+budgets count from the mean clock arrival at its port registers, and the
+Liberty view gives that latency, so the chip clock tree balances it against
+the neighbours' registers.
+
+==================
+4 Resets and test
+==================
+
+``rst_core_n`` and ``rst_reg_n`` are active low and asynchronous. Each must be
+held for the minimum length given in the Levuka-TUE interface, section 8,
+with the clocks listed there running. The two may be released in either
+order. A core reset
+returns every register to its reset value, so the ring setup of section 5
+follows every core reset.
+
+For scan shift, ``scan_en`` and ``test_mode`` are held high and both clocks run
+at 100 MHz. In test mode the reset pins act directly on the registers, so the
+tester holds both reset pins high during shift. The block has 16 scan chains
+on ``scan_in`` and ``scan_out``. Chain 15 holds the clk_reg registers and the
+others the clk_core registers.
+
+==============
+5 Ring setup
+==============
+
+After both resets the host programs the block through the register port in
+the following order:
+
+1. Read ``ID`` and check that bits 31:16 read 0x4C54 and bits 3:0 give the
+   number of bank groups G.
+2. Write ``GROUP_MAP[t]`` of each table in use, so that every bank of the
+   table reaches the group whose port writes that bank's memory.
+3. Write ``TABLE_ENABLE`` with a bit set for each table in use.
+4. Write ``TABLE_RATE[t]`` and ``TABLE_DEPTH[t]`` of each table in use, then
+   ``GLOBAL_RATE`` and ``GLOBAL_DEPTH``.
+5. Write ``SEQ_NEXT`` with the sequence of the ring's first record.
+6. Read ``STATUS`` and check that it shows no batch in flight and an empty
+   ingest FIFO, then start the ring.
+
+A rate is given in tokens per clk_core cycle in 8.8 fixed point, one token
+being one row write. A budget of R writes per second therefore needs a rate of
+256 x R / 850e6, so 100 million writes per second is 0x001E (99.6 million).
+The depth is the burst allowed on top of the rate. Rates and depths may be
+changed at any time. ``GROUP_MAP``, ``TABLE_ENABLE`` and ``SEQ_NEXT`` are
+changed only between batches, after the completion of the last batch sent and
+before the next record.
+
+===========================
+6 Table-memory neighbour
+===========================
+
+The neighbour announces each free slot of bank group g by driving
+``tm_bubble[g]`` high for one cycle, and it may do so in every cycle. The
+write for a notice in cycle c comes in cycle c + 3, exactly, or not at all.
+The neighbour must keep the slot of cycle c + 3 free for the group and write
+the row when ``tm_wr_valid[g]`` is high at the edge that ends that cycle.
+There is no handshake, and the block never writes without a notice.
+
+A write carries one 256-bit row with a byte enable for every byte. A word is
+either written whole or not at all. The port carries no table number, so the
+neighbour's bank group takes the row address as it stands, and
+``GROUP_MAP`` must send every table to the groups whose ports reach its
+memory.
+
+The neighbour's logic may take 530 ps from its launching clock edge to a
+notice at the pin, and 470 ps from the write pins to its capturing edge, both
+from the mean clock arrival at the block's port registers.
+
+=====================
+7 Host queue DMA
+=====================
+
+The host DMA sends beats of two records on ``in_valid``, ``in_ready`` and
+``in_data`` and holds ``in_data`` stable while ``in_ready`` is low. It takes
+completion records on ``cpl_valid``, ``cpl_ready`` and ``cpl_data``, one for
+each batch, in batch order. At most four batches are in flight, so a host
+that holds ``cpl_ready`` low stops the ingest stream after the fourth batch
+end. The host's logic may take 640 ps to the south inputs and 590 ps from the
+south outputs.
+
+=========
+8 Power
+=========
+
+The block's VDD and VSS pins are its M8 and M9 straps, and signals stay on M1
+to M7. The block holds a static drop of 2% per rail inside its own grid,
+measured from these pins. The drop of the chip grid up to the pins adds to it
+and is budgeted at chip level.
+
+===================
+9 Hand-off views
+===================
+
+The Makefile builds the views listed below from a clean checkout, for the
+original release ``levuka_tue`` and for the ECO release ``levuka_tue_eco``.
+
+==============  ==============================================================
+View            Contents
+==============  ==============================================================
+GDS             routed layout with the SRAM macros referenced
+LEF             abstract with pins, obstructions and the supply straps
+Liberty         timing model of the block at the slow and fast corners
+netlist         Verilog gate netlist after routing, scan chains included
+SPEF            extracted parasitics of the routed block
+SDC             constraints of the func and shift modes
+pin order       north-edge pins, one per line from west to east
+==============  ==============================================================
