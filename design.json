@@ -57,9 +57,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=merge +seed=1",
+      "+test=batches +seed=1",
+      "+test=budget +seed=1",
+      "+test=registers +seed=1",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module levuka_tue #(
-    parameter NUM_GROUPS = 6
+    parameter NUM_GROUPS = 5
 ) (
     input  wire                      clk_core,
     input  wire                      clk_reg,

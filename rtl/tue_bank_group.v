@@ -190,8 +190,10 @@ module tue_bank_group #(
     );
 
     // port registers
+    // The port registers run on the free clock, so every north output is
+    // launched from one clock and the port skew is set by the tree alone.
     tue_port_writer port_writer (
-        .clk           (gated_clock),
+        .clk           (clk),
         .rst           (rst),
         .leave_valid   (leave_valid),
         .leave_row     (leave_row),

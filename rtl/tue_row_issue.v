@@ -171,19 +171,11 @@ module tue_row_issue #(
         end
     end
 
-    genvar slot;
-    genvar word;
-    generate
-        for (slot = 0; slot < 2; slot = slot + 1) begin : slot_store
-            for (word = 0; word < 4; word = word + 1) begin : word_store
-                always @(posedge clk) begin
-                    if (row_read_done & (row_read_slot == slot) & (row_read_word == word)) begin
-                        slot_data[256*slot+64*word +: 64] <= row_read_data;
-                    end
-                end
-            end
+    always @(posedge clk) begin
+        if (row_read_done) begin
+            slot_data[256*row_read_slot+64*row_read_word +: 64] <= row_read_data;
         end
-    endgenerate
+    end
 
     // leaving row
     assign leave_row = slot_row[18*leave_slot +: 18];

@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# flow.mk: synthesis to placement, rerun on changed content
+# ----------------------------------------------------------------------------
+
+BUILD    ?= build
+THREADS  ?= 8
+FLOW_DIR := $(BUILD)/flow
+
+# RTL from design.json where it exists
+RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.v)))
+
+FLOW_ENV    := BUILD=$(BUILD) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)"
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_SDC    := $(wildcard constraints/*.sdc)
+
+.PHONY: synth floorplan pdn place check-floorplan flow-always
+
+synth:     $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn:       $(FLOW_DIR)/2_pdn.odb
+place:     $(FLOW_DIR)/3_place.odb
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on new content and never on a new date.
+define stamp
+	@mkdir -p $(@D)/logs
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A failed stage leaves no output behind.
+define stage
+	@echo "$(1): $(2) > $(FLOW_DIR)/logs/$(1).log"
+	@$(FLOW_ENV) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || \
+	    { tail -n 20 $(FLOW_DIR)/logs/$(1).log; rm -f $@; exit 1; }
+endef
+
+$(FLOW_DIR)/synth.sum: flow-always
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/settings.tcl,$(RTL_FILES) $(FLOW_HOME))
+
+$(FLOW_DIR)/floorplan.sum: $(FLOW_DIR)/1_synth.v flow-always
+	$(call stamp,$< flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+
+$(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/2_floorplan.odb flow-always
+	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON),$(FLOW_HOME))
+
+$(FLOW_DIR)/place.sum: $(FLOW_DIR)/2_pdn.odb flow-always
+	$(call stamp,$< flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.sum
+	$(call stage,synth,yosys -c flow/synth.tcl)
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sum
+	$(call stage,floorplan,openroad -exit -no_init -threads $(THREADS) flow/floorplan.tcl)
+
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/pdn.sum
+	$(call stage,pdn,openroad -exit -no_init -threads $(THREADS) flow/pdn.tcl)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sum
+	$(call stage,place,openroad -exit -no_init -threads $(THREADS) flow/place.tcl)
+
+# ============================================================================
+# Floorplan targets
+# ============================================================================
+
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/check_floorplan.tcl

@@ -1,0 +1,1865 @@
+// ----------------------------------------------------------------------------
+// levuka_tue_tb.sv: self-checking top-level testbench of Levuka-TUE
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module levuka_tue_tb;
+
+    // ============================================================ sizes and codes
+    // The nets are sized for the largest group count, and the ID register gives G.
+    localparam int MAX_GROUPS = 8;
+    localparam int TABLES = 32;
+    localparam int GLOBAL_BUCKET = 32;
+    localparam int BUCKETS = 33;
+    localparam int HISTORY = 1024;
+    localparam int WINDOW_SIZES = 12;
+    localparam int SETTLE_CYCLES = 300;
+
+    localparam int ADDR_ID = 'h000;
+    localparam int ADDR_STATUS = 'h001;
+    localparam int ADDR_SEQ_NEXT = 'h002;
+    localparam int ADDR_TABLE_ENABLE = 'h003;
+    localparam int ADDR_GLOBAL_RATE = 'h004;
+    localparam int ADDR_GLOBAL_DEPTH = 'h005;
+    localparam int ADDR_BATCHES_DONE = 'h006;
+    localparam int ADDR_TABLE_RATE = 'h040;
+    localparam int ADDR_TABLE_DEPTH = 'h060;
+    localparam int ADDR_GROUP_MAP = 'h080;
+
+    localparam int OP_END = 'h00;
+    localparam int OP_BEAT = 'h01;
+    localparam int OP_REG_WRITE = 'h02;
+    localparam int OP_BUBBLES = 'h03;
+    localparam int OP_WAIT = 'h04;
+    localparam int OP_DRAIN = 'h05;
+    localparam int OP_CPL_READY = 'h06;
+    localparam int OP_CHECK_STATUS = 'h07;
+    localparam int OP_CHECK_ACCEPTED = 'h08;
+    localparam int OP_BOUND = 'h09;
+    localparam int OP_FILL_RATE = 'h0A;
+    localparam int OP_FORBID_TABLE = 'h0B;
+    localparam int OP_FLOOR = 'h0C;
+    localparam int OP_READ_CHECK = 'h0D;
+
+    localparam int MODE_OFF = 0;
+    localparam int MODE_ON = 1;
+    localparam int MODE_RANDOM = 2;
+
+    localparam int SOURCE_QUEUE = 0;
+    localparam int SOURCE_RANDOM = 1;
+    localparam int SOURCE_WORKLOAD = 2;
+
+    localparam int WORKLOAD_RECORDS = 18000;
+    localparam int WORKLOAD_WINDOW = 8000;
+    localparam int WORKLOAD_SALT = 'hAA;
+
+    localparam int STIM_LINES = 4096;
+    localparam int IMAGE_LINES = 8192;
+    localparam int CPL_LINES = 1024;
+
+    // ============================================================ ports
+    logic                        clk_core = 1'b0;
+    logic                        clk_reg = 1'b0;
+    logic                        core_pin_n = 1'b0;
+    logic                        reg_pin_n = 1'b0;
+    logic                        both_pin_n = 1'b1;
+    wire                         rst_core_n = core_pin_n & both_pin_n;
+    wire                         rst_reg_n = reg_pin_n & both_pin_n;
+
+    logic                        in_valid = 1'b0;
+    wire                         in_ready;
+    logic [255:0]                in_data = '0;
+    wire                         cpl_valid;
+    logic                        cpl_ready = 1'b0;
+    wire  [63:0]                 cpl_data;
+    logic [MAX_GROUPS-1:0]       tm_bubble = '0;
+    wire  [MAX_GROUPS-1:0]       tm_wr_valid;
+    wire  [18*MAX_GROUPS-1:0]    tm_wr_row;
+    wire  [32*MAX_GROUPS-1:0]    tm_wr_be;
+    wire  [256*MAX_GROUPS-1:0]   tm_wr_data;
+    logic                        reg_req = 1'b0;
+    logic                        reg_write = 1'b0;
+    logic [9:0]                  reg_addr = '0;
+    logic [31:0]                 reg_wdata = '0;
+    wire                         reg_ack;
+    wire  [31:0]                 reg_rdata;
+    logic                        scan_en = 1'b0;
+    logic                        test_mode = 1'b0;
+    logic [15:0]                 scan_in = '0;
+    wire  [15:0]                 scan_out;
+
+    levuka_tue dut (
+        .clk_core    (clk_core),
+        .clk_reg     (clk_reg),
+        .rst_core_n  (rst_core_n),
+        .rst_reg_n   (rst_reg_n),
+        .in_valid    (in_valid),
+        .in_ready    (in_ready),
+        .in_data     (in_data),
+        .cpl_valid   (cpl_valid),
+        .cpl_ready   (cpl_ready),
+        .cpl_data    (cpl_data),
+        .tm_bubble   (tm_bubble),
+        .tm_wr_valid (tm_wr_valid),
+        .tm_wr_row   (tm_wr_row),
+        .tm_wr_be    (tm_wr_be),
+        .tm_wr_data  (tm_wr_data),
+        .reg_req     (reg_req),
+        .reg_write   (reg_write),
+        .reg_addr    (reg_addr),
+        .reg_wdata   (reg_wdata),
+        .reg_ack     (reg_ack),
+        .reg_rdata   (reg_rdata),
+        .scan_en     (scan_en),
+        .test_mode   (test_mode),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // ============================================================ run settings
+    string       test_name = "random";
+    int          seed = 1;
+    real         period_ns = 1.1765;
+    int          groups = 0;
+    longint      cycle = 0;
+    longint      reg_cycle = 0;
+    longint      cycle_limit = 200000;
+    int          failures = 0;
+    bit          finished = 1'b0;
+    bit          checking = 1'b0;
+
+    // ============================================================ failure report
+    function automatic void fail(string reason);
+        failures++;
+        if (failures <= 10) begin
+            $display("BENCH FAIL: %s (test %s, cycle %0d, %0t)", reason, test_name, cycle, $realtime);
+        end
+    endfunction
+
+    task automatic finish_run();
+        if (failures == 0 && !finished) begin
+            $display("FIGURE cycles %0d", cycle);
+            $display("BENCH PASS");
+        end else if (!finished) begin
+            $display("BENCH FAIL: %0d checks failed", failures);
+        end
+        finished = 1'b1;
+        $finish;
+    endtask
+
+    // ============================================================ random numbers
+    // Each process keeps its own generator, so a run repeats exactly for its seed.
+    longint unsigned core_random = 64'h0;
+    longint unsigned reg_random = 64'h0;
+    longint unsigned plan_random = 64'h0;
+
+    function automatic longint unsigned step_random(ref longint unsigned state);
+        state ^= state >> 12;
+        state ^= state << 25;
+        state ^= state >> 27;
+        return state * 64'h2545F4914F6CDD1D;
+    endfunction
+
+    function automatic int below(ref longint unsigned state, input int limit);
+        longint unsigned value = step_random(state);
+        return int'((value >> 11) % longint'(limit));
+    endfunction
+
+    function automatic longint unsigned mix_entry(input int salt, input int index);
+        longint unsigned value;
+        value = {salt[15:0], 48'(index)};
+        value = (value ^ (value >> 31)) * 64'h7FB5D329728EA185;
+        value = (value ^ (value >> 27)) * 64'h81DADEF4BC2DD44D;
+        return value ^ (value >> 33);
+    endfunction
+
+    // ============================================================ register shadow
+    int unsigned shadow_seq_next = 0;
+    int unsigned shadow_enable = 32'hFFFF_FFFF;
+    int unsigned shadow_global_rate = 32'h400;
+    int unsigned shadow_global_depth = 32'h20;
+    int unsigned shadow_rate [TABLES];
+    int unsigned shadow_depth [TABLES];
+    int unsigned shadow_map [TABLES];
+
+    function automatic int unsigned map_reset(int table_number);
+        int unsigned value = 0;
+        for (int bank = 0; bank < 4; bank++) begin
+            value |= ((4 * table_number + bank) % groups) << (4 * bank);
+        end
+        return value;
+    endfunction
+
+    function automatic int unsigned reset_value(int address);
+        if (address == ADDR_ID) return 32'h4C54_0000 + groups;
+        if (address == ADDR_TABLE_ENABLE) return 32'hFFFF_FFFF;
+        if (address == ADDR_GLOBAL_RATE) return 32'h400;
+        if (address == ADDR_GLOBAL_DEPTH) return 32'h20;
+        if (address >= ADDR_TABLE_RATE && address < ADDR_TABLE_RATE + TABLES) return 32'h100;
+        if (address >= ADDR_TABLE_DEPTH && address < ADDR_TABLE_DEPTH + TABLES) return 32'h8;
+        if (address >= ADDR_GROUP_MAP && address < ADDR_GROUP_MAP + TABLES) return map_reset(address - ADDR_GROUP_MAP);
+        return 0;
+    endfunction
+
+    function automatic int unsigned write_mask(int address);
+        if (address == ADDR_SEQ_NEXT || address == ADDR_TABLE_ENABLE) return 32'hFFFF_FFFF;
+        if (address == ADDR_GLOBAL_RATE) return 32'hFFFF;
+        if (address == ADDR_GLOBAL_DEPTH) return 32'hFF;
+        if (address >= ADDR_TABLE_RATE && address < ADDR_TABLE_RATE + TABLES) return 32'hFFFF;
+        if (address >= ADDR_TABLE_DEPTH && address < ADDR_TABLE_DEPTH + TABLES) return 32'hFF;
+        if (address >= ADDR_GROUP_MAP && address < ADDR_GROUP_MAP + TABLES) return 32'h7777;
+        return 0;
+    endfunction
+
+    function automatic bit is_bucket_register(int address);
+        return address == ADDR_GLOBAL_RATE || address == ADDR_GLOBAL_DEPTH
+            || (address >= ADDR_TABLE_RATE && address < ADDR_TABLE_DEPTH + TABLES);
+    endfunction
+
+    function automatic int unsigned shadow_read(int address);
+        if (address == ADDR_SEQ_NEXT) return shadow_seq_next;
+        if (address == ADDR_TABLE_ENABLE) return shadow_enable;
+        if (address == ADDR_GLOBAL_RATE) return shadow_global_rate;
+        if (address == ADDR_GLOBAL_DEPTH) return shadow_global_depth;
+        if (address >= ADDR_TABLE_RATE && address < ADDR_TABLE_RATE + TABLES) return shadow_rate[address - ADDR_TABLE_RATE];
+        if (address >= ADDR_TABLE_DEPTH && address < ADDR_TABLE_DEPTH + TABLES) return shadow_depth[address - ADDR_TABLE_DEPTH];
+        if (address >= ADDR_GROUP_MAP && address < ADDR_GROUP_MAP + TABLES) return shadow_map[address - ADDR_GROUP_MAP];
+        return reset_value(address);
+    endfunction
+
+    function automatic void shadow_write(int address, int unsigned value);
+        int unsigned masked = value & write_mask(address);
+        if (address == ADDR_SEQ_NEXT) shadow_seq_next = masked;
+        if (address == ADDR_TABLE_ENABLE) shadow_enable = masked;
+        if (address == ADDR_GLOBAL_RATE) shadow_global_rate = masked;
+        if (address == ADDR_GLOBAL_DEPTH) shadow_global_depth = masked;
+        if (address >= ADDR_TABLE_RATE && address < ADDR_TABLE_RATE + TABLES) shadow_rate[address - ADDR_TABLE_RATE] = masked;
+        if (address >= ADDR_TABLE_DEPTH && address < ADDR_TABLE_DEPTH + TABLES) shadow_depth[address - ADDR_TABLE_DEPTH] = masked;
+        if (address >= ADDR_GROUP_MAP && address < ADDR_GROUP_MAP + TABLES) shadow_map[address - ADDR_GROUP_MAP] = masked;
+    endfunction
+
+    function automatic void shadow_reset();
+        shadow_seq_next = 0;
+        shadow_enable = 32'hFFFF_FFFF;
+        shadow_global_rate = 32'h400;
+        shadow_global_depth = 32'h20;
+        for (int t = 0; t < TABLES; t++) begin
+            shadow_rate[t] = 32'h100;
+            shadow_depth[t] = 32'h8;
+            shadow_map[t] = map_reset(t);
+        end
+    endfunction
+
+    function automatic int route(int table_number, int row);
+        int group = (shadow_map[table_number] >> (4 * (row & 3))) & 7;
+        if (!shadow_enable[table_number] || group >= groups) return -1;
+        return group;
+    endfunction
+
+    function automatic int bucket_bound(int bucket, int window);
+        int unsigned depth;
+        int unsigned rate;
+        if (bucket == GLOBAL_BUCKET) begin
+            depth = shadow_global_depth;
+            rate = shadow_global_rate;
+        end else begin
+            depth = shadow_depth[bucket];
+            rate = shadow_rate[bucket];
+        end
+        return int'(depth) + int'((longint'(rate) * window + 255) / 256);
+    endfunction
+
+    // ============================================================ scoreboard
+    int              record_group [$];
+    int              record_row [$];
+    int              record_word [$];
+    int              record_table [$];
+    longint unsigned record_entry [$];
+    longint          record_cycle [$];
+    int              record_of_entry [longint unsigned];
+    int              last_written [int];
+    int              last_expected [int];
+    int              epoch_first = 0;
+
+    longint unsigned expected_cpl [$];
+    int              expected_cpl_last [$];
+    int              batch_number = 0;
+    int              batch_count = 0;
+    bit              batch_break = 1'b0;
+    bit              batch_dropped = 1'b0;
+    int              covered_up_to = 0;
+    int              completions_seen = 0;
+    int              completions_total = 0;
+    bit              cpl_presented = 1'b0;
+    logic [63:0]     cpl_held = '0;
+
+    longint unsigned model_cpl [$];
+    bit              model_loaded = 1'b0;
+    int              model_cpl_index = 0;
+
+    longint          beats_accepted = 0;
+    longint          records_accepted = 0;
+    longint          rows_written = 0;
+    longint          entries_written = 0;
+
+    function automatic int word_key(int group, int row, int word);
+        return (group << 20) | (row << 2) | word;
+    endfunction
+
+    function automatic void take_record(logic [127:0] slot);
+        int index;
+        int group;
+        int row;
+        int word;
+        int table_number;
+        int unsigned sequence_number;
+        logic [63:0] completion;
+        if (!slot[127]) return;
+        index = record_group.size();
+        row = int'(slot[83:66]);
+        word = int'(slot[65:64]);
+        table_number = int'(slot[88:84]);
+        sequence_number = slot[120:89];
+        if (sequence_number != shadow_seq_next) batch_break = 1'b1;
+        shadow_seq_next = sequence_number + 1;
+        if (batch_count < 20'hFFFFF) batch_count++;
+        group = route(table_number, row);
+        if (group < 0) batch_dropped = 1'b1;
+        record_group.push_back(group);
+        record_row.push_back(row);
+        record_word.push_back(word);
+        record_table.push_back(table_number);
+        record_entry.push_back(slot[63:0]);
+        record_cycle.push_back(cycle);
+        if (record_of_entry.exists(slot[63:0])) fail($sformatf("bench reuses entry %h", slot[63:0]));
+        record_of_entry[slot[63:0]] = index;
+        if (group >= 0) last_expected[word_key(group, row, word)] = index;
+        records_accepted++;
+        if (slot[126]) begin
+            completion = '0;
+            completion[31:0] = sequence_number;
+            completion[51:32] = 20'(batch_count);
+            completion[55:52] = 4'(batch_number);
+            completion[56] = batch_break;
+            completion[57] = batch_dropped;
+            expected_cpl.push_back(completion);
+            expected_cpl_last.push_back(index);
+            batch_number++;
+            batch_count = 0;
+            batch_break = 1'b0;
+            batch_dropped = 1'b0;
+        end
+    endfunction
+
+    // A core reset drops every row and batch in flight.
+    function automatic void scoreboard_reset();
+        epoch_first = record_group.size();
+        covered_up_to = epoch_first;
+        expected_cpl.delete();
+        expected_cpl_last.delete();
+        batch_number = 0;
+        batch_count = 0;
+        batch_break = 1'b0;
+        batch_dropped = 1'b0;
+        cpl_presented = 1'b0;
+        completions_seen = 0;
+        last_expected.delete();
+        shadow_reset();
+    endfunction
+
+    // Every record up to the batch end must be at its port, itself or overwritten.
+    function automatic void check_coverage(int last_record);
+        for (int index = covered_up_to; index <= last_record; index++) begin
+            int key;
+            if (record_group[index] < 0) continue;
+            key = word_key(record_group[index], record_row[index], record_word[index]);
+            if (!last_written.exists(key) || last_written[key] < index) begin
+                fail($sformatf("completion before record %0d (group %0d row %05h word %0d entry %h) was written",
+                               index, record_group[index], record_row[index], record_word[index], record_entry[index]));
+                return;
+            end
+        end
+        covered_up_to = last_record + 1;
+    endfunction
+
+    // ============================================================ reset tracking
+    longint core_fall = 0;
+    longint core_rise = -1;
+    bit     core_pin_seen = 1'b0;
+    bit     core_cleared = 1'b1;
+    longint ready_deadline = -1;
+    int     core_hold = 20;
+    longint reg_fall = 0;
+    longint reg_rise = -1;
+    bit     reg_pin_seen = 1'b0;
+    int     reg_hold = 6;
+    int     both_hold = 0;
+    int     core_falls = 0;
+    int     core_rises = 0;
+    int     reg_falls = 0;
+    longint core_reset_at = -1;
+    longint reg_reset_at = -1;
+    longint both_reset_at = -1;
+    int     both_length = 5;
+
+    function automatic bit core_quiet_window();
+        if (!checking) return 1'b0;
+        if (cycle < core_fall + 3) return 1'b0;
+        if (core_rise < core_fall) return 1'b1;
+        return cycle <= core_rise + (test_mode ? 0 : 1);
+    endfunction
+
+    // From the cycle after rst_core_n falls until shortly after it rises
+    function automatic bit core_reset_recent();
+        if (cycle < core_fall + 1) return 1'b0;
+        return core_rise < core_fall || cycle <= core_rise + 2;
+    endfunction
+
+    function automatic bit reg_quiet_window();
+        if (!checking) return 1'b0;
+        if (reg_cycle < reg_fall + 3) return 1'b0;
+        if (reg_rise < reg_fall) return 1'b1;
+        return reg_cycle <= reg_rise + (test_mode ? 0 : 1);
+    endfunction
+
+    // ============================================================ stimulus state
+    int              bubble_mode [MAX_GROUPS];
+    int              bubble_density [MAX_GROUPS];
+    logic [MAX_GROUPS-1:0] bubble_history [8];
+    int              cpl_mode = MODE_ON;
+    int              cpl_density = 256;
+
+    logic [255:0]    beat_queue [$];
+    int              gap_queue [$];
+    int              source = SOURCE_QUEUE;
+    bit              presenting = 1'b0;
+    int              gap_left = -1;
+    longint          workload_final_cycle = -1;
+
+    // random traffic
+    int              traffic_left = 0;
+    int              traffic_salt = 1;
+    int              traffic_index = 0;
+    int unsigned     traffic_sequence = 0;
+    int              traffic_tables [$];
+    int              traffic_highs = 4;
+    int              traffic_sets = 16;
+    int              traffic_end_odds = 30;
+    int              traffic_gap_odds = 4;
+
+    // workload
+    int              workload_table [MAX_GROUPS];
+    int              workload_bank [MAX_GROUPS];
+    int              workload_index = 0;
+
+    // ============================================================ measurement state
+    longint          bucket_total [BUCKETS];
+    longint          bucket_history [BUCKETS][HISTORY];
+    int              window_sizes [WINDOW_SIZES] = '{1, 2, 3, 4, 6, 8, 16, 32, 64, 128, 256, 512};
+    longint          bound_valid_from = SETTLE_CYCLES;
+    bit              bucket_change_open = 1'b0;
+    bit              forbidden [TABLES];
+    longint          group_writes [MAX_GROUPS];
+
+    // ============================================================ generated streams
+    function automatic logic [127:0] make_record(longint unsigned entry, int word, int row, int table_number,
+                                                 int unsigned sequence_number, bit batch_end, bit valid, int reserved);
+        logic [127:0] slot;
+        slot[63:0] = entry;
+        slot[65:64] = 2'(word);
+        slot[83:66] = 18'(row);
+        slot[88:84] = 5'(table_number);
+        slot[120:89] = sequence_number;
+        slot[125:121] = 5'(reserved);
+        slot[126] = batch_end;
+        slot[127] = valid;
+        return slot;
+    endfunction
+
+    function automatic logic [127:0] workload_record(int index);
+        int group = index % groups;
+        int turn = index / groups;
+        int row = ((turn / 64) << 8) | ((turn % 64) << 2) | workload_bank[group];
+        return make_record(mix_entry(WORKLOAD_SALT, index), turn % 4, row, workload_table[group],
+                           index, index == WORKLOAD_RECORDS - 1, 1'b1, 0);
+    endfunction
+
+    function automatic void workload_setup();
+        for (int group = 0; group < groups; group++) begin
+            bit placed = 1'b0;
+            for (int t = 0; t < TABLES && !placed; t++) begin
+                bit used = 1'b0;
+                for (int other = 0; other < group; other++) begin
+                    if (workload_table[other] == t) used = 1'b1;
+                end
+                if (used) continue;
+                for (int bank = 0; bank < 4 && !placed; bank++) begin
+                    if ((4 * t + bank) % groups == group) begin
+                        workload_table[group] = t;
+                        workload_bank[group] = bank;
+                        placed = 1'b1;
+                    end
+                end
+            end
+        end
+    endfunction
+
+    // Generators with side effects are tasks, so no simulator can fold them into a ?: and
+    // evaluate both arms.
+    task automatic random_record(output logic [127:0] slot);
+        int table_number;
+        int row;
+        int word;
+        int reserved;
+        int unsigned sequence_number;
+        bit batch_end;
+        table_number = traffic_tables[below(core_random, traffic_tables.size())];
+        row = below(core_random, traffic_highs) << 8;
+        row |= below(core_random, traffic_sets) << 2;
+        row |= below(core_random, 4);
+        word = below(core_random, 4);
+        reserved = below(core_random, 32);
+        sequence_number = traffic_sequence;
+        if (below(core_random, 300) == 0) sequence_number = 32'(step_random(core_random));
+        traffic_sequence = sequence_number + 1;
+        traffic_left--;
+        batch_end = below(core_random, traffic_end_odds) == 0;
+        if (traffic_left == 0) batch_end = 1'b1;
+        traffic_index++;
+        slot = make_record(mix_entry(traffic_salt, traffic_index), word, row, table_number,
+                           sequence_number, batch_end, 1'b1, reserved);
+    endtask
+
+    task automatic random_empty_slot(output logic [127:0] slot);
+        slot[63:0] = step_random(core_random);
+        slot[127:64] = step_random(core_random);
+        slot[127] = 1'b0;
+    endtask
+
+    task automatic refill_traffic();
+        logic [127:0] slot0;
+        logic [127:0] slot1;
+        int gap;
+        int draw;
+        while (beat_queue.size() < 2) begin
+            if (source == SOURCE_WORKLOAD) begin
+                if (workload_index >= WORKLOAD_RECORDS) return;
+                beat_queue.push_back({workload_record(workload_index + 1), workload_record(workload_index)});
+                gap_queue.push_back(0);
+                workload_index += 2;
+            end else if (source == SOURCE_RANDOM) begin
+                if (traffic_left <= 0) return;
+                gap = 0;
+                draw = below(core_random, traffic_gap_odds);
+                if (draw == 0) gap = below(core_random, 6);
+                draw = below(core_random, 60);
+                if (draw == 0) begin
+                    random_empty_slot(slot0);
+                    random_empty_slot(slot1);
+                end else begin
+                    draw = below(core_random, 12);
+                    if (draw == 0) random_empty_slot(slot0);
+                    else random_record(slot0);
+                    draw = below(core_random, 8);
+                    if (traffic_left > 0 && draw != 0) random_record(slot1);
+                    else random_empty_slot(slot1);
+                end
+                beat_queue.push_back({slot1, slot0});
+                gap_queue.push_back(gap);
+            end else begin
+                return;
+            end
+        end
+    endtask
+
+    // ============================================================ core clock process
+    logic [MAX_GROUPS-1:0] bubble_now;
+    logic [MAX_GROUPS-1:0] write_valid;
+
+    function automatic void check_port_writes();
+        int writes_by_bucket [BUCKETS];
+        for (int b = 0; b < BUCKETS; b++) writes_by_bucket[b] = 0;
+
+        for (int g = 0; g < MAX_GROUPS; g++) begin
+            logic        valid = tm_wr_valid[g];
+            logic [17:0] row = tm_wr_row[18*g +: 18];
+            logic [31:0] enables = tm_wr_be[32*g +: 32];
+            logic [255:0] data = tm_wr_data[256*g +: 256];
+            int          row_table = -1;
+            int          words = 0;
+
+            if (!valid) begin
+                if (row != 0 || enables != 0 || data != 0) begin
+                    fail($sformatf("group %0d: row %05h be %08h data nonzero %0d while tm_wr_valid is low",
+                                   g, row, enables, data != 0));
+                end
+                continue;
+            end
+            if (g >= groups) begin
+                fail($sformatf("tm_wr_valid[%0d] high beyond the %0d groups", g, groups));
+                continue;
+            end
+            if (!bubble_history[(cycle - 3) & 7][g]) begin
+                fail($sformatf("group %0d writes row %05h without a notice 3 cycles earlier", g, row));
+            end
+            if (core_quiet_window()) begin
+                fail($sformatf("group %0d writes during core reset", g));
+            end
+
+            for (int w = 0; w < 4; w++) begin
+                logic [7:0]  byte_enables = enables[8*w +: 8];
+                logic [63:0] entry = data[64*w +: 64];
+                int          index;
+                int          key;
+                if (byte_enables == 8'h00) begin
+                    if (entry != 0) fail($sformatf("group %0d row %05h word %0d: data %h with enables low", g, row, w, entry));
+                    continue;
+                end
+                if (byte_enables != 8'hFF) begin
+                    fail($sformatf("group %0d row %05h word %0d: byte enables %02h not all or none", g, row, w, byte_enables));
+                    continue;
+                end
+                words++;
+                if (!record_of_entry.exists(entry)) begin
+                    fail($sformatf("group %0d row %05h word %0d: entry %h belongs to no record", g, row, w, entry));
+                    continue;
+                end
+                index = record_of_entry[entry];
+                if (index < epoch_first) begin
+                    fail($sformatf("group %0d row %05h word %0d: record %0d from before the core reset written",
+                                   g, row, w, index));
+                end
+                if (record_group[index] != g || record_row[index] != int'(row) || record_word[index] != w) begin
+                    fail($sformatf("group %0d row %05h word %0d: entry of record %0d (group %0d row %05h word %0d)",
+                                   g, row, w, index, record_group[index], record_row[index], record_word[index]));
+                    continue;
+                end
+                if (row_table >= 0 && record_table[index] != row_table) begin
+                    fail($sformatf("group %0d row %05h: words of tables %0d and %0d in one write",
+                                   g, row, row_table, record_table[index]));
+                end
+                row_table = record_table[index];
+                key = word_key(g, int'(row), w);
+                if (last_written.exists(key) && last_written[key] >= index) begin
+                    fail($sformatf("group %0d row %05h word %0d: record %0d written after record %0d (stream order)",
+                                   g, row, w, index, last_written[key]));
+                end
+                last_written[key] = index;
+            end
+
+            if (words == 0) begin
+                fail($sformatf("group %0d row %05h written with no valid word", g, row));
+                continue;
+            end
+            if (row_table >= 0) begin
+                writes_by_bucket[row_table]++;
+                if (forbidden[row_table]) fail($sformatf("table %0d written while it has no budget", row_table));
+            end
+            writes_by_bucket[GLOBAL_BUCKET]++;
+            rows_written++;
+            entries_written += words;
+            group_writes[g]++;
+        end
+
+        // window bounds of the token buckets
+        for (int b = 0; b < BUCKETS; b++) begin
+            bucket_total[b] += writes_by_bucket[b];
+            bucket_history[b][cycle % HISTORY] = bucket_total[b];
+            if (writes_by_bucket[b] == 0 || bucket_change_open || register_change_pending()) continue;
+            for (int s = 0; s < WINDOW_SIZES; s++) begin
+                int  window = window_sizes[s];
+                longint sum;
+                if (cycle - window + 1 < bound_valid_from) continue;
+                sum = bucket_total[b] - bucket_history[b][(cycle - window) % HISTORY];
+                if (sum > bucket_bound(b, window)) begin
+                    fail($sformatf("%s: %0d writes in %0d cycles, bound %0d",
+                                   b == GLOBAL_BUCKET ? "all tables" : $sformatf("table %0d", b),
+                                   sum, window, bucket_bound(b, window)));
+                end
+            end
+        end
+    endfunction
+
+    function automatic void check_completion();
+        if (!cpl_valid) begin
+            if (cpl_data != 0) fail($sformatf("cpl_data %h while cpl_valid is low", cpl_data));
+            if (cpl_presented && !core_reset_recent()) fail("cpl_valid fell before the record was taken");
+            cpl_presented = 1'b0;
+            return;
+        end
+        if (core_quiet_window()) fail("cpl_valid high during core reset");
+        if (cpl_presented) begin
+            if (cpl_data != cpl_held) fail($sformatf("cpl_data changed from %h to %h while waiting", cpl_held, cpl_data));
+        end else begin
+            cpl_presented = 1'b1;
+            cpl_held = cpl_data;
+            if (expected_cpl.size() == 0) begin
+                fail($sformatf("completion %h with no batch closed", cpl_data));
+            end else begin
+                if (cpl_data != expected_cpl[0]) begin
+                    fail($sformatf("completion %h, expected %h (batch %0d since reset)",
+                                   cpl_data, expected_cpl[0], completions_seen));
+                end
+                check_coverage(expected_cpl_last[0]);
+            end
+            if (model_loaded) begin
+                if (model_cpl_index >= model_cpl.size()) begin
+                    fail($sformatf("completion %h beyond the model's %0d", cpl_data, model_cpl.size()));
+                end else if (cpl_data != model_cpl[model_cpl_index]) begin
+                    fail($sformatf("completion %h, model gives %h", cpl_data, model_cpl[model_cpl_index]));
+                end
+            end
+        end
+    endfunction
+
+    function automatic void take_completion();
+        if (expected_cpl.size() != 0) begin
+            void'(expected_cpl.pop_front());
+            void'(expected_cpl_last.pop_front());
+        end
+        completions_seen++;
+        completions_total++;
+        model_cpl_index++;
+        cpl_presented = 1'b0;
+    endfunction
+
+    function automatic void drive_bubbles();
+        logic [MAX_GROUPS-1:0] value = '0;
+        for (int g = 0; g < groups; g++) begin
+            case (bubble_mode[g])
+                MODE_ON: value[g] = 1'b1;
+                MODE_RANDOM: value[g] = below(core_random, 256) < bubble_density[g];
+                default: value[g] = 1'b0;
+            endcase
+        end
+        tm_bubble = value;
+        bubble_history[cycle & 7] = value;
+    endfunction
+
+    function automatic void drive_cpl_ready();
+        case (cpl_mode)
+            MODE_ON: cpl_ready = 1'b1;
+            MODE_RANDOM: cpl_ready = below(core_random, 256) < cpl_density;
+            default: cpl_ready = 1'b0;
+        endcase
+    endfunction
+
+    task automatic drive_ingest();
+        if (!(core_pin_n & both_pin_n)) gap_left = 0;
+        if (!presenting) begin
+            refill_traffic();
+            if (beat_queue.size() != 0) begin
+                if (gap_left < 0) gap_left = gap_queue[0];
+                if (gap_left > 0) begin
+                    gap_left--;
+                end else begin
+                    in_data = beat_queue.pop_front();
+                    void'(gap_queue.pop_front());
+                    gap_left = -1;
+                    presenting = 1'b1;
+                end
+            end
+        end
+        in_valid = presenting;
+        if (!presenting) in_data = '0;
+    endtask
+
+    always @(negedge clk_core) begin
+        bit ready_now;
+
+        bit completion_valid;
+
+        // rst_core_n moved by the register process, taken at the safe side
+        note_core_pin(1'b1);
+        if (!core_cleared && cycle >= core_fall + 3) begin
+            core_cleared = 1'b1;
+            scoreboard_reset();
+            bucket_change_open = 1'b1;
+        end
+        if (bucket_change_open && core_rise > core_fall && cycle > core_rise && !register_change_pending()) begin
+            bucket_change_open = 1'b0;
+            bound_valid_from = cycle + SETTLE_CYCLES;
+        end
+
+        // outputs of this cycle
+        hold_core_outputs();
+        ready_now = in_ready;
+        completion_valid = cpl_valid;
+        if (checking) begin
+            check_port_writes();
+            check_completion();
+            if (core_quiet_window() && in_ready) begin
+                fail($sformatf("in_ready high during core reset (rst_core_n fell in cycle %0d%s)", core_fall,
+                               core_rise > core_fall ? $sformatf(", rose in cycle %0d", core_rise) : ""));
+            end
+            if (ready_deadline >= 0 && cycle <= ready_deadline && in_ready) ready_deadline = -1;
+            if (ready_deadline >= 0 && cycle > ready_deadline) begin
+                fail("in_ready still low 8 cycles after rst_core_n rose");
+                ready_deadline = -1;
+            end
+        end
+
+        // inputs of this cycle
+        drive_bubbles();
+        drive_cpl_ready();
+        drive_ingest();
+
+        // transfers at the coming edge
+        if (checking && completion_valid && cpl_ready && cpl_presented) take_completion();
+        if (in_valid && ready_now) begin
+            if (core_quiet_window()) fail("beat accepted during core reset");
+            take_record(in_data[127:0]);
+            take_record(in_data[255:128]);
+            beats_accepted++;
+            if (source == SOURCE_WORKLOAD && workload_index >= WORKLOAD_RECORDS && beat_queue.size() == 0) begin
+                workload_final_cycle = cycle;
+            end
+            presenting = 1'b0;
+        end
+
+        measure_step();
+
+        // core reset pin, moved after the outputs were sampled
+        if (core_reset_at >= 0 && cycle >= core_reset_at) begin
+            core_hold = 17;
+            core_reset_at = -1;
+        end
+        if (core_hold > 0) begin
+            core_hold--;
+            core_pin_n = core_hold == 0;
+        end
+        note_core_pin(1'b0);
+
+        if (cycle > cycle_limit) begin
+            fail($sformatf("watchdog: %0d cycles", cycle_limit));
+            finish_run();
+        end
+    end
+
+    always @(posedge clk_core) cycle <= cycle + 1;
+
+    // Outputs come from flip-flops, so nothing moves between the sample and the next edge.
+    logic [MAX_GROUPS-1:0]     held_valid = '0;
+    logic [18*MAX_GROUPS-1:0]  held_row = '0;
+    logic [32*MAX_GROUPS-1:0]  held_be = '0;
+    logic [256*MAX_GROUPS-1:0] held_data = '0;
+    logic                      held_ready = 1'b0;
+    logic                      held_cpl_valid = 1'b0;
+    logic [63:0]               held_cpl_data = '0;
+    logic                      held_ack = 1'b0;
+    logic [31:0]               held_rdata = '0;
+
+    function automatic void hold_core_outputs();
+        held_valid = tm_wr_valid;
+        held_row = tm_wr_row;
+        held_be = tm_wr_be;
+        held_data = tm_wr_data;
+        held_ready = in_ready;
+        held_cpl_valid = cpl_valid;
+        held_cpl_data = cpl_data;
+    endfunction
+
+    always @(posedge clk_core) begin
+        if (checking && cycle > 0) begin
+            if (tm_wr_valid != held_valid || tm_wr_row != held_row || tm_wr_be != held_be || tm_wr_data != held_data) begin
+                fail("write port outputs changed between clk_core edges");
+            end
+            if (in_ready != held_ready) fail("in_ready changed between clk_core edges");
+            if (cpl_valid != held_cpl_valid || cpl_data != held_cpl_data) fail("completion outputs changed between clk_core edges");
+        end
+    end
+
+    always @(posedge clk_reg) begin
+        if (checking && reg_cycle >= 4) begin
+            if (reg_ack != held_ack || reg_rdata != held_rdata) fail("register port outputs changed between clk_reg edges");
+        end
+    end
+
+    function automatic void note_core_pin(bit moved_elsewhere);
+        bit level = core_pin_n & both_pin_n;
+        if (!level && core_pin_seen) begin
+            core_fall = cycle;
+            core_cleared = 1'b0;
+            core_falls++;
+        end
+        if (level && !core_pin_seen) begin
+            core_rise = moved_elsewhere ? cycle - 1 : cycle;
+            ready_deadline = core_rise + 8;
+            core_rises++;
+        end
+        core_pin_seen = level;
+    endfunction
+
+    // ============================================================ measurements
+    bit     fill_active = 1'b0;
+    bit     fill_done = 1'b0;
+    int     fill_mask = 0;
+    int     fill_window = 0;
+    longint fill_start = -1;
+    realtime fill_start_time = 0.0;
+    longint fill_count [MAX_GROUPS];
+    longint fill_entries = 0;
+    longint fill_base [MAX_GROUPS];
+    longint fill_entry_base = 0;
+    longint fill_seen [MAX_GROUPS];
+
+    bit     floor_active = 1'b0;
+    int     floor_table = 0;
+    longint floor_end = 0;
+    longint floor_base = 0;
+    longint floor_writes = 0;
+
+    function automatic void measure_step();
+        if (fill_active) begin
+            bit all_written = 1'b1;
+            for (int g = 0; g < groups; g++) begin
+                if (fill_mask[g] && group_writes[g] == fill_seen[g]) all_written = 1'b0;
+            end
+            if (fill_start < 0 && all_written) begin
+                // the window opens in the cycle of the last first write
+                fill_start = cycle;
+                fill_start_time = $realtime;
+                for (int g = 0; g < groups; g++) fill_base[g] = group_writes[g] - (tm_wr_valid[g] ? 1 : 0);
+                fill_entry_base = entries_written - entries_this_cycle();
+            end
+            if (fill_start >= 0 && cycle == fill_start + fill_window - 1) begin
+                for (int g = 0; g < groups; g++) fill_count[g] = group_writes[g] - fill_base[g];
+                fill_entries = entries_written - fill_entry_base;
+                fill_active = 1'b0;
+                fill_done = 1'b1;
+            end
+        end
+        if (floor_active && cycle >= floor_end) begin
+            floor_writes = bucket_total[floor_table] - floor_base;
+            floor_active = 1'b0;
+        end
+    endfunction
+
+    function automatic int entries_this_cycle();
+        int count = 0;
+        for (int g = 0; g < groups; g++) begin
+            if (tm_wr_valid[g]) begin
+                for (int w = 0; w < 4; w++) count += tm_wr_be[32*g + 8*w] ? 1 : 0;
+            end
+        end
+        return count;
+    endfunction
+
+    // ============================================================ register port process
+    bit          command_valid = 1'b0;
+    bit          command_write = 1'b0;
+    int          command_address = 0;
+    int unsigned command_data = 0;
+    bit          command_done = 1'b0;
+    bit          command_interrupted = 1'b0;
+    int unsigned command_rdata = 0;
+    longint      command_raise_cycle = 0;
+    longint      command_raise_reg = 0;
+    longint      command_release_reg = 0;
+    bit          command_disturbed = 1'b0;
+    longint      command_done_reg = 0;
+    longint      command_ack_cycle = 0;
+    int          port_state = 0;
+    bit          port_read = 1'b0;
+    logic [31:0] port_rdata_held = '0;
+    longint      port_ack_low_from = 0;
+
+    localparam int PORT_IDLE = 0;
+    localparam int PORT_REQUEST = 1;
+    localparam int PORT_RELEASE = 2;
+
+    function automatic bit register_change_pending();
+        return (port_state != PORT_IDLE || (command_valid && !command_done)) && command_write
+            && is_bucket_register(command_address);
+    endfunction
+
+    always @(negedge clk_reg) begin
+        logic        acknowledge;
+        logic [31:0] read_data;
+        reg_cycle++;
+
+        // outputs of this cycle, judged once the power-up reset has acted
+        acknowledge = reg_ack;
+        read_data = reg_rdata;
+        held_ack = reg_ack;
+        held_rdata = reg_rdata;
+        if (checking && reg_cycle >= 4) begin
+            if (reg_quiet_window() && (acknowledge || read_data != 0)) begin
+                fail($sformatf("reg_ack %0d reg_rdata %h during register reset", acknowledge, read_data));
+            end
+            if (!acknowledge && read_data != 0) fail($sformatf("reg_rdata %h while reg_ack is low", read_data));
+            if (acknowledge && port_state == PORT_IDLE && reg_cycle >= port_ack_low_from) begin
+                fail("reg_ack high with no request");
+            end
+            if (acknowledge && port_state == PORT_RELEASE && port_read && read_data != port_rdata_held) begin
+                fail($sformatf("reg_rdata changed from %h to %h while reg_ack is high", port_rdata_held, read_data));
+            end
+            if (acknowledge && port_state != PORT_IDLE && !port_read && read_data != 0) begin
+                fail($sformatf("reg_rdata %h on the acknowledge of a write", read_data));
+            end
+        end
+
+        // register reset pins, moved after the outputs were sampled
+        if (reg_reset_at >= 0 && reg_cycle >= reg_reset_at) begin
+            reg_hold = 5;
+            reg_reset_at = -1;
+        end
+        if (both_reset_at >= 0 && reg_cycle >= both_reset_at) begin
+            both_hold = both_length;
+            both_reset_at = -1;
+        end
+        if (reg_hold > 0) begin
+            reg_hold--;
+            reg_pin_n = reg_hold == 0;
+            if (reg_hold != 0) abandon_request();
+        end
+        if (both_hold > 0) begin
+            both_hold--;
+            both_pin_n = both_hold == 0;
+            if (both_hold != 0) abandon_request();
+        end
+        if (!(reg_pin_n & both_pin_n) && reg_pin_seen) begin
+            reg_fall = reg_cycle;
+            reg_falls++;
+        end
+        if ((reg_pin_n & both_pin_n) && !reg_pin_seen) reg_rise = reg_cycle;
+        reg_pin_seen = reg_pin_n & both_pin_n;
+
+        // four-phase handshake, timed only while neither domain is in reset
+        if (!(core_pin_n & both_pin_n) || !(reg_pin_n & both_pin_n) || core_reset_recent()) command_disturbed = 1'b1;
+        if (reg_pin_n & both_pin_n) begin
+            case (port_state)
+                PORT_REQUEST: begin
+                    if (!acknowledge && !command_disturbed && reg_cycle > command_raise_reg + 9) begin
+                        fail($sformatf("reg_ack not high 8 clk_reg cycles after reg_req rose in cycle %0d", command_raise_reg));
+                        command_disturbed = 1'b1;
+                    end
+                    if (acknowledge) begin
+                        command_rdata = read_data;
+                        port_rdata_held = read_data;
+                        command_ack_cycle = cycle;
+                        reg_req = 1'b0;
+                        command_release_reg = reg_cycle;
+                        port_state = PORT_RELEASE;
+                        if (command_write && is_bucket_register(command_address)) begin
+                            bound_valid_from = cycle + SETTLE_CYCLES;
+                        end
+                    end
+                end
+                PORT_RELEASE: begin
+                    if (acknowledge && !command_disturbed && reg_cycle > command_release_reg + 9) begin
+                        fail($sformatf("reg_ack still high 8 clk_reg cycles after reg_req fell in cycle %0d", command_release_reg));
+                        command_disturbed = 1'b1;
+                    end
+                    if (!acknowledge) begin
+                        port_state = PORT_IDLE;
+                        command_done = 1'b1;
+                        command_done_reg = reg_cycle;
+                    end
+                end
+                default: ;
+            endcase
+            if (port_state == PORT_IDLE && command_valid && !command_done) begin
+                reg_req = 1'b1;
+                reg_write = command_write;
+                reg_addr = 10'(command_address);
+                reg_wdata = command_data;
+                if (!command_write) reg_wdata = below(reg_random, 1 << 30);
+                port_read = !command_write;
+                command_raise_cycle = cycle;
+                command_raise_reg = reg_cycle;
+                command_disturbed = 1'b0;
+                port_state = PORT_REQUEST;
+            end
+        end
+    end
+
+    // A register reset abandons the request, as the host would.
+    function automatic void abandon_request();
+        if (port_state != PORT_IDLE) begin
+            command_interrupted = 1'b1;
+            command_done = 1'b1;
+            port_state = PORT_IDLE;
+        end
+        reg_req = 1'b0;
+        port_ack_low_from = reg_cycle + 8;
+    endfunction
+
+    // ============================================================ sequencer helpers
+    task automatic tick(int count = 1);
+        repeat (count) @(posedge clk_core);
+    endtask
+
+    task automatic reg_start(bit write, int address, int unsigned data);
+        command_write = write;
+        command_address = address;
+        command_data = data;
+        command_done = 1'b0;
+        command_interrupted = 1'b0;
+        command_valid = 1'b1;
+    endtask
+
+    task automatic reg_finish(output int unsigned rdata);
+        wait (command_done);
+        command_valid = 1'b0;
+        rdata = command_rdata;
+        @(posedge clk_core);
+    endtask
+
+    task automatic reg_access(bit write, int address, int unsigned data, output int unsigned rdata);
+        reg_start(write, address, data);
+        reg_finish(rdata);
+        if (write && !command_interrupted) shadow_write(address, data);
+    endtask
+
+    task automatic reg_write_task(int address, int unsigned data);
+        int unsigned unused;
+        reg_access(1'b1, address, data, unused);
+    endtask
+
+    task automatic reg_read_task(int address, output int unsigned data);
+        reg_access(1'b0, address, 0, data);
+    endtask
+
+    task automatic reg_expect(int address, int unsigned expected, string what);
+        int unsigned value;
+        reg_read_task(address, value);
+        if (value !== expected) fail($sformatf("%s: register %03h reads %h, expected %h", what, address, value, expected));
+    endtask
+
+    function automatic void set_bubbles(int mode, int density, int mask);
+        for (int g = 0; g < groups; g++) begin
+            if (mask == 0 || mask[g]) begin
+                bubble_mode[g] = mode;
+                bubble_density[g] = density;
+            end
+        end
+    endfunction
+
+    task automatic wait_sent();
+        while (beat_queue.size() != 0 || presenting) tick();
+    endtask
+
+    // Wait until ingest is empty, so a register write cannot race a record.
+    task automatic quiesce();
+        int unsigned status;
+        wait_sent();
+        do begin
+            reg_read_task(ADDR_STATUS, status);
+        end while (!status[3]);
+        tick(16);
+    endtask
+
+    task automatic drain(int extra = 0);
+        wait_sent();
+        while (expected_cpl.size() != 0) tick();
+        tick(extra);
+    endtask
+
+    // ============================================================ power-up
+    task automatic power_up();
+        logic [31:0] identity;
+        while (core_hold > 0 || reg_hold > 0) tick();
+        tick(12);
+        reg_read_task(ADDR_ID, identity);
+        if (identity[31:16] != 16'h4C54 || identity[3:0] < 1 || identity[3:0] > MAX_GROUPS) begin
+            fail($sformatf("ID register reads %h", identity));
+            finish_run();
+        end
+        groups = int'(identity[3:0]);
+        shadow_reset();
+        for (int g = 0; g < MAX_GROUPS; g++) begin
+            bubble_mode[g] = MODE_ON;
+            bubble_density[g] = 256;
+            group_writes[g] = 0;
+        end
+        $display("groups %0d", groups);
+    endtask
+
+    // ============================================================ directed cases
+    logic [319:0] stim_memory [STIM_LINES];
+    logic [63:0]  cpl_memory [CPL_LINES];
+    logic [127:0] image_memory [IMAGE_LINES];
+
+    task automatic load_case(string name, bit with_image);
+        string folder = $sformatf("tests/cases/g%0d/", groups);
+        for (int i = 0; i < STIM_LINES; i++) stim_memory[i] = {8'hFF, 312'h0};
+        for (int i = 0; i < CPL_LINES; i++) cpl_memory[i] = 64'hFFFF_FFFF_FFFF_FFFF;
+        $readmemh({folder, name, ".stim.hex"}, stim_memory);
+        $readmemh({folder, name, ".cpl.hex"}, cpl_memory);
+        if (stim_memory[0][319:312] == 8'hFF || cpl_memory[0] == 64'hFFFF_FFFF_FFFF_FFFF) begin
+            fail($sformatf("case files %s%s.* missing", folder, name));
+            finish_run();
+        end
+        model_cpl.delete();
+        for (int i = 0; i < int'(cpl_memory[0]); i++) model_cpl.push_back(cpl_memory[i + 1]);
+        model_loaded = 1'b1;
+        model_cpl_index = 0;
+        if (with_image) begin
+            for (int i = 0; i < IMAGE_LINES; i++) image_memory[i] = {128{1'b1}};
+            $readmemh({folder, name, ".image.hex"}, image_memory);
+            if (&image_memory[0]) begin
+                fail($sformatf("case file %s%s.image.hex missing", folder, name));
+                finish_run();
+            end
+        end
+    endtask
+
+    task automatic run_case(string name);
+        int line = 0;
+        longint case_beats = beats_accepted;
+        load_case(name, 1'b1);
+
+        forever begin
+            logic [319:0] operation = stim_memory[line];
+            int           code = int'(operation[319:312]);
+            int           first = int'(operation[311:288]);
+            int unsigned  second = operation[287:256];
+            logic [255:0] data = operation[255:0];
+            line++;
+            case (code)
+                OP_END: break;
+                OP_BEAT: begin
+                    beat_queue.push_back(data);
+                    gap_queue.push_back(first);
+                end
+                OP_REG_WRITE: begin
+                    quiesce();
+                    reg_write_task(first, second);
+                end
+                OP_BUBBLES: set_bubbles(first, int'(second), int'(data[7:0]));
+                OP_WAIT: tick(first);
+                OP_DRAIN: drain(first);
+                OP_CPL_READY: begin
+                    cpl_mode = first;
+                    cpl_density = int'(second);
+                end
+                OP_CHECK_STATUS: begin
+                    int unsigned status;
+                    tick(first);
+                    reg_read_task(ADDR_STATUS, status);
+                    if (status != second) fail($sformatf("STATUS reads %h, expected %h", status, second));
+                end
+                OP_CHECK_ACCEPTED: begin
+                    tick(first);
+                    if (second != 32'hFFFF_FFFF && beats_accepted - case_beats != longint'(second)) begin
+                        fail($sformatf("%0d beats accepted, expected %0d", beats_accepted - case_beats, second));
+                    end
+                    if (data[0] && in_ready) fail("in_ready high, expected low");
+                end
+                OP_BOUND: begin
+                    if (bucket_bound(first, int'(second)) != int'(data[31:0])) begin
+                        fail($sformatf("bench bound %0d for bucket %0d over %0d cycles, model gives %0d",
+                                       bucket_bound(first, int'(second)), first, second, data[31:0]));
+                    end
+                end
+                OP_FILL_RATE: fill_rate(first, int'(second));
+                OP_FORBID_TABLE: forbidden[first] = second[0];
+                OP_FLOOR: begin
+                    floor_table = first;
+                    floor_base = bucket_total[first];
+                    floor_end = cycle + second;
+                    floor_active = 1'b1;
+                    wait (!floor_active);
+                    if (floor_writes < longint'(data[31:0])) begin
+                        fail($sformatf("table %0d: %0d writes in %0d cycles under full demand, rate gives at least %0d",
+                                       first, floor_writes, second, data[31:0]));
+                    end
+                end
+                OP_READ_CHECK: begin
+                    quiesce();
+                    reg_expect(first, second, "model value");
+                end
+                default: begin
+                    fail($sformatf("case %s line %0d: unknown operation %02h", name, line, code));
+                    break;
+                end
+            endcase
+        end
+        drain(20);
+        check_final_image(1'b1);
+    endtask
+
+    task automatic fill_rate(int mask, int window);
+        fill_mask = mask;
+        fill_window = window;
+        fill_start = -1;
+        for (int g = 0; g < groups; g++) fill_seen[g] = group_writes[g];
+        fill_done = 1'b0;
+        fill_active = 1'b1;
+        wait (fill_done);
+        for (int g = 0; g < groups; g++) begin
+            if (mask[g] && fill_count[g] < window / 4) begin
+                fail($sformatf("group %0d wrote %0d rows in %0d cycles with a notice every cycle, expected %0d",
+                               g, fill_count[g], window, window / 4));
+            end
+        end
+    endtask
+
+    // Last write of every word against the stream, and against the model's image.
+    function automatic void check_final_image(bit with_model);
+        int key;
+        int lines;
+        if (expected_cpl.size() != 0) fail($sformatf("%0d completions never sent", expected_cpl.size()));
+        if (batch_count != 0) fail($sformatf("bench left %0d records after the last batch end", batch_count));
+        foreach (last_expected[k]) begin
+            if (!last_written.exists(k) || last_written[k] != last_expected[k]) begin
+                fail($sformatf("group %0d row %05h word %0d: last write is record %0d, expected record %0d (taken in cycle %0d)",
+                               k >> 20, (k >> 2) & 18'h3FFFF, k & 3,
+                               last_written.exists(k) ? last_written[k] : -1, last_expected[k],
+                               record_cycle[last_expected[k]]));
+            end
+        end
+        if (!with_model) return;
+        if (model_cpl_index != model_cpl.size()) begin
+            fail($sformatf("%0d completions seen, the model gives %0d", model_cpl_index, model_cpl.size()));
+        end
+        lines = int'(image_memory[0]);
+        for (int i = 1; i <= lines; i++) begin
+            logic [127:0] line = image_memory[i];
+            key = word_key(int'(line[127:120]), int'(line[113:96]), int'(line[65:64]));
+            if (!last_written.exists(key) || record_entry[last_written[key]] != line[63:0]) begin
+                fail($sformatf("group %0d row %05h word %0d: table memory holds %h, model gives %h",
+                               line[127:120], line[113:96], line[65:64],
+                               last_written.exists(key) ? record_entry[last_written[key]] : 64'h0, line[63:0]));
+            end
+        end
+        if (last_written.size() != lines) begin
+            fail($sformatf("%0d words written, the model's image has %0d", last_written.size(), lines));
+        end
+    endfunction
+
+    // ============================================================ closing checks
+    task automatic close_run();
+        int unsigned value;
+        source = SOURCE_QUEUE;
+        drain(20);
+        check_final_image(1'b0);
+        reg_expect(ADDR_STATUS, 32'h8, "idle STATUS");
+        reg_expect(ADDR_BATCHES_DONE, completions_seen, "BATCHES_DONE");
+        $display("records %0d, rows written %0d, entries written %0d, completions %0d",
+                 records_accepted, rows_written, entries_written, completions_total);
+    endtask
+
+    // ============================================================ run: workload
+    task automatic run_workload();
+        longint window_start;
+        workload_setup();
+        reg_write_task(ADDR_GLOBAL_RATE, 32'hFFFF);
+        reg_write_task(ADDR_GLOBAL_DEPTH, 32'hFF);
+        for (int g = 0; g < groups; g++) begin
+            reg_write_task(ADDR_TABLE_RATE + workload_table[g], 32'hFFFF);
+            reg_write_task(ADDR_TABLE_DEPTH + workload_table[g], 32'hFF);
+        end
+        load_case("workload", 1'b0);
+        tick(16);
+        set_bubbles(MODE_ON, 256, 0);
+        cpl_mode = MODE_ON;
+        source = SOURCE_WORKLOAD;
+
+        fill_rate((1 << groups) - 1, WORKLOAD_WINDOW);
+        window_start = fill_start;
+        $display("FIGURE drain_entries_per_kcycle %0d", fill_entries * 1000 / WORKLOAD_WINDOW);
+        $display("FIGURE groups %0d", groups);
+        $display("FIGURE drain_start_ns %0d", longint'(fill_start_time));
+        $display("FIGURE drain_end_ns %0d", longint'(fill_start_time + WORKLOAD_WINDOW * period_ns));
+        while (workload_final_cycle < 0) tick();
+        if (workload_final_cycle <= window_start + WORKLOAD_WINDOW - 1) begin
+            fail($sformatf("too few records: the last entered ingest at cycle %0d, inside the window ending at %0d",
+                           workload_final_cycle, window_start + WORKLOAD_WINDOW - 1));
+        end
+        drain(20);
+        if (model_cpl_index != model_cpl.size()) fail("workload completion missing");
+        close_run();
+    endtask
+
+
+    // ============================================================ run: registers
+    function automatic bit is_mapped(int address);
+        return address <= ADDR_BATCHES_DONE || (address >= ADDR_TABLE_RATE && address < ADDR_GROUP_MAP + TABLES);
+    endfunction
+
+    task automatic check_all_registers(string what);
+        for (int address = 0; address < ADDR_GROUP_MAP + TABLES; address++) begin
+            if (!is_mapped(address)) continue;
+            if (address == ADDR_STATUS) reg_expect(address, 32'h8, what);
+            else if (address == ADDR_BATCHES_DONE) reg_expect(address, completions_seen, what);
+            else reg_expect(address, shadow_read(address), what);
+        end
+    endtask
+
+    task automatic core_reset(int length);
+        int rises = core_rises;
+        core_hold = length + 1;
+        wait (core_rises == rises + 1);
+        tick(10);
+    endtask
+
+    task automatic sane_budgets();
+        for (int t = 0; t < TABLES; t++) begin
+            reg_write_task(ADDR_TABLE_RATE + t, 32'h100 + below(plan_random, 32'h300));
+            reg_write_task(ADDR_TABLE_DEPTH + t, 2 + below(plan_random, 14));
+        end
+        reg_write_task(ADDR_GLOBAL_RATE, 32'h400);
+        reg_write_task(ADDR_GLOBAL_DEPTH, 32'h40);
+    endtask
+
+    task automatic traffic_start(int records);
+        traffic_tables.delete();
+        for (int i = 0; i < 6; i++) traffic_tables.push_back(below(plan_random, TABLES));
+        traffic_salt = 16'h100 + seed;
+        traffic_sequence = shadow_seq_next;
+        traffic_left = records;
+        source = SOURCE_RANDOM;
+    endtask
+
+    task automatic traffic_stop();
+        if (traffic_left > 1) traffic_left = 1;
+        while (traffic_left > 0 || beat_queue.size() != 0 || presenting) tick();
+        source = SOURCE_QUEUE;
+    endtask
+
+    task automatic run_registers();
+        int unmapped [$];
+        int samples [$];
+        int unsigned value;
+        int unsigned status;
+
+        // reset values
+        check_all_registers("reset value");
+
+        // unmapped addresses, among them aliases of mapped ones
+        unmapped = '{'h007, 'h008, 'h00F, 'h010, 'h01F, 'h020, 'h03F, 'h0A0, 'h0A7, 'h0BF, 'h0C0, 'h0E5, 'h0FF};
+        samples = '{'h000, 'h002, 'h003, 'h004, 'h005, 'h006, 'h045, 'h06A, 'h09F};
+        foreach (samples[i]) begin
+            unmapped.push_back(samples[i] | 'h100);
+            unmapped.push_back(samples[i] | 'h200);
+            unmapped.push_back(samples[i] | 'h300);
+        end
+        foreach (unmapped[i]) reg_expect(unmapped[i], 0, "unmapped address");
+
+        // every writable bit, all ones and a pattern
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int address = 0; address < ADDR_GROUP_MAP + TABLES; address++) begin
+                if (write_mask(address) == 0) continue;
+                value = 32'hFFFF_FFFF;
+                if (pass != 0) value = 32'(step_random(plan_random));
+                reg_write_task(address, value);
+            end
+            check_all_registers(pass == 0 ? "all ones written" : "pattern written");
+        end
+
+        // writes to read-only and unmapped addresses are ignored
+        reg_write_task(ADDR_ID, ~reset_value(ADDR_ID));
+        reg_write_task(ADDR_STATUS, 32'hFFFF_FFFF);
+        reg_write_task(ADDR_BATCHES_DONE, 32'h1234_5678);
+        foreach (unmapped[i]) reg_write_task(unmapped[i], 32'(step_random(plan_random)));
+        check_all_registers("after writes to read-only and unmapped addresses");
+        foreach (unmapped[i]) reg_expect(unmapped[i], 0, "unmapped address after a write");
+
+        // traffic under the programmed map, enables and sequence
+        sane_budgets();
+        for (int t = 0; t < TABLES; t++) begin
+            value = 0;
+            for (int bank = 0; bank < 4; bank++) value |= below(plan_random, groups + 1) << (4 * bank);
+            reg_write_task(ADDR_GROUP_MAP + t, value);
+        end
+        reg_write_task(ADDR_TABLE_ENABLE, ~(32'h1 << below(plan_random, TABLES)));
+        reg_write_task(ADDR_SEQ_NEXT, 32'(step_random(plan_random)));
+        set_bubbles(MODE_RANDOM, 128, 0);
+        cpl_mode = MODE_RANDOM;
+        cpl_density = 96;
+        traffic_start(600);
+        for (int i = 0; i < 8; i++) begin
+            reg_read_task(ADDR_STATUS, status);
+            if (status[2:0] > 4 || status[31:4] != 0) fail($sformatf("STATUS reads %h during traffic", status));
+        end
+        traffic_stop();
+        drain(20);
+        reg_expect(ADDR_BATCHES_DONE, completions_seen, "BATCHES_DONE after traffic");
+        reg_expect(ADDR_SEQ_NEXT, shadow_seq_next, "SEQ_NEXT after traffic");
+
+        // a core reset returns every register to its reset value
+        core_reset(16);
+        check_all_registers("after a core reset");
+        close_run();
+    endtask
+
+    // ============================================================ run: random
+    task automatic random_registers();
+        int unsigned value;
+        for (int i = 0; i < 3; i++) begin
+            value = 0;
+            for (int bank = 0; bank < 4; bank++) value |= below(plan_random, 8) << (4 * bank);
+            reg_write_task(ADDR_GROUP_MAP + traffic_tables[below(plan_random, traffic_tables.size())], value);
+        end
+        if (below(plan_random, 2) == 0) begin
+            reg_write_task(ADDR_TABLE_ENABLE, ~(32'h1 << traffic_tables[below(plan_random, traffic_tables.size())]));
+        end else begin
+            reg_write_task(ADDR_TABLE_ENABLE, 32'hFFFF_FFFF);
+        end
+        value = 32'(step_random(plan_random));
+        reg_write_task(ADDR_SEQ_NEXT, value);
+        traffic_sequence = value + below(plan_random, 2);
+        for (int i = 0; i < 2; i++) begin
+            int t = traffic_tables[below(plan_random, traffic_tables.size())];
+            reg_write_task(ADDR_TABLE_RATE + t, 32'h20 + below(plan_random, 32'h1E0));
+            reg_write_task(ADDR_TABLE_DEPTH + t, 1 + below(plan_random, 8));
+        end
+        reg_write_task(ADDR_GLOBAL_RATE, 32'h100 + below(plan_random, 32'h500));
+        reg_write_task(ADDR_GLOBAL_DEPTH, 2 + below(plan_random, 30));
+    endtask
+
+    task automatic random_regime();
+        case (below(plan_random, 7))
+            0: set_bubbles(MODE_ON, 256, 0);
+            1: set_bubbles(MODE_RANDOM, 16 + below(plan_random, 240), 0);
+            2: begin
+                for (int g = 0; g < groups; g++) set_bubbles(MODE_RANDOM, below(plan_random, 257), 1 << g);
+            end
+            3: begin
+                set_bubbles(MODE_OFF, 0, 0);
+                tick(SETTLE_CYCLES + 20);
+                set_bubbles(MODE_ON, 256, 0);
+            end
+            4: begin
+                set_bubbles(MODE_ON, 256, 0);
+                set_bubbles(MODE_OFF, 0, 1 << below(plan_random, groups));
+            end
+            5: set_bubbles(MODE_RANDOM, 220, 0);
+            default: begin
+                set_bubbles(MODE_ON, 256, 0);
+                traffic_gap_odds = 1;
+                tick(200);
+            end
+        endcase
+        case (below(plan_random, 4))
+            0: cpl_mode = MODE_ON;
+            1: begin
+                cpl_mode = MODE_RANDOM;
+                cpl_density = 128;
+            end
+            2: begin
+                cpl_mode = MODE_RANDOM;
+                cpl_density = 24;
+            end
+            default: begin
+                cpl_mode = MODE_OFF;
+                tick(150);
+                cpl_mode = MODE_ON;
+            end
+        endcase
+        traffic_gap_odds = 2 + below(plan_random, 10);
+        traffic_end_odds = 8 + below(plan_random, 60);
+    endtask
+
+    task automatic run_random();
+        traffic_tables.delete();
+        for (int i = 0; i < 6; i++) traffic_tables.push_back(below(plan_random, TABLES));
+        traffic_highs = 2 + below(plan_random, 4);
+        traffic_sets = 4 + below(plan_random, 24);
+        for (int phase = 0; phase < 3; phase++) begin
+            quiesce();
+            random_registers();
+            traffic_salt = 16'h200 + seed;
+            traffic_left = 2500;
+            source = SOURCE_RANDOM;
+            while (traffic_left > 0 || beat_queue.size() != 0 || presenting) begin
+                random_regime();
+                tick(150 + below(plan_random, 450));
+            end
+            set_bubbles(MODE_ON, 256, 0);
+            cpl_mode = MODE_ON;
+            drain(20);
+        end
+        close_run();
+    endtask
+
+    // ============================================================ run: resets
+    function automatic bit in_pool(int table_number);
+        foreach (traffic_tables[i]) if (traffic_tables[i] == table_number) return 1'b1;
+        return 1'b0;
+    endfunction
+
+    task automatic settle_bounds();
+        bound_valid_from = cycle + SETTLE_CYCLES;
+    endtask
+
+    task automatic run_resets();
+        int spare [$];
+        int unsigned value;
+        int unsigned old_value;
+        int unsigned new_value;
+        int transfer_core;
+        int transfer_reg;
+        int target;
+        int falls;
+        int rises;
+        longint raise;
+        longint ack;
+        bit read;
+
+        traffic_start(1 << 30);
+        traffic_end_odds = 20;
+        set_bubbles(MODE_RANDOM, 160, 0);
+        cpl_mode = MODE_RANDOM;
+        cpl_density = 200;
+        for (int t = 0; t < TABLES; t++) if (!in_pool(t)) spare.push_back(t);
+        both_length = 1 + ((16.0 * period_ns / 10.0) > 4.0 ? int'($ceil(16.0 * period_ns / 10.0)) : 4);
+
+        // core reset alone
+        $display("cycle %0d: core reset alone in mid-traffic, then a register read in the first clk_reg cycle", cycle);
+        tick(300 + below(plan_random, 400));
+        reg_write_task(ADDR_TABLE_RATE + spare[0], 32'h0123);
+        reg_write_task(ADDR_GLOBAL_DEPTH, 32'h33);
+        reg_write_task(ADDR_GROUP_MAP + spare[1], 32'h1032);
+        tick(below(plan_random, 200));
+        rises = core_rises;
+        core_hold = 17;
+        wait (core_rises == rises + 1);
+        reg_start(1'b0, ADDR_TABLE_RATE + spare[0], 0);
+        reg_finish(value);
+        if (value != 32'h100) fail($sformatf("TABLE_RATE[%0d] reads %h after a core reset", spare[0], value));
+        reg_expect(ADDR_GLOBAL_DEPTH, 32'h20, "after a core reset");
+        reg_expect(ADDR_GROUP_MAP + spare[1], map_reset(spare[1]), "after a core reset");
+        tick(300 + below(plan_random, 300));
+
+        // register reset alone
+        $display("cycle %0d: register reset alone, idle and in each cycle of a transfer", cycle);
+        reg_start(1'b1, ADDR_TABLE_DEPTH + spare[2], 32'h11);
+        reg_finish(value);
+        shadow_write(ADDR_TABLE_DEPTH + spare[2], 32'h11);
+        transfer_reg = int'(command_done_reg - command_raise_reg);
+        $display("register transfer: %0d clk_reg cycles", transfer_reg);
+        for (int offset = 0; offset <= transfer_reg + 2; offset++) begin
+            target = ADDR_TABLE_DEPTH + spare[2 + offset % 4];
+            old_value = shadow_read(target);
+            new_value = 32'h40 + offset;
+            falls = reg_falls;
+            if (offset == 0) begin
+                reg_reset_at = reg_cycle + 1;
+            end else begin
+                reg_start(1'b1, target, new_value);
+                wait (port_state == PORT_REQUEST);
+                reg_reset_at = command_raise_reg + offset;
+                wait (command_done);
+                command_valid = 1'b0;
+            end
+            wait (reg_falls == falls + 1);
+            reg_start(1'b0, target, 0);
+            reg_finish(value);
+            if (value != old_value && (offset == 0 || value != new_value)) begin
+                fail($sformatf("register reset %0d cycles into a write: %03h reads %h, expected %h or %h",
+                               offset, target, value, old_value, new_value));
+            end
+            shadow_write(target, value);
+            settle_bounds();
+            tick(below(plan_random, 40));
+        end
+
+        // core reset across a transfer
+        $display("cycle %0d: core reset in each cycle of a transfer", cycle);
+        reg_start(1'b1, ADDR_TABLE_RATE + spare[0], 32'h155);
+        wait (port_state == PORT_REQUEST);
+        raise = command_raise_cycle;
+        reg_finish(value);
+        shadow_write(ADDR_TABLE_RATE + spare[0], 32'h155);
+        transfer_core = int'(cycle - raise);
+        $display("register transfer: %0d clk_core cycles", transfer_core);
+        for (int offset = 0; offset <= transfer_core + 2; offset++) begin
+            read = offset % 3 == 2;
+            target = ADDR_TABLE_RATE + spare[offset % 4];
+            if (read) begin
+                reg_write_task(target, 32'h300 + offset);
+            end
+            old_value = shadow_read(target);
+            new_value = 32'h200 + offset;
+            rises = core_rises;
+            reg_start(!read, target, read ? 0 : new_value);
+            wait (port_state == PORT_REQUEST);
+            core_reset_at = command_raise_cycle + offset;
+            reg_finish(value);
+            ack = command_ack_cycle;
+            wait (core_rises == rises + 1);
+            tick(4);
+            if (read) begin
+                if (ack < core_fall && value != old_value) begin
+                    fail($sformatf("read acknowledged before a core reset returns %h, expected %h", value, old_value));
+                end
+                if (value != old_value && value != reset_value(target)) begin
+                    fail($sformatf("read across a core reset %0d cycles in returns %h, expected %h or %h",
+                                   offset, value, old_value, reset_value(target)));
+                end
+            end
+            reg_read_task(target, value);
+            if (read || ack < core_fall) begin
+                if (value != reset_value(target)) begin
+                    fail($sformatf("core reset %0d cycles into an access: %03h reads %h, expected the reset value %h",
+                                   offset, target, value, reset_value(target)));
+                end
+            end else if (value != reset_value(target) && value != new_value) begin
+                fail($sformatf("core reset %0d cycles into a write: %03h reads %h, expected %h or %h",
+                               offset, target, value, reset_value(target), new_value));
+            end
+            shadow_write(target, value);
+            settle_bounds();
+            tick(below(plan_random, 50));
+        end
+
+        // request raised in core reset
+        $display("cycle %0d: a request raised during a core reset is served after it", cycle);
+        for (int offset = 4; offset <= 14; offset += 5) begin
+            read = offset == 9;
+            target = ADDR_TABLE_RATE + spare[4];
+            reg_write_task(target, 32'h0777);
+            falls = core_falls;
+            rises = core_rises;
+            core_hold = 17;
+            wait (core_falls == falls + 1);
+            tick(offset);
+            reg_start(!read, target, 32'h0555);
+            wait (port_state == PORT_REQUEST);
+            raise = command_raise_cycle;
+            reg_finish(value);
+            ack = command_ack_cycle;
+            if (raise >= core_fall + 4 && ack <= core_rise) begin
+                fail($sformatf("acknowledge at cycle %0d for a request raised in core reset, which ends at cycle %0d",
+                               ack, core_rise));
+            end
+            wait (core_rises == rises + 1);
+            if (read && value != reset_value(target)) begin
+                fail($sformatf("read pending through a core reset returns %h, expected %h", value, reset_value(target)));
+            end
+            if (!read) shadow_write(target, 32'h0555);
+            reg_expect(target, shadow_read(target), "request pending through a core reset");
+            settle_bounds();
+        end
+
+        // both resets together
+        $display("cycle %0d: both resets together, idle and in each cycle of a transfer", cycle);
+        for (int offset = 0; offset <= transfer_reg + 2; offset++) begin
+            target = ADDR_TABLE_DEPTH + spare[offset % 4];
+            reg_write_task(target, 32'h30 + offset);
+            falls = reg_falls;
+            rises = core_rises;
+            if (offset == 0) begin
+                both_reset_at = reg_cycle + 1;
+            end else begin
+                reg_start(1'b1, target, 32'h60 + offset);
+                wait (port_state == PORT_REQUEST);
+                both_reset_at = command_raise_reg + offset;
+                wait (command_done);
+                command_valid = 1'b0;
+            end
+            wait (reg_falls == falls + 1);
+            reg_start(1'b0, target, 0);
+            reg_finish(value);
+            if (value != reset_value(target)) begin
+                fail($sformatf("both resets %0d cycles into a write: %03h reads %h, expected the reset value %h",
+                               offset, target, value, reset_value(target)));
+            end
+            if (core_rises != rises + 1) fail("no core reset seen with both resets");
+            settle_bounds();
+            tick(100 + below(plan_random, 100));
+        end
+
+        // test mode
+        $display("cycle %0d: test mode, where the reset pins act without synchronizers", cycle);
+        @(negedge clk_core);
+        test_mode = 1'b1;
+        tick(300);
+        core_reset(16);
+        tick(200);
+        falls = reg_falls;
+        reg_hold = 5;
+        wait (reg_falls == falls + 1);
+        reg_expect(ADDR_ID, reset_value(ADDR_ID), "first read after a register reset in test mode");
+        tick(200);
+        @(negedge clk_core);
+        test_mode = 1'b0;
+        tick(100);
+
+        traffic_stop();
+        close_run();
+    endtask
+
+    // ============================================================ main
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("period_ns=%f", period_ns));
+        core_random = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
+        reg_random = 64'hD1B5_4A32_D192_ED03 ^ longint'(seed);
+        plan_random = 64'hA076_1D64_78BD_642F ^ longint'(seed);
+        void'(step_random(core_random));
+        void'(step_random(reg_random));
+        void'(step_random(plan_random));
+        for (int i = 0; i < 8; i++) bubble_history[i] = '0;
+        for (int b = 0; b < BUCKETS; b++) begin
+            bucket_total[b] = 0;
+            for (int i = 0; i < HISTORY; i++) bucket_history[b][i] = 0;
+        end
+        for (int t = 0; t < TABLES; t++) forbidden[t] = 1'b0;
+        for (int g = 0; g < MAX_GROUPS; g++) begin
+            bubble_mode[g] = MODE_OFF;
+            bubble_density[g] = 0;
+            group_writes[g] = 0;
+            fill_count[g] = 0;
+            fill_base[g] = 0;
+            fill_seen[g] = 0;
+            workload_table[g] = 0;
+            workload_bank[g] = 0;
+        end
+        for (int t = 0; t < TABLES; t++) begin
+            shadow_rate[t] = 32'h100;
+            shadow_depth[t] = 32'h8;
+            shadow_map[t] = 0;
+        end
+    end
+
+    initial begin
+        #0.001;
+        forever #(period_ns / 2.0) clk_core = ~clk_core;
+    end
+
+    initial begin
+        #0.001;
+        #(0.37 + 0.61 * (seed % 13));
+        forever #5.0 clk_reg = ~clk_reg;
+    end
+
+    initial begin
+        #0.001;
+        $display("test %s, seed %0d, clk_core period %0.4f ns", test_name, seed, period_ns);
+        tick(5);
+        checking = 1'b1;
+        power_up();
+        case (test_name)
+            "workload": begin
+                cycle_limit = 60000;
+                run_workload();
+            end
+            "merge", "batches", "budget": begin
+                cycle_limit = 120000;
+                run_case(test_name);
+                close_run();
+            end
+            "registers": begin
+                cycle_limit = 120000;
+                run_registers();
+            end
+            "resets": begin
+                cycle_limit = 150000;
+                run_resets();
+            end
+            "random": begin
+                cycle_limit = 120000;
+                run_random();
+            end
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+endmodule
