@@ -34,9 +34,9 @@ those of the Levuka-TUE specification. The findings are listed below.
      - Two staged rows, the permit requested at the issue's tag read, up to two
        permits held. The cycle table shows the farthest group at one row every
        four cycles (sections 4.5 and 8).
-     - ``+test=workload`` (drain figure), with a check that groups 0 and G - 1
-       each write at least one row every four cycles with a notice in every
-       cycle.
+     - ``+test=workload`` (drain figure, and every group writes at least one
+       row every four cycles with a notice in every cycle), ``+test=merge``
+       (the same check on groups 0 and G - 1 alone).
    * - 2
      - A tag read, a tag write-back, an issue read and an issue clear for every
        unmerged record fill the single tag port in every cycle at one row per
@@ -46,7 +46,8 @@ those of the Levuka-TUE specification. The findings are listed below.
      - An open bit per set in flops. Opening a closed set writes the tag word
        without a read, and the issue clears only the flop (section 4.3, rules
        1 and 2).
-     - ``+test=workload``, with records that reuse a set every few records.
+     - ``+test=workload``, in which every record opens a new row and each
+       group reuses a set every 64 records.
    * - 3
      - The issue reads set S (word valids 0001) while a record for the same row
        hits S. Depending on which write lands last, word 1 is lost, or S stays
@@ -55,8 +56,8 @@ those of the Levuka-TUE specification. The findings are listed below.
      - high
      - A busy bit from the issue's tag read until the open bit clears. A record
        on a busy set waits, then opens the set anew (section 4.3, rules 4 and 5).
-     - ``+test=merge`` (a record to the row under issue at each offset from 0
-       to 8 cycles, every entry checked at the port), ``make model`` (merge
+     - ``+test=merge`` (a record to the row under issue at gaps of 0 to 16
+       cycles, and case ``issue_race`` of section 3), ``make model`` (merge
        pipeline model).
    * - 4
      - Word valids lived only in the tag SRAM, which reset does not clear.
@@ -148,8 +149,11 @@ four cases below. Each was fixed in the specification before the RTL.
      - high
      - The issue's tag read waits until every merge already started on the
        set has written its tag word and its entry (section 4.3, rule 5).
-     - ``+test=merge`` (the issue's tag read in each cycle of a merge on the
-       same set), ``make model`` (merge pipeline model).
+     - ``+test=merge``, case ``issue_race``: a row open with word 0 valid
+       behind two full staged rows, a record for word 1, and one notice 0 to
+       12 cycles later, so that the issue takes the set in each cycle around
+       the hit. Word 1 must be written before the batch completes.
+       ``make model`` (merge pipeline model).
    * - 2
      - A row is staged twice, the second copy after a later record reopened
        its set. When the newer copy gets its permit first and leaves first,
@@ -158,8 +162,11 @@ four cases below. Each was fixed in the specification before the RTL.
      - Staged rows leave strictly in staging order. Permits are requested in
        staging order and granted in request order for each group (section
        4.3, rule 6, and section 5.1).
-     - ``+test=merge`` and ``+test=budget`` (a row rewritten while its first
-       copy waits for a permit under a binding budget), ``make model``
+     - ``+test=merge``, case ``newer_copy``: one table at depth 1 and rate
+       0x0002 with its token spent, word 0 written with entry A and then B,
+       0 to 40 cycles apart, so that both copies wait for permits. A must be
+       written before B, and B must be the last. ``+test=budget`` (a
+       throttled table with a row reopened while staged), ``make model``
        (message model).
    * - 3
      - Staged rows hold granted permits while they wait for bubbles, and the
@@ -169,8 +176,11 @@ four cases below. Each was fixed in the specification before the RTL.
      - high
      - The level is capped at the depth less the permits outstanding, which
        gives the guaranteed window bound (sections 5.1 and 5.3).
-     - ``+test=budget`` (bubbles withheld while permits are held, then offered
-       in every cycle, writes per window checked against the bound).
+     - ``+test=budget``, case ``held_permit_burst``: global depth 4 and rate
+       0x0010, ample table budgets, no notice for 300 cycles while every
+       group holds rows, then a notice to every group in every cycle. Every
+       window of 1 to 64 cycles from then on holds at most
+       4 + ceil(16 W / 256) writes.
    * - 4
      - A group's clock gate closes in the cycle after its last row is written,
        while its batch report or credit return is still in its output
@@ -180,5 +190,78 @@ four cases below. Each was fixed in the specification before the RTL.
      - high
      - The enable stays high while a credit return, a batch report or a permit
        pulse is pending (section 4.6).
-     - ``+test=batches`` (a group goes idle right after each marker, one
-       completion checked per batch), on RTL and netlist.
+     - ``+test=batches``, case ``idle_group``: groups G - 1 and 0 in turn get
+       only markers for 24 batches, some right after their own last row, and
+       then eight batch ends back to back. Each then gets 480 records with no
+       notice, so that ingest must stall, and every beat must be taken within
+       4000 cycles once notices return. Every completion and every entry is
+       checked, on RTL and netlist.
+
+==================================
+3 Protocol model counterexamples
+==================================
+
+The protocol models were also run with one rule or bypass removed at a time,
+and each of these variants fails, as the Protocol models, section 5, shows.
+Each counterexample is listed below with the rule that removes it and the
+directed case of the testbench that covers it. The cases are written in the
+testbench itself and run after the generated case of their run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The issue reads the tag word and the row of a set while a merge into
+       it is still in flight. The merge is written back into a closed set, or
+       its word is left out of the row, and its entry is lost.
+     - high
+     - The issue's tag read waits for every merge already started on the set
+       (section 4.3, rule 5).
+     - ``+test=merge``, case ``issue_race``: row R open behind two full staged
+       rows, (A, R, 1) and then (A, R, w) one cycle later for w = 0 and 1, and
+       one notice 0 to 12 cycles after the second record, on groups 0 and
+       G / 2. Every entry is checked at the port in stream order before the
+       batch completes, and the sweep must see R written both once and twice.
+   * - 2
+     - Two copies of one row are staged for tables 1 and 0. The newer copy
+       gets its permit first and is written, and the older copy then puts an
+       older entry back into the table memory.
+     - high
+     - Staged rows leave in staging order, and the governor serves each
+       group's oldest request only (section 4.3, rule 6, and section 5.1).
+     - ``+test=merge``, case ``staging_order``: tables A and B share row R on
+       groups G - 1 and 0, with A at depth 1 and rate 0x0001 and its token
+       spent. (A, R, 1), (B, R, 0) and (B, R, 1) are sent with a notice in
+       every cycle. R must be written first with A's entry alone, at least
+       200 cycles after the token was spent, and then with B's two entries in
+       one or two writes.
+   * - 3
+     - Two records on one open row read its tag word in consecutive cycles.
+       The second writes back a tag word without the first record's valid
+       bit, and the first record's entry is left out of the row.
+     - high
+     - A record takes the pending tag word of a merge on the same set by
+       bypass (section 4.3).
+     - ``+test=merge``, case ``tag_bypass``: R held open behind two full
+       staged rows, (A, R, 1), and then one beat with (A, R, 0) in slot 0 and
+       (A, R, 1) in slot 1, 0 to 3 cycles later, on groups 0 and G - 1. R must
+       be written once, with both entries of that beat.
+   * - 4
+     - A record of another table misses on the set that the issue has just
+       taken. The issue waits for the record and the record waits for the set
+       to close, so the group stops for ever.
+     - high
+     - A record that missed is not a merge already started, and the issue
+       does not wait for it (section 4.3, rule 5, and the Protocol models,
+       section 6).
+     - ``+test=merge``, case ``missed_record_race``: (A, R, 0) and then
+       (B, R, 0) behind two full staged rows, and one notice 0 to 12 cycles
+       after the second record, on groups 0 and G / 2. Both copies of R must
+       be written in stream order, and the batch must complete within
+       200 cycles of its last record.

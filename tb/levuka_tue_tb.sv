@@ -430,6 +430,12 @@ module levuka_tue_tb;
     int              cpl_mode = MODE_ON;
     int              cpl_density = 256;
 
+    // single notices timed from a beat's transfer
+    longint          pulse_cycle [MAX_GROUPS];
+    longint          pulse_beat = -1;
+    int              pulse_group = 0;
+    int              pulse_delay = 0;
+
     logic [255:0]    beat_queue [$];
     int              gap_queue [$];
     int              source = SOURCE_QUEUE;
@@ -461,6 +467,18 @@ module levuka_tue_tb;
     bit              bucket_change_open = 1'b0;
     bit              forbidden [TABLES];
     longint          group_writes [MAX_GROUPS];
+
+    // writes of one watched port row, and all writes per cycle while a burst is logged
+    typedef struct packed {
+        longint       cycle;
+        logic [3:0]   words;
+        logic [255:0] data;
+    } row_write_t;
+    row_write_t      watch_log [$];
+    int              watch_group = -1;
+    int              watch_row = -1;
+    bit              burst_active = 1'b0;
+    int              burst_writes [$];
 
     // ============================================================ generated streams
     function automatic logic [127:0] make_record(longint unsigned entry, int word, int row, int table_number,
@@ -652,6 +670,9 @@ module levuka_tue_tb;
                 fail($sformatf("group %0d row %05h written with no valid word", g, row));
                 continue;
             end
+            if (g == watch_group && int'(row) == watch_row) begin
+                watch_log.push_back('{cycle, {enables[24], enables[16], enables[8], enables[0]}, data});
+            end
             if (row_table >= 0) begin
                 writes_by_bucket[row_table]++;
                 if (forbidden[row_table]) fail($sformatf("table %0d written while it has no budget", row_table));
@@ -661,6 +682,7 @@ module levuka_tue_tb;
             entries_written += words;
             group_writes[g]++;
         end
+        if (burst_active) burst_writes.push_back(writes_by_bucket[GLOBAL_BUCKET]);
 
         // window bounds of the token buckets
         for (int b = 0; b < BUCKETS; b++) begin
@@ -735,6 +757,20 @@ module levuka_tue_tb;
         end
         tm_bubble = value;
         bubble_history[cycle & 7] = value;
+    endfunction
+
+    // A pulse is added after the beat's transfer is known, so a delay of 0 hits that very cycle.
+    function automatic void pulse_bubbles();
+        if (pulse_beat >= 0 && beats_accepted >= pulse_beat) begin
+            pulse_cycle[pulse_group] = cycle + pulse_delay;
+            pulse_beat = -1;
+        end
+        for (int g = 0; g < groups; g++) begin
+            if (pulse_cycle[g] == cycle) begin
+                tm_bubble[g] = 1'b1;
+                bubble_history[cycle & 7][g] = 1'b1;
+            end
+        end
     endfunction
 
     function automatic void drive_cpl_ready();
@@ -817,6 +853,7 @@ module levuka_tue_tb;
             end
             presenting = 1'b0;
         end
+        pulse_bubbles();
 
         measure_step();
 
@@ -1784,6 +1821,641 @@ module levuka_tue_tb;
         close_run();
     endtask
 
+    // ============================================================ directed cases in the bench
+    localparam int DIRECTED_SALT = 'h300;
+    localparam int SWEEP_DELAYS = 13;
+
+    int          directed_index = 0;
+    int          directed_rows = 0;
+    int unsigned directed_sequence = 0;
+
+    // Sequence numbers follow the stream, so no case raises a sequence break.
+    task automatic directed_start();
+        drain(4);
+        directed_sequence = shadow_seq_next;
+    endtask
+
+    task automatic directed_record(input int table_number, input int row, input int word, input bit batch_end,
+                                   output logic [127:0] slot);
+        directed_index++;
+        slot = make_record(mix_entry(DIRECTED_SALT, directed_index), word, row, table_number,
+                           directed_sequence, batch_end, 1'b1, 0);
+        directed_sequence++;
+    endtask
+
+    // A new row in a given set and bank, repeated only after 512 rows
+    function automatic int fresh_row(int set, int bank);
+        int high = 'h200 + directed_rows % 'h200;
+        directed_rows++;
+        return (high << 8) | ((set & 63) << 2) | (bank & 3);
+    endfunction
+
+    // Number of the beat at its transfer, counted like beats_accepted
+    task automatic send_beat(input logic [127:0] slot0, input logic [127:0] slot1, input int gap, output longint number);
+        beat_queue.push_back({slot1, slot0});
+        gap_queue.push_back(gap);
+        number = beats_accepted + beat_queue.size() + (presenting ? 1 : 0);
+    endtask
+
+    task automatic find_route(input int group, input int skip, output int table_number, output int bank);
+        int found = 0;
+        table_number = -1;
+        bank = 0;
+        for (int t = 0; t < TABLES && table_number < 0; t++) begin
+            for (int b = 0; b < 4 && table_number < 0; b++) begin
+                if (route(t, b) != group) continue;
+                if (found == skip) begin
+                    table_number = t;
+                    bank = b;
+                end
+                found++;
+            end
+        end
+        if (table_number < 0) begin
+            fail($sformatf("no table reaches group %0d", group));
+            finish_run();
+        end
+    endtask
+
+    // Two tables that map one bank to one group, so their rows share a set and a port row
+    task automatic find_pair(input int group, output int first_table, output int second_table, output int bank);
+        first_table = -1;
+        second_table = -1;
+        bank = 0;
+        for (int b = 0; b < 4 && second_table < 0; b++) begin
+            for (int t = 0; t < TABLES && second_table < 0; t++) begin
+                if (route(t, b) != group) continue;
+                for (int u = t + 1; u < TABLES && second_table < 0; u++) begin
+                    if (route(u, b) != group) continue;
+                    first_table = t;
+                    second_table = u;
+                    bank = b;
+                end
+            end
+        end
+        if (second_table < 0) begin
+            fail($sformatf("no two tables share a bank of group %0d", group));
+            finish_run();
+        end
+    endtask
+
+    task automatic watch(int group, int row);
+        watch_log.delete();
+        watch_group = group;
+        watch_row = row;
+    endtask
+
+    function automatic longint unsigned written_entry(int copy, int word);
+        return watch_log[copy].data[64*word +: 64];
+    endfunction
+
+    function automatic longint unsigned entry_of(logic [127:0] slot);
+        return slot[63:0];
+    endfunction
+
+    // Every record of the case that is the last on its word must be the last written there.
+    function automatic void check_case_written(int first_index, string what);
+        for (int index = first_index; index < record_group.size(); index++) begin
+            int key;
+            if (record_group[index] < 0) continue;
+            key = word_key(record_group[index], record_row[index], record_word[index]);
+            if (last_expected[key] != index) continue;
+            if (!last_written.exists(key) || last_written[key] != index) begin
+                fail($sformatf("%s: group %0d row %05h word %0d holds record %0d, expected record %0d",
+                               what, record_group[index], record_row[index], record_word[index],
+                               last_written.exists(key) ? last_written[key] : -1, index));
+            end
+        end
+    endfunction
+
+    function automatic void arm_pulse(int group, longint beat, int delay);
+        pulse_group = group;
+        pulse_delay = delay;
+        pulse_cycle[group] = -1;
+        pulse_beat = beat;
+    endfunction
+
+    // One notice at the pulse, then a pause, then a notice in every cycle
+    task automatic pulse_then_notices(int pause);
+        while (pulse_beat >= 0) tick();
+        while (cycle < pulse_cycle[pulse_group] + pause) tick();
+        set_bubbles(MODE_ON, 256, 0);
+    endtask
+
+    // Both staged rows of a group taken by rows of sets 1 and 2, with no notice offered
+    task automatic fill_staged_rows(int table_number, int bank);
+        logic [127:0] first;
+        logic [127:0] second;
+        longint beat;
+        set_bubbles(MODE_OFF, 0, 0);
+        directed_record(table_number, fresh_row(1, bank), 0, 1'b0, first);
+        directed_record(table_number, fresh_row(2, bank), 0, 1'b0, second);
+        send_beat(first, second, 0, beat);
+        wait_sent();
+        tick(40);
+    endtask
+
+    task automatic set_budget(int table_number, int unsigned rate, int unsigned depth);
+        quiesce();
+        reg_write_task(ADDR_TABLE_RATE + table_number, rate);
+        reg_write_task(ADDR_TABLE_DEPTH + table_number, depth);
+    endtask
+
+    // ------------------------------------------------------------ issue tag read racing a merge
+    // Row R is open in set 3 behind two staged rows. A second record on R arrives while the one
+    // notice frees a staged row, so the issue takes set 3 in some cycle of the second record's merge.
+    task automatic issue_race(input int group, input int first_word, input int second_word, input int delay,
+                              output int copies);
+        int table_number;
+        int bank;
+        int row;
+        int first_index;
+        logic [127:0] first;
+        logic [127:0] second;
+        longint beat;
+        string what;
+
+        directed_start();
+        first_index = record_group.size();
+        find_route(group, 0, table_number, bank);
+        row = fresh_row(3, bank);
+        what = $sformatf("issue race, group %0d, words %0d then %0d, notice %0d cycles after the second record",
+                         group, first_word, second_word, delay);
+        fill_staged_rows(table_number, bank);
+
+        watch(group, row);
+        directed_record(table_number, row, first_word, 1'b0, first);
+        directed_record(table_number, row, second_word, 1'b1, second);
+        send_beat(first, '0, 0, beat);
+        send_beat(second, '0, 0, beat);
+        arm_pulse(group, beat, delay);
+        pulse_then_notices(12);
+        drain(4);
+
+        copies = watch_log.size();
+        if (copies < 1 || copies > 2) begin
+            fail($sformatf("%s: row %05h written %0d times, expected once or twice", what, row, copies));
+        end else if (written_entry(copies - 1, second_word) != entry_of(second)) begin
+            fail($sformatf("%s: last write of row %05h carries %h in word %0d, expected %h",
+                           what, row, written_entry(copies - 1, second_word), second_word, entry_of(second)));
+        end
+        check_case_written(first_index, what);
+        watch_group = -1;
+    endtask
+
+    // The sweep must see both outcomes, the merge ahead of the issue and behind it, or it
+    // never crossed the cycles in which the two meet.
+    task automatic sweep_issue_race(int first_word, int second_word);
+        int sweep_groups [2];
+        int copies;
+        sweep_groups[0] = 0;
+        sweep_groups[1] = groups / 2;
+        foreach (sweep_groups[i]) begin
+            string outcome = "";
+            bit merged = 1'b0;
+            bit reopened = 1'b0;
+            for (int delay = 0; delay < SWEEP_DELAYS; delay++) begin
+                issue_race(sweep_groups[i], first_word, second_word, delay, copies);
+                outcome = {outcome, $sformatf("%0d", copies)};
+                if (copies == 1) merged = 1'b1;
+                if (copies == 2) reopened = 1'b1;
+            end
+            $display("issue race, group %0d, words %0d then %0d: writes of the row for notice delays 0 to %0d: %s",
+                     sweep_groups[i], first_word, second_word, SWEEP_DELAYS - 1, outcome);
+            if (!merged || !reopened) begin
+                fail($sformatf("issue race, group %0d: the delay sweep never crossed the merge (writes %s)",
+                               sweep_groups[i], outcome));
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------ pending tag word bypass
+    task automatic tag_bypass(int group, int gap);
+        int table_number;
+        int bank;
+        int row;
+        int first_index;
+        logic [127:0] opener;
+        logic [127:0] slot0;
+        logic [127:0] slot1;
+        longint beat;
+        string what;
+
+        directed_start();
+        first_index = record_group.size();
+        find_route(group, 1, table_number, bank);
+        row = fresh_row(3, bank);
+        what = $sformatf("tag bypass, group %0d, gap %0d", group, gap);
+        fill_staged_rows(table_number, bank);
+
+        watch(group, row);
+        directed_record(table_number, row, 1, 1'b0, opener);
+        directed_record(table_number, row, 0, 1'b0, slot0);
+        directed_record(table_number, row, 1, 1'b1, slot1);
+        send_beat(opener, '0, 0, beat);
+        send_beat(slot0, slot1, gap, beat);
+        wait_sent();
+        tick(30);
+        set_bubbles(MODE_ON, 256, 0);
+        drain(4);
+
+        if (watch_log.size() != 1) begin
+            fail($sformatf("%s: open row %05h written %0d times, expected once", what, row, watch_log.size()));
+        end else if (watch_log[0].words != 4'b0011 || written_entry(0, 0) != entry_of(slot0)
+                     || written_entry(0, 1) != entry_of(slot1)) begin
+            fail($sformatf("%s: row %05h written with words %b, word 0 %h, word 1 %h, expected 0011, %h, %h",
+                           what, row, watch_log[0].words, written_entry(0, 0), written_entry(0, 1),
+                           entry_of(slot0), entry_of(slot1)));
+        end
+        check_case_written(first_index, what);
+        watch_group = -1;
+    endtask
+
+    // ------------------------------------------------------------ missed record racing the issue
+    task automatic missed_record_race(int group, int delay);
+        int first_table;
+        int second_table;
+        int bank;
+        int row;
+        int first_index;
+        longint last_cycle;
+        logic [127:0] first;
+        logic [127:0] second;
+        longint beat;
+        string what;
+
+        directed_start();
+        first_index = record_group.size();
+        find_pair(group, first_table, second_table, bank);
+        row = fresh_row(3, bank);
+        what = $sformatf("missed record, group %0d, tables %0d and %0d, notice %0d cycles after the second record",
+                         group, first_table, second_table, delay);
+        fill_staged_rows(first_table, bank);
+
+        watch(group, row);
+        directed_record(first_table, row, 0, 1'b0, first);
+        directed_record(second_table, row, 0, 1'b1, second);
+        send_beat(first, '0, 0, beat);
+        send_beat(second, '0, 0, beat);
+        arm_pulse(group, beat, delay);
+        pulse_then_notices(12);
+
+        last_cycle = record_cycle[record_of_entry[entry_of(second)]];
+        while (expected_cpl.size() != 0 && cycle <= last_cycle + 200) tick();
+        if (expected_cpl.size() != 0) begin
+            fail($sformatf("%s: batch not complete 200 cycles after its last record (cycle %0d), %0d writes of row %05h",
+                           what, last_cycle, watch_log.size(), row));
+            finish_run();
+        end
+        drain(4);
+
+        if (watch_log.size() != 2) begin
+            fail($sformatf("%s: row %05h written %0d times, expected twice", what, row, watch_log.size()));
+        end else if (written_entry(0, 0) != entry_of(first) || written_entry(1, 0) != entry_of(second)
+                     || watch_log[0].words != 4'b0001 || watch_log[1].words != 4'b0001) begin
+            fail($sformatf("%s: row %05h written with %h then %h, expected table %0d's %h then table %0d's %h",
+                           what, row, written_entry(0, 0), written_entry(1, 0),
+                           first_table, entry_of(first), second_table, entry_of(second)));
+        end
+        check_case_written(first_index, what);
+        watch_group = -1;
+    endtask
+
+    // ------------------------------------------------------------ staging order under a throttled table
+    task automatic staging_order(int group);
+        int first_table;
+        int second_table;
+        int bank;
+        int row;
+        int first_index;
+        longint emptied;
+        logic [127:0] emptying;
+        logic [127:0] first;
+        logic [127:0] second;
+        logic [127:0] third;
+        longint beat;
+        string what;
+
+        find_pair(group, first_table, second_table, bank);
+        what = $sformatf("staging order, group %0d, table %0d throttled, table %0d open", group, first_table, second_table);
+        set_budget(first_table, 32'h0001, 1);
+        set_budget(second_table, 32'h0100, 8);
+        tick(SETTLE_CYCLES + 20);
+        set_bubbles(MODE_ON, 256, 0);
+
+        // the throttled table's one token spent on another row
+        directed_start();
+        first_index = record_group.size();
+        row = fresh_row(5, bank);
+        watch(group, row);
+        directed_record(first_table, row, 2, 1'b1, emptying);
+        send_beat(emptying, '0, 0, beat);
+        drain(4);
+        emptied = watch_log.size() != 0 ? watch_log[0].cycle : cycle;
+
+        row = fresh_row(6, bank);
+        watch(group, row);
+        directed_record(first_table, row, 1, 1'b0, first);
+        directed_record(second_table, row, 0, 1'b0, second);
+        directed_record(second_table, row, 1, 1'b1, third);
+        send_beat(first, second, 0, beat);
+        send_beat(third, '0, 0, beat);
+        drain(4);
+
+        // B's two records may leave in one copy or two, since the issue can take B's row between them
+        if (watch_log.size() < 2 || watch_log.size() > 3) begin
+            fail($sformatf("%s: row %05h written %0d times, expected A's copy and then one or two of B's",
+                           what, row, watch_log.size()));
+        end else begin
+            logic [3:0] later_words = '0;
+            if (watch_log[0].words != 4'b0010 || written_entry(0, 1) != entry_of(first)) begin
+                fail($sformatf("%s: first write of row %05h has words %b and word 1 %h, expected 0010 and %h",
+                               what, row, watch_log[0].words, written_entry(0, 1), entry_of(first)));
+            end
+            for (int i = 1; i < watch_log.size(); i++) begin
+                if ((watch_log[i].words & 4'b1100) != 0
+                    || (watch_log[i].words[0] && written_entry(i, 0) != entry_of(second))
+                    || (watch_log[i].words[1] && written_entry(i, 1) != entry_of(third))) begin
+                    fail($sformatf("%s: write %0d of row %05h has words %b, %h, %h, expected table %0d's %h and %h",
+                                   what, i, row, watch_log[i].words, written_entry(i, 0), written_entry(i, 1),
+                                   second_table, entry_of(second), entry_of(third)));
+                end
+                later_words |= watch_log[i].words;
+            end
+            if (later_words != 4'b0011) begin
+                fail($sformatf("%s: table %0d's copies of row %05h carry words %b, expected 0011",
+                               what, second_table, row, later_words));
+            end
+            // one token of the throttled table takes 256 cycles once its last permit is used
+            if (watch_log[0].cycle < emptied + 200) begin
+                fail($sformatf("%s: row %05h written in cycle %0d, only %0d cycles after the throttled table's token was spent",
+                               what, row, watch_log[0].cycle, watch_log[0].cycle - emptied));
+            end
+        end
+        foreach (watch_log[i]) begin
+            $display("%s: write %0d of the row in cycle %0d with words %b, %0d cycles after the token was spent",
+                     what, i, watch_log[i].cycle, watch_log[i].words, watch_log[i].cycle - emptied);
+        end
+        check_case_written(first_index, what);
+        watch_group = -1;
+        set_budget(first_table, 32'h0100, 8);
+    endtask
+
+    // ------------------------------------------------------------ newer copy of a row behind an older one
+    // Both copies are of one table, whose empty bucket gains a token every 128 cycles.
+    task automatic newer_copy(input int group, input int table_number, input int bank, input int gap,
+                              output int copies);
+        int row;
+        int first_index;
+        logic [127:0] emptying;
+        logic [127:0] older;
+        logic [127:0] newer;
+        longint beat;
+        string what;
+
+        what = $sformatf("newer copy, group %0d, table %0d, second record %0d cycles after the first",
+                         group, table_number, gap);
+        directed_start();
+        first_index = record_group.size();
+        directed_record(table_number, fresh_row(7, bank), 3, 1'b1, emptying);
+        send_beat(emptying, '0, 0, beat);
+        drain(2);
+
+        row = fresh_row(8, bank);
+        watch(group, row);
+        directed_record(table_number, row, 0, 1'b0, older);
+        directed_record(table_number, row, 0, 1'b1, newer);
+        send_beat(older, '0, 0, beat);
+        send_beat(newer, '0, gap, beat);
+        drain(4);
+
+        copies = watch_log.size();
+        if (copies == 2) begin
+            if (written_entry(0, 0) != entry_of(older) || written_entry(1, 0) != entry_of(newer)) begin
+                fail($sformatf("%s: row %05h written with %h then %h, expected %h then %h", what, row,
+                               written_entry(0, 0), written_entry(1, 0), entry_of(older), entry_of(newer)));
+            end
+        end else if (copies == 1) begin
+            if (written_entry(0, 0) != entry_of(newer)) begin
+                fail($sformatf("%s: row %05h written once with %h, expected %h", what, row,
+                               written_entry(0, 0), entry_of(newer)));
+            end
+        end else begin
+            fail($sformatf("%s: row %05h written %0d times, expected once or twice", what, row, copies));
+        end
+        check_case_written(first_index, what);
+        watch_group = -1;
+    endtask
+
+    task automatic sweep_newer_copy(int group);
+        int table_number;
+        int bank;
+        int copies;
+        string outcome = "";
+        bit reopened = 1'b0;
+        find_route(group, 2, table_number, bank);
+        set_budget(table_number, 32'h0002, 1);
+        tick(SETTLE_CYCLES + 20);
+        set_bubbles(MODE_ON, 256, 0);
+        for (int gap = 0; gap <= 40; gap += (gap < 16 ? 1 : 8)) begin
+            newer_copy(group, table_number, bank, gap, copies);
+            outcome = {outcome, $sformatf("%0d", copies)};
+            if (copies == 2) reopened = 1'b1;
+        end
+        $display("newer copy, group %0d: writes of the row for gaps 0 to 16, 24, 32 and 40: %s", group, outcome);
+        if (!reopened) fail($sformatf("newer copy, group %0d: no gap staged the row twice (writes %s)", group, outcome));
+        set_budget(table_number, 32'h0100, 8);
+    endtask
+
+    task automatic merge_directed();
+        $display("cycle %0d: issue tag read racing a merge on the set", cycle);
+        sweep_issue_race(1, 0);
+        sweep_issue_race(1, 1);
+        sweep_issue_race(0, 1);
+
+        $display("cycle %0d: pending tag word bypassed within one beat", cycle);
+        for (int gap = 0; gap < 4; gap++) begin
+            tag_bypass(0, gap);
+            tag_bypass(groups - 1, gap);
+        end
+
+        $display("cycle %0d: missed record racing the issue", cycle);
+        for (int delay = 0; delay < SWEEP_DELAYS; delay++) begin
+            missed_record_race(0, delay);
+            missed_record_race(groups / 2, delay);
+        end
+
+        $display("cycle %0d: staging order with a throttled table", cycle);
+        staging_order(groups - 1);
+        staging_order(0);
+
+        $display("cycle %0d: newer copy of a row while both permits wait", cycle);
+        sweep_newer_copy(groups / 2);
+    endtask
+
+    // ------------------------------------------------------------ held permits and the window bound
+    task automatic held_permit_burst();
+        int table_number [MAX_GROUPS];
+        int bank [MAX_GROUPS];
+        int first_index;
+        longint settled_from;
+        longint beat;
+        logic [127:0] slot0;
+        logic [127:0] slot1;
+        string summary;
+
+        $display("cycle %0d: permits held while notices are withheld, then a notice in every cycle", cycle);
+        directed_start();
+        for (int g = 0; g < groups; g++) begin
+            table_number[g] = -1;
+            for (int skip = 0; table_number[g] < 0; skip++) begin
+                bit used = 1'b0;
+                find_route(g, skip, table_number[g], bank[g]);
+                for (int other = 0; other < g; other++) if (table_number[other] == table_number[g]) used = 1'b1;
+                if (used) table_number[g] = -1;
+            end
+        end
+        quiesce();
+        reg_write_task(ADDR_GLOBAL_DEPTH, 4);
+        reg_write_task(ADDR_GLOBAL_RATE, 32'h0010);
+        for (int g = 0; g < groups; g++) begin
+            reg_write_task(ADDR_TABLE_RATE + table_number[g], 32'h0100);
+            reg_write_task(ADDR_TABLE_DEPTH + table_number[g], 16);
+        end
+        settled_from = cycle;
+
+        set_bubbles(MODE_OFF, 0, 0);
+        first_index = record_group.size();
+        for (int turn = 0; turn < 6; turn++) begin
+            for (int g = 0; g < groups; g += 2) begin
+                int h = g + 1 < groups ? g + 1 : 0;
+                bit last = turn == 5 && g + 2 >= groups;
+                directed_record(table_number[g], fresh_row(10 + turn, bank[g]), turn % 4, 1'b0, slot0);
+                directed_record(table_number[h], fresh_row(20 + turn, bank[h]), turn % 4, last, slot1);
+                send_beat(slot0, slot1, 0, beat);
+            end
+        end
+        wait_sent();
+        while (cycle < settled_from + SETTLE_CYCLES + 20) tick();
+
+        burst_writes.delete();
+        burst_active = 1'b1;
+        set_bubbles(MODE_ON, 256, 0);
+        drain(4);
+        burst_active = 1'b0;
+
+        summary = "";
+        for (int window = 1; window <= 64; window++) begin
+            int bound = 4 + (16 * window + 255) / 256;
+            int worst = 0;
+            int worst_start = 0;
+            for (int start = 0; start + window <= burst_writes.size(); start++) begin
+                int sum = 0;
+                for (int i = start; i < start + window; i++) sum += burst_writes[i];
+                if (sum > worst) begin
+                    worst = sum;
+                    worst_start = start;
+                end
+            end
+            if (worst > bound) begin
+                fail($sformatf("held permits: %0d writes in %0d cycles from cycle %0d after the notices returned, bound %0d",
+                               worst, window, worst_start, bound));
+            end
+            if (window == 1 || window == 4 || window == 16 || window == 17 || window == 64) begin
+                summary = {summary, $sformatf(" %0d in %0d (bound %0d)", worst, window, bound)};
+            end
+        end
+        $display("held permits: %0d rows written over %0d cycles after the notices returned, at most%s",
+                 6 * groups, burst_writes.size(), summary);
+        check_case_written(first_index, "held permits");
+
+        quiesce();
+        reg_write_task(ADDR_GLOBAL_RATE, 32'h0400);
+        reg_write_task(ADDR_GLOBAL_DEPTH, 32'h20);
+    endtask
+
+    // ------------------------------------------------------------ a group that sees only markers
+    task automatic idle_group(int idle);
+        int first_index;
+        int other = (idle + 1) % groups;
+        int table_number [MAX_GROUPS];
+        int bank [MAX_GROUPS];
+        longint beat;
+        longint limit;
+        longint accepted;
+        longint stalled_since;
+        logic [127:0] slot [$];
+
+        $display("cycle %0d: group %0d sees only batch markers, then records again", cycle, idle);
+        directed_start();
+        first_index = record_group.size();
+        for (int g = 0; g < groups; g++) find_route(g, 3, table_number[g], bank[g]);
+
+        // batches with no record for the idle group, some right after its last row
+        for (int batch = 0; batch < 24; batch++) begin
+            logic [127:0] record;
+            slot.delete();
+            if (batch % 6 == 5) begin
+                directed_record(table_number[idle], fresh_row(batch, bank[idle]), batch % 4, 1'b0, record);
+                slot.push_back(record);
+            end
+            for (int g = 0; g < groups; g++) begin
+                if (g == idle) continue;
+                directed_record(table_number[g], fresh_row(batch, bank[g]), batch % 4, 1'b0, record);
+                slot.push_back(record);
+            end
+            slot[slot.size() - 1][126] = 1'b1;
+            if (slot.size() % 2 != 0) slot.push_back('0);
+            for (int i = 0; i < slot.size(); i += 2) send_beat(slot[i], slot[i + 1], i == 0 ? (batch * 5) % 23 : 0, beat);
+        end
+        wait_sent();
+        drain(4);
+
+        // batch ends back to back, two in a beat
+        for (int i = 0; i < 8; i++) begin
+            logic [127:0] first;
+            logic [127:0] second;
+            directed_record(table_number[other], fresh_row(40 + i, bank[other]), 0, 1'b1, first);
+            directed_record(table_number[other], fresh_row(50 + i, bank[other]), 1, 1'b1, second);
+            send_beat(first, second, 0, beat);
+        end
+        drain(4);
+        tick(40);
+
+        // records again, more than its input FIFO and reorder buffer hold while it gets no notice
+        set_bubbles(MODE_OFF, 0, 1 << idle);
+        for (int i = 0; i < 480; i += 2) begin
+            logic [127:0] first;
+            logic [127:0] second;
+            directed_record(table_number[idle], fresh_row(i, bank[idle]), i % 4, 1'b0, first);
+            directed_record(table_number[idle], fresh_row(i + 1, bank[idle]), (i + 1) % 4, (i + 2) % 120 == 0, second);
+            send_beat(first, second, 0, beat);
+        end
+        // the group holds far fewer than 480 records, so ingest must stop taking beats
+        limit = cycle + 4000;
+        accepted = beats_accepted;
+        stalled_since = cycle;
+        while (cycle < limit && cycle < stalled_since + 200) begin
+            tick();
+            if (beats_accepted != accepted) begin
+                accepted = beats_accepted;
+                stalled_since = cycle;
+            end
+        end
+        if (cycle < stalled_since + 200 || beat_queue.size() == 0 || in_ready) begin
+            fail($sformatf("group %0d without notices: ingest still takes beats with %0d of 240 left", idle, beat_queue.size()));
+        end
+        set_bubbles(MODE_ON, 256, 1 << idle);
+        limit = cycle + 4000;
+        while ((beat_queue.size() != 0 || presenting) && cycle < limit) tick();
+        if (beat_queue.size() != 0 || presenting) begin
+            fail($sformatf("group %0d: %0d beats still wait 4000 cycles after its notices returned", idle, beat_queue.size()));
+            finish_run();
+        end
+        drain(4);
+        check_case_written(first_index, $sformatf("group %0d after markers only", idle));
+    endtask
+
     // ============================================================ main
     initial begin
         void'($value$plusargs("test=%s", test_name));
@@ -1810,6 +2482,7 @@ module levuka_tue_tb;
             fill_seen[g] = 0;
             workload_table[g] = 0;
             workload_bank[g] = 0;
+            pulse_cycle[g] = -1;
         end
         for (int t = 0; t < TABLES; t++) begin
             shadow_rate[t] = 32'h100;
@@ -1843,6 +2516,13 @@ module levuka_tue_tb;
             "merge", "batches", "budget": begin
                 cycle_limit = 120000;
                 run_case(test_name);
+                model_loaded = 1'b0;
+                if (test_name == "merge") merge_directed();
+                if (test_name == "batches") begin
+                    idle_group(groups - 1);
+                    idle_group(0);
+                end
+                if (test_name == "budget") held_permit_burst();
                 close_run();
             end
             "registers": begin
