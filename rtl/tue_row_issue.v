@@ -38,6 +38,8 @@ module tue_row_issue #(
     output wire                 active
 );
 
+    integer k;
+
     reg  [1:0]           rows_pending;
     reg                  tag_read_done;
     reg  [SET_WIDTH-1:0] tag_read_set;
@@ -144,8 +146,14 @@ module tue_row_issue #(
                 grant_slot <= !grant_slot;
             end
 
-            if (issue_row_read) begin
-                slot_pending[4*fill +: 4] <= fill_remaining;
+            // Slot slices are written under a constant index. Yosys writes a
+            // part-select at a variable offset as a select at a negative
+            // offset, which Verilator reads as wholly out of range, so the
+            // write would be lost in a simulation of the Yosys netlist.
+            for (k = 0; k < 2; k = k + 1) begin
+                if (issue_row_read && fill == k[0]) begin
+                    slot_pending[4*k +: 4] <= fill_remaining;
+                end
             end
             if (issue_row_read & fill_last) begin
                 fill <= !fill;
@@ -155,8 +163,12 @@ module tue_row_issue #(
                 slot_ready[row_read_slot] <= 1'b1;
             end
 
+            for (k = 0; k < 2; k = k + 1) begin
+                if (tag_read_done && tail == k[0]) begin
+                    slot_pending[4*k +: 4] <= tag_read_data[3:0];
+                end
+            end
             if (tag_read_done) begin
-                slot_pending[4*tail +: 4] <= tag_read_data[3:0];
                 tail <= !tail;
             end
         end
@@ -164,16 +176,20 @@ module tue_row_issue #(
 
     // slot contents
     always @(posedge clk) begin
-        if (tag_read_done) begin
-            slot_words[4*tail +: 4] <= tag_read_data[3:0];
-            slot_row[18*tail +: 18] <= {tag_read_data[15:6], tag_read_set, tag_read_data[5:4]};
-            slot_table[5*tail +: 5] <= tag_read_data[TAG_WIDTH-1:TAG_WIDTH-5];
+        for (k = 0; k < 2; k = k + 1) begin
+            if (tag_read_done && tail == k[0]) begin
+                slot_words[4*k +: 4] <= tag_read_data[3:0];
+                slot_row[18*k +: 18] <= {tag_read_data[15:6], tag_read_set, tag_read_data[5:4]};
+                slot_table[5*k +: 5] <= tag_read_data[TAG_WIDTH-1:TAG_WIDTH-5];
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (row_read_done) begin
-            slot_data[256*row_read_slot+64*row_read_word +: 64] <= row_read_data;
+        for (k = 0; k < 8; k = k + 1) begin
+            if (row_read_done && {row_read_slot, row_read_word} == k[2:0]) begin
+                slot_data[64*k +: 64] <= row_read_data;
+            end
         end
     end
 
