@@ -68,7 +68,9 @@
       "+test=resets +seed=2",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=sweep +seed=1",
+      "+test=rates +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

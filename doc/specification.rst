@@ -252,7 +252,11 @@ verification relies on, is fixed by the rules below.
    address {set, w}, and the set number joins the tail of the age queue.
 3. A record on an open set whose tag matches (same table and row) writes its
    entry to {set, w}, replacing an earlier word there, and writes the tag word
-   back with word w's valid set.
+   back with word w's valid set. The one exception is the set at the head of
+   the age queue when its tag word is not held in the merge's tag register.
+   Such a record waits for the issue to take the set and then opens it anew by
+   rule 2, because a tag read there would hold the issue off. The row is then
+   written twice, in stream order, which rule 8 allows.
 4. A record on an open set with a different tag, or on a busy set, waits. The
    merge stalls in order until the set is closed, and the record then opens it
    by rule 2.

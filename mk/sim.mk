@@ -20,7 +20,9 @@ SIM_RUNS ?= test=workload \
             test=resets,seed=2 \
             test=random,seed=1 \
             test=random,seed=2 \
-            test=random,seed=3
+            test=random,seed=3 \
+            test=sweep,seed=1 \
+            test=rates,seed=1
 
 .PHONY: sim sim-build cases
 

@@ -467,6 +467,7 @@ module levuka_tue_tb;
     bit              bucket_change_open = 1'b0;
     bit              forbidden [TABLES];
     longint          group_writes [MAX_GROUPS];
+    int              row_writes [int];
 
     // writes of one watched port row, and all writes per cycle while a burst is logged
     typedef struct packed {
@@ -673,6 +674,7 @@ module levuka_tue_tb;
             if (g == watch_group && int'(row) == watch_row) begin
                 watch_log.push_back('{cycle, {enables[24], enables[16], enables[8], enables[0]}, data});
             end
+            row_writes[(g << 20) | int'(row)]++;
             if (row_table >= 0) begin
                 writes_by_bucket[row_table]++;
                 if (forbidden[row_table]) fail($sformatf("table %0d written while it has no budget", row_table));
@@ -2456,6 +2458,239 @@ module levuka_tue_tb;
         check_case_written(first_index, $sformatf("group %0d after markers only", idle));
     endtask
 
+    // ============================================================ run: sweep
+    function automatic int sweep_row(int high, int set, int bank);
+        return (high << 8) | ((set & 63) << 2) | (bank & 3);
+    endfunction
+
+    task automatic send_slots(ref logic [127:0] slots [$]);
+        longint beat;
+        if (slots.size() % 2 != 0) slots.push_back('0);
+        for (int i = 0; i < slots.size(); i += 2) send_beat(slots[i], slots[i + 1], 0, beat);
+        slots.delete();
+    endtask
+
+    // Two records on one new row in one beat, on every set of every group. The second
+    // record reaches the merge while the issue takes the set, so it must wait for the
+    // set to close and open it anew.
+    task automatic sweep_races();
+        int table_number [MAX_GROUPS];
+        int bank [MAX_GROUPS];
+        int first_index;
+        longint beat;
+        logic [127:0] first;
+        logic [127:0] second;
+
+        $display("cycle %0d: every set of every group, a second record while the issue takes the set", cycle);
+        directed_start();
+        first_index = record_group.size();
+        for (int g = 0; g < groups; g++) find_route(g, 0, table_number[g], bank[g]);
+        set_bubbles(MODE_ON, 256, 0);
+        for (int set = 0; set < 64; set++) begin
+            for (int g = 0; g < groups; g++) begin
+                int row = sweep_row('h102, set, bank[g]);
+                directed_record(table_number[g], row, 0, 1'b0, first);
+                directed_record(table_number[g], row, 1 + set % 3, g == groups - 1, second);
+                send_beat(first, second, 3, beat);
+            end
+        end
+        drain(4);
+        check_case_written(first_index, "set sweep under issue");
+    endtask
+
+    // With no notice both staged rows wait, so every later set stays open and not busy.
+    // A hit on such a set must merge into its row, and a miss must wait for the set to
+    // close, so each first row leaves in exactly one write that carries both words.
+    task automatic sweep_stalled();
+        int table_number [MAX_GROUPS];
+        int bank [MAX_GROUPS];
+        int first_index;
+        logic [127:0] slots [$];
+        logic [127:0] record;
+
+        $display("cycle %0d: every set of every group opened, hit and missed with no notice", cycle);
+        directed_start();
+        first_index = record_group.size();
+        for (int g = 0; g < groups; g++) find_route(g, 1, table_number[g], bank[g]);
+        row_writes.delete();
+        set_bubbles(MODE_OFF, 0, 0);
+
+        // sets 0 and 1 fill the staged rows, set 2 is the oldest in the age queue
+        for (int set = 0; set < 64; set++) begin
+            for (int g = 0; g < groups; g++) begin
+                directed_record(table_number[g], sweep_row('h100, set, bank[g]), 0, 1'b0, record);
+                slots.push_back(record);
+            end
+        end
+        send_slots(slots);
+        wait_sent();
+        tick(100);
+
+        // hits behind the oldest set
+        for (int set = 3; set < 64; set++) begin
+            for (int g = 0; g < groups; g++) begin
+                directed_record(table_number[g], sweep_row('h100, set, bank[g]), 1, 1'b0, record);
+                slots.push_back(record);
+            end
+        end
+        send_slots(slots);
+        wait_sent();
+        tick(300);
+
+        // misses on every set
+        for (int set = 0; set < 64; set++) begin
+            for (int g = 0; g < groups; g++) begin
+                directed_record(table_number[g], sweep_row('h101, set, bank[g]), 2, set == 63 && g == groups - 1, record);
+                slots.push_back(record);
+            end
+        end
+        send_slots(slots);
+        wait_sent();
+        tick(100);
+
+        set_bubbles(MODE_ON, 256, 0);
+        drain(4);
+        for (int g = 0; g < groups; g++) begin
+            for (int set = 0; set < 64; set++) begin
+                int key = (g << 20) | sweep_row('h100, set, bank[g]);
+                if (!row_writes.exists(key) || row_writes[key] != 1) begin
+                    fail($sformatf("stalled sweep, group %0d set %0d: row %05h written %0d times, expected once",
+                                   g, set, sweep_row('h100, set, bank[g]), row_writes.exists(key) ? row_writes[key] : 0));
+                end
+            end
+        end
+        check_case_written(first_index, "stalled set sweep");
+    endtask
+
+    // A row with nothing behind it in the stream is issued and written at once, since
+    // an open set keeps its group running. It never waits for a later record or marker.
+    task automatic sweep_lone_rows();
+        int table_number;
+        int bank;
+        int row;
+        int first_index;
+        longint beat;
+        longint deadline;
+        logic [127:0] record;
+
+        $display("cycle %0d: one record alone in each group, written before anything follows", cycle);
+        set_bubbles(MODE_ON, 256, 0);
+        for (int g = 0; g < groups; g++) begin
+            directed_start();
+            first_index = record_group.size();
+            find_route(g, 2, table_number, bank);
+            row = sweep_row('h103, 5 + g, bank);
+            watch(g, row);
+            directed_record(table_number, row, 3, 1'b0, record);
+            send_beat(record, '0, 0, beat);
+            wait_sent();
+            deadline = cycle + 64;
+            while (watch_log.size() == 0 && cycle < deadline) tick();
+            if (watch_log.size() == 0) fail($sformatf("group %0d: lone row %05h not written 64 cycles after its record", g, row));
+            directed_record(table_number, sweep_row('h104, 5 + g, bank), 0, 1'b1, record);
+            send_beat(record, '0, 0, beat);
+            drain(4);
+            check_case_written(first_index, "lone row");
+            watch_group = -1;
+        end
+    endtask
+
+    // ============================================================ run: rates
+    localparam int RATE_WINDOW = 1024;
+    localparam int RATE_DEPTH = 16;
+
+    // Binding rates below one token per cycle with varied low bits
+    function automatic int unsigned sweep_rate(int index);
+        case (index % 4)
+            0: return 32'h0040;
+            1: return 32'h00B4;
+            2: return 32'h0068;
+            default: return 32'h0094;
+        endcase
+    endfunction
+
+    // Table t on four groups, its rate binding. With rows waiting in every group the
+    // level gains the rate in each cycle and a whole token is granted at once, so over
+    // a long window the writes fall short of rate x W / 256 by at most the level and
+    // the eight permits the groups may hold. The depth leaves room for those permits,
+    // so the cap loses no refill.
+    task automatic rate_phase(int t, int pass);
+        int unsigned map = 0;
+        int unsigned rate = sweep_rate(t + pass);
+        int records;
+        int first_index;
+        longint base;
+        longint writes;
+        longint expected;
+        longint deadline;
+        logic [127:0] slots [$];
+        logic [127:0] record;
+
+        for (int b = 0; b < 4; b++) map |= ((t + b + 4 * pass) % groups) << (4 * b);
+        quiesce();
+        reg_write_task(ADDR_GROUP_MAP + t, map);
+        reg_write_task(ADDR_TABLE_RATE + t, rate);
+        reg_write_task(ADDR_TABLE_DEPTH + t, RATE_DEPTH);
+        tick(SETTLE_CYCLES);
+
+        directed_start();
+        first_index = record_group.size();
+        records = int'(longint'(rate) * (RATE_WINDOW + 400) / 256) + 48;
+        for (int i = 0; i < records; i++) begin
+            int turn = i / 4;
+            directed_record(t, sweep_row('h180 + turn / 64, turn, i % 4), turn % 4, i == records - 1, record);
+            slots.push_back(record);
+        end
+        send_slots(slots);
+
+        base = bucket_total[t];
+        deadline = cycle + 2000;
+        while (bucket_total[t] == base && cycle < deadline) tick();
+        tick(64);
+        base = bucket_total[t];
+        tick(RATE_WINDOW);
+        writes = bucket_total[t] - base;
+        expected = longint'(rate) * RATE_WINDOW / 256;
+        if (writes < expected - 12) begin
+            fail($sformatf("table %0d at rate %04h: %0d writes in %0d cycles with rows waiting, rate gives %0d",
+                           t, rate, writes, RATE_WINDOW, expected));
+        end
+        if (writes > RATE_DEPTH + (longint'(rate) * RATE_WINDOW + 255) / 256) begin
+            fail($sformatf("table %0d at rate %04h: %0d writes in %0d cycles, bound %0d",
+                           t, rate, writes, RATE_WINDOW, RATE_DEPTH + (longint'(rate) * RATE_WINDOW + 255) / 256));
+        end
+        if (t % 8 == 0) $display("table %0d, map %04h, rate %04h: %0d writes in %0d cycles, rate gives %0d",
+                                 t, map, rate, writes, RATE_WINDOW, expected);
+        drain(4);
+
+        // a depth of one still lets every row through, one permit at a time
+        set_budget(t, rate, 1);
+        directed_start();
+        for (int i = 0; i < 8; i++) begin
+            directed_record(t, sweep_row('h1C0, i, i % 4), i % 4, i == 7, record);
+            slots.push_back(record);
+        end
+        send_slots(slots);
+        deadline = cycle + 3000;
+        while ((expected_cpl.size() != 0 || beat_queue.size() != 0 || presenting) && cycle < deadline) tick();
+        if (expected_cpl.size() != 0) begin
+            fail($sformatf("table %0d at rate %04h and depth 1: rows still wait 3000 cycles later", t, rate));
+            finish_run();
+        end
+        check_case_written(first_index, $sformatf("rate sweep, table %0d", t));
+    endtask
+
+    task automatic run_rates();
+        $display("cycle %0d: every table at a binding rate on four groups, twice over all groups", cycle);
+        set_bubbles(MODE_ON, 256, 0);
+        cpl_mode = MODE_ON;
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int t = 0; t < TABLES; t++) rate_phase(pass == 0 ? t : TABLES - 1 - t, pass);
+        end
+        close_run();
+    endtask
+
+
     // ============================================================ main
     initial begin
         void'($value$plusargs("test=%s", test_name));
@@ -2524,6 +2759,17 @@ module levuka_tue_tb;
                 end
                 if (test_name == "budget") held_permit_burst();
                 close_run();
+            end
+            "sweep": begin
+                cycle_limit = 120000;
+                sweep_races();
+                sweep_stalled();
+                sweep_lone_rows();
+                close_run();
+            end
+            "rates": begin
+                cycle_limit = 600000;
+                run_rates();
             end
             "registers": begin
                 cycle_limit = 120000;
