@@ -73,3 +73,14 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sum
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/check_floorplan.tcl
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+.PHONY: picture
+
+# Generates doc/images/placement.png, which is committed
+picture: $(FLOW_DIR)/3_place.odb
+	echo "read_db $(FLOW_DIR)/3_place.odb; write_def $(FLOW_DIR)/3_place.def" | openroad -no_init -exit > $(FLOW_DIR)/logs/picture.log 2>&1
+	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=doc/images/placement.png klayout -zz -r flow/picture.py

@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------------
+# settings.tcl: flow settings shared by every stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+set platform        $::env(FLOW_HOME)/platforms/asap7
+set lib_dir         $platform/lib/NLDM
+set tech_lef        $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs       [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                          $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_masters    {fakeram_256x128 fakeram_256x64 fakeram7_64x21}
+set rc_script       $platform/setRC.tcl
+set site            asap7sc7p5t
+
+# Flops, clock gates and clock buffers are LVT and SLVT serves logic only,
+# so the SLVT sequential library is never read.
+proc cell_libs {corner} {
+    global lib_dir
+    set releases {INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120 SEQ 220123}
+    set libs {}
+    foreach vt {LVT SLVT} {
+        dict for {group release} $releases {
+            if {$group eq "SEQ" && $vt ne "LVT"} continue
+            set suffix [expr {$group eq "SEQ" ? "lib" : "lib.gz"}]
+            lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.$suffix
+        }
+    }
+    return $libs
+}
+
+# The macros have a typical view only, read at every corner.
+set macro_libs      {}
+set macro_lefs      {}
+foreach master $sram_masters {
+    lappend macro_libs $lib_dir/$master.lib
+    lappend macro_lefs $platform/lef/$master.lef
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+set top             levuka_tue
+set core_period     1176.5
+set func_sdc        constraints/func.sdc
+set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DHL* DLL*
+                     DFFASRHQN*}
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+set tie_high        {TIEHIx1_ASAP7_75t_L H}
+set tie_low         {TIELOx1_ASAP7_75t_L L}
+set pass_buffer     {BUFx2_ASAP7_75t_L A Y}
+set abc_driver      BUFx2_ASAP7_75t_L
+set abc_load        3.898
+set slvt_limit_pct  32.0
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set utilization     52.0
+set die_aspect      5.0
+set core_margin     2.16
+set min_core_height 90.0
+set sram_halo       2.0
+set tap_cell        TAPCELL_ASAP7_75t_L
+set tap_distance    25
+set row_min_width   14.0
+
+# Placed standard-cell area (scan flops, taps, port and repair buffers) over
+# the synthesized area, from the placed trial; sizes the outline until freeze.
+set placed_growth   1.14
+
+set pin_layer_ns    M5
+set pin_layer_we    M4
+set pin_pitch_ns    0.144
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width      0.018
+set rail_pitch      0.54
+set m5_width        0.12
+set m5_spacing      0.072
+set m5_pitch        5.4
+set m5_offset       0.3
+set m6_width        0.288
+set m6_spacing      0.096
+set m6_pitch        5.4
+set m6_offset       0.513
+set m8_width        1.6
+set m8_spacing      0.8
+set m8_pitch        21.6
+set m9_width        1.6
+set m9_spacing      0.8
+set m9_pitch        43.2
+set m9_offset       4.0
+set sram_m5_width   0.12
+set sram_m5_pitch   2.16
+set via_m5_m8_pitch 0.078
+set via_m8_m9_pitch 0.114
+set m8_m9_rc        {M8 8.4e-3 M9 8.9e-3}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density   0.62
+set min_signal      M2
+set max_signal      M7
+set min_clock       M4
+set max_clock       M7
+set supply_layers   {M8 M9}
