@@ -1125,7 +1125,7 @@ module levuka_tue_tb;
         port_ack_low_from = reg_cycle + 8;
     endfunction
 
-    // ============================================================ sequencer helpers
+    // ============================================================ sequencer tasks
     task automatic tick(int count = 1);
         repeat (count) @(posedge clk_core);
     endtask
