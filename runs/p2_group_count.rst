@@ -74,6 +74,10 @@ utilization, core height, SRAM count, orientation, north-edge placement,
 abutment, overlap, keep-outs, row taps, pin sides, north bank order, hub
 position, flow layers, supply pin layers and scan flip-flops.
 
+A rebuild from a clean clone of commit 74dc2a3 by ``.ci/run`` (8 threads, 23
+minutes for the whole CI test) gave the same placement figures to the last
+digit.
+
 5 Not checked
 =============
 

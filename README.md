@@ -19,8 +19,8 @@ south ingest pins.
 
 ## Targets and measured results
 
-Figures come from commit `FIGURE_COMMIT`; each names the run that made it
-(runs/index.rst). Nothing is signed off yet: only the function checks and the
+Figures come from commit `74dc2a3`, rebuilt from a clean clone by `.ci/run`
+with the same results; each names the run that made it (runs/index.rst). Nothing is signed off yet: only the function checks and the
 flow through placement have run.
 
 | Target (requirements) | Limit | Measured | Run |
@@ -35,7 +35,7 @@ flow through placement have run.
 | Utilization | 52% | 52.41% placed, before the tree | P2 |
 | Aspect ratio | 5:1, long edges north and south | 486.00 x 97.20 um, 5.000 | P2 |
 | SLVT share | at most 32% of cells | 15.7% placed | P2 |
-| Port budgets | north 530/470 ps, south 640/590 ps, west 4.0 ns | constrained; judged by `signoff run --early` | P2 |
+| Port budgets | north 530/470 ps, south 640/590 ps, west 4.0 ns | `signoff run --early` on the placed database: sdc, constrained, exceptions and taps pass | P2 |
 | Layers | signals M1 to M7, supply M8 and M9 | set in the flow; not routed yet | open |
 | Static IR drop | 2% a rail | not run yet | open |
 | Late kit update (ECO) | same targets, no banned cell | not started | open |
