@@ -30,10 +30,10 @@ port on its own clock enters at the west end.
 
 The size is set by the parameter ``NUM_GROUPS`` (G). Each bank group holds
 three SRAMs and adds 0.25 entries per cycle to the drain rate, so the block
-holds 3G SRAMs and drains 0.25G entries per cycle. G is 6 at first and can be
-5 or 7 after the first placed trial (section 11.1). Group 0 is the westmost
-group, and every group vector is packed with group 0 in its low bits. No RTL
-or script assumes G = 6.
+holds 3G SRAMs and drains 0.25G entries per cycle. G is 5, chosen from the
+first placed trial (section 11.1), so the block holds 15 SRAMs. Group 0 is the
+westmost group, and every group vector is packed with group 0 in its low
+bits. No RTL or script assumes a particular G.
 
 Synthesis keeps the module hierarchy, so registers of different groups are
 never merged and names stay readable. Placement, clock tree and routing are
@@ -43,21 +43,21 @@ between levels.
 1.2 Units
 ---------
 
-The units and their estimated sizes at G = 6 are listed below. The first
-synthesis replaces the estimates.
+The units and their sizes at G = 5 are listed below. The cell counts are
+those of the synthesized netlist, before scan and placement buffers.
 
-==============  ==========================================================  ==========
-Unit            Contents                                                         Cells
-==============  ==========================================================  ==========
-ingest          4-entry beat FIFO, sequence check, group lookup, markers         3,000
-binning         distribution pipeline east and west, credits per group          4,000
-bank group      input FIFO, reorder buffer, row merge, issue, staged rows,  6,000 each
+==============  ==========================================================  ===========
+Unit            Contents                                                          Cells
+==============  ==========================================================  ===========
+ingest          4-entry beat FIFO, sequence check, markers                        6,591
+binning         group lookup, distribution pipeline east and west, credits       7,783
+bank group      input FIFO, reorder buffer, row merge, issue, staged rows,  10,231 each
                 port registers, clock gate
-governor        32 table buckets, one global bucket, permit queues               3,500
-completion      batch barrier, in-flight batch table, completion register        1,000
-registers       clk_reg port, request crossing, register bank                    2,500
-total, G = 6                                                                    50,000
-==============  ==========================================================  ==========
+governor        32 table buckets, one global bucket, permit queues               12,272
+completion      batch barrier, in-flight batch table, completion register         1,535
+registers       clk_reg port, request crossing, register bank                     7,300
+total           G = 5, including buffers and ties between units                  86,753
+==============  ==========================================================  ===========
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper module
 (``tue_sram_256x128``, ``tue_sram_256x64``, ``tue_sram_64x21``,
@@ -644,22 +644,25 @@ G    SRAM area (um^2)    Core (um)         Least cell area (um^2)
 ===  ==================  ================  =========================
 
 G is chosen as the value from 5 to 7 whose placed cell count comes nearest
-50,000 among those whose outline meets the height. At G = 6, the synthesis
-estimate of 8,000 um^2 plus 875 um^2 for the scan swap gives an unrounded core
-height of 90.0 um, which rounds to 90.72 um and meets it. At G = 5, with about
-44,000 cells, the core falls below 90 um.
+50,000 among those whose outline meets the height. The first placed trial at
+G = 6 had 99,234 placed cells, about twice the estimate, so G = 5 comes
+nearest. Its cell area sizes the core at 92.88 um, which meets the height. The
+outline is sized from the synthesized cell area times the growth to placement
+measured in that trial (1.14), and the height is rounded to a multiple of
+2.16 um, where the row height and the SRAM pin pitch line up.
 
 The figures that depend on synthesis and placement are listed below.
 
 =========================================  ===========================================
 Figure                                     Value
 =========================================  ===========================================
-NUM_GROUPS (G)                             to be set from the first placed trial
-placed cells (with taps)                   to be set from the first placed trial
-standard-cell area                         to be set from the first placed trial
-core and die size                          to be set from the first placed trial
-group slice and hub widths                 to be set from the first placed trial
-utilization after routing                  to be set from the first placed trial
+NUM_GROUPS (G)                             5
+placed cells (without taps)                87,336
+standard-cell area (without taps)          12,434 um^2
+core                                       481.68 x 92.88 um
+die                                        486.00 x 97.20 um
+utilization after placement                52.41 %
+utilization after routing                  not routed yet
 =========================================  ===========================================
 
 11.2 Group slices
@@ -752,7 +755,7 @@ fakeram7_64x21     1 mW
 one group          7.5 mW
 =================  ==================
 
-At G = 6 the SRAMs draw 45 mW, 64 mA at 0.7 V. The strap pitch is the widest
+At G = 5 the SRAMs draw 37.5 mW, 54 mA at 0.7 V. The strap pitch is the widest
 that keeps the drop within the limit.
 
 =================

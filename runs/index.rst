@@ -36,7 +36,7 @@ run reaches global and detailed routing.
      - n/a
      - n/a
      - 14,194
-     - :doc:`p1_first_trial`
+     - p1_first_trial.rst
    * - P2
      - 5
      - placement
@@ -47,4 +47,4 @@ run reaches global and detailed routing.
      - n/a
      - n/a
      - 12,434
-     - :doc:`p2_group_count`
+     - p2_group_count.rst
