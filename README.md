@@ -47,12 +47,13 @@ Closed:
 - Reference model (model/), Rumur protocol models (`make model`).
 - Full-size RTL of every unit, with wrappers for SRAMs, clock gates and
   synchronizers.
-- Self-checking testbench, ten runs, all passing on the RTL (`make sim`,
-  `signoff run ... --only bench`).
+- Self-checking testbench, twelve runs, all passing on the RTL (`make sim`,
+  `signoff run ... --only bench`); sign-off mutant bars met (27 of 30 and 17
+  of 20, survivors explained in doc/verification.rst).
 - Constraints for the func and shift modes; synthesis, floorplan, power grid,
   scan flip-flop swap and placement, with timing met at placement.
 
-Open (listed in signoff/pending where the sign-off command checks it):
+Open (not run yet, so signoff/pending holds no row):
 - Scan stitching, clock tree, routing, GDS and a full `signoff run`.
 - Coverage (runs from RTL freeze on) and gate-level simulation.
 - The project's own sign-off scripts (scan shift simulation, four-state
