@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk: synthesis to placement, rerun on changed content
+# flow.mk: synthesis to global route, rerun on changed content
 # ----------------------------------------------------------------------------
 
 BUILD    ?= build
@@ -13,12 +13,14 @@ FLOW_ENV    := BUILD=$(BUILD) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)"
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 FLOW_SDC    := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn place check-floorplan flow-always
+.PHONY: synth floorplan pdn place cts groute check-floorplan flow-always
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn:       $(FLOW_DIR)/2_pdn.odb
 place:     $(FLOW_DIR)/3_place.odb
+cts:       $(FLOW_DIR)/4_cts.odb
+groute:    $(FLOW_DIR)/5_groute.odb
 
 # ============================================================================
 # Content stamps
@@ -51,6 +53,12 @@ $(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/2_floorplan.odb flow-always
 $(FLOW_DIR)/place.sum: $(FLOW_DIR)/2_pdn.odb flow-always
 	$(call stamp,$< flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/3_place.odb flow-always
+	$(call stamp,$< flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+
+$(FLOW_DIR)/groute.sum: $(FLOW_DIR)/4_cts.odb flow-always
+	$(call stamp,$< flow/groute.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+
 # ============================================================================
 # Stages
 # ============================================================================
@@ -66,6 +74,12 @@ $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/pdn.sum
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sum
 	$(call stage,place,openroad -exit -no_init -threads $(THREADS) flow/place.tcl)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sum
+	$(call stage,cts,openroad -exit -no_init -threads $(THREADS) flow/cts.tcl)
+
+$(FLOW_DIR)/5_groute.odb: $(FLOW_DIR)/groute.sum
+	$(call stage,groute,openroad -exit -no_init -threads $(THREADS) flow/groute.tcl)
 
 # ============================================================================
 # Floorplan targets

@@ -48,3 +48,14 @@ run reaches global and detailed routing.
      - n/a
      - 12,434
      - p2_group_count.rst
+   * - P3
+     - 5
+     - global route
+     - 93,362
+     - +15.7
+     - 0
+     - +5.2
+     - 0
+     - n/a
+     - 13,163
+     - p3_clock_tree.rst

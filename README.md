@@ -19,14 +19,18 @@ south ingest pins.
 
 ## Targets and measured results
 
-Figures come from commit `74dc2a3`, rebuilt from a clean clone by `.ci/run`
-with the same results; each names the run that made it (runs/index.rst). Nothing is signed off yet: only the function checks and the
+Figures of runs P1 and P2 come from commit `74dc2a3`, rebuilt from a clean
+clone by `.ci/run` with the same results. Run P3 ran the clock-tree and
+global-route stages of commit `P3_COMMIT` on that placement. Each figure names
+the run that made it (runs/index.rst). Nothing is signed off yet: only the function checks and the
 flow through placement have run.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock clk_core | 850 MHz at SS, 0.63 V, 100 C | setup WNS +64.8 ps at placement, before the tree | P2 |
-| Hold at FF | no violation | -12.8 ps before the tree (hold repair not run yet) | P2 |
+| Clock clk_core | 850 MHz at SS, 0.63 V, 100 C | setup WNS +15.7 ps after clock tree and global route (estimated parasitics) | P3 |
+| Hold at FF | no violation | +5.2 ps after global route | P3 |
+| Port registers | within 5% of the period (59 ps) of the mean arrival | -21.2 to +27.2 ps at SS, -13.8 to +25.0 ps at FF | P3 |
+| Clock slew | 60 ps at clock pins | 86 ps at clock-gate pins, 113 ps inside the tree at SS (missed) | P3 |
 | Drain, batch spread evenly | at least 1.5 entries a cycle at G = 6 (250 per kcycle and group) | 1,666 per kcycle at G = 5 (333 per group) | bench `+test=workload` |
 | Bubble fill, every group | one offered bubble every 4 cycles | checked in every workload run, farthest groups included | bench `+test=workload`, `+test=merge` |
 | Notice to row write | at most 6 cycles | 3 cycles, fixed | bench, every run |
@@ -36,7 +40,7 @@ flow through placement have run.
 | Aspect ratio | 5:1, long edges north and south | 486.00 x 97.20 um, 5.000 | P2 |
 | SLVT share | at most 32% of cells | 15.7% placed | P2 |
 | Port budgets | north 530/470 ps, south 640/590 ps, west 4.0 ns | `signoff run --early` on the placed database: sdc, constrained, exceptions and taps pass | P2 |
-| Layers | signals M1 to M7, supply M8 and M9 | set in the flow; not routed yet | open |
+| Layers | signals M1 to M7, supply M8 and M9 | global route on M2 to M7 with no overflow; detailed route not run | P3 |
 | Static IR drop | 2% a rail | not run yet | open |
 | Late kit update (ECO) | same targets, no banned cell | not started | open |
 
@@ -51,10 +55,12 @@ Closed:
   `signoff run ... --only bench`); sign-off mutant bars met (27 of 30 and 17
   of 20, survivors explained in doc/verification.rst).
 - Constraints for the func and shift modes; synthesis, floorplan, power grid,
-  scan flip-flop swap and placement, with timing met at placement.
+  scan flip-flop swap and placement, with timing met at placement; clock tree
+  and global route with setup and hold met and no overflow (run P3).
 
 Open (not run yet, so signoff/pending holds no row):
-- Scan stitching, clock tree, routing, GDS and a full `signoff run`.
+- Clock slew over the 60 ps limit after the tree (run P3).
+- Scan stitching, detailed routing, GDS and a full `signoff run`.
 - Coverage (runs from RTL freeze on) and gate-level simulation.
 - The project's own sign-off scripts (scan shift simulation, four-state
   simulation, north-edge pin order file).
