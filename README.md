@@ -21,7 +21,7 @@ south ingest pins.
 
 Figures of runs P1 and P2 come from commit `74dc2a3`, rebuilt from a clean
 clone by `.ci/run` with the same results. Run P3 ran the clock-tree and
-global-route stages of commit `P3_COMMIT` on that placement. Each figure names
+global-route stages of commit `88a593a` on that placement. Each figure names
 the run that made it (runs/index.rst). Nothing is signed off yet: only the function checks and the
 flow through placement have run.
 
