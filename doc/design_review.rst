@@ -10,10 +10,10 @@ Levuka-TUE design review
 1 Architecture review
 ======================
 
-The architecture was reviewed before design work by readers who had only the
-requirements and the architecture. They worked concrete cases through it and
-reported only faults they could show. Each finding below was checked, and the
-specification was changed as stated. Sections named in the fix column are
+The architecture was reviewed once before design work, in three independent
+reads that had only the requirements and the architecture. Each read worked
+concrete cases through it and reported only faults it could show. The
+specification was changed as stated for each finding below. Sections named in the fix column are
 those of the Levuka-TUE specification. The findings are listed below.
 
 .. list-table::
