@@ -24,7 +24,7 @@ SIM_RUNS ?= test=workload \
             test=sweep,seed=1 \
             test=rates,seed=1
 
-.PHONY: sim sim-build cases
+.PHONY: sim sim-long sim-build cases
 
 sim-build: $(SIM_BINARY)
 
@@ -54,6 +54,11 @@ sim: $(SIM_BINARY)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The batch count's saturation at 2^20 - 1 records: half a million cycles,
+# on the RTL only
+sim-long: $(SIM_BINARY)
+	@$(MAKE) --no-print-directory sim SIM_RUNS="test=batches,seed=1,saturation"
 
 # Directed cases and their expected results, from the reference model
 cases:

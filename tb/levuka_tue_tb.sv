@@ -49,6 +49,7 @@ module levuka_tue_tb;
     localparam int SOURCE_QUEUE = 0;
     localparam int SOURCE_RANDOM = 1;
     localparam int SOURCE_WORKLOAD = 2;
+    localparam int SOURCE_DROPPED = 3;
 
     localparam int WORKLOAD_RECORDS = 18000;
     localparam int WORKLOAD_WINDOW = 8000;
@@ -454,6 +455,13 @@ module levuka_tue_tb;
     int              traffic_end_odds = 30;
     int              traffic_gap_odds = 4;
 
+    // one long batch to a disabled table
+    localparam int SATURATION_RECORDS = (1 << 20) + 2;
+    localparam int SATURATION_SALT = 'h5A;
+    int              dropped_table = 11;
+    int              dropped_index = 0;
+    int unsigned     dropped_sequence = 0;
+
     // workload
     int              workload_table [MAX_GROUPS];
     int              workload_bank [MAX_GROUPS];
@@ -502,6 +510,11 @@ module levuka_tue_tb;
         int row = ((turn / 64) << 8) | ((turn % 64) << 2) | workload_bank[group];
         return make_record(mix_entry(WORKLOAD_SALT, index), turn % 4, row, workload_table[group],
                            index, index == WORKLOAD_RECORDS - 1, 1'b1, 0);
+    endfunction
+
+    function automatic logic [127:0] dropped_record(int index);
+        return make_record(mix_entry(SATURATION_SALT, index), index % 4, index % 'h40000, dropped_table,
+                           dropped_sequence + index, index == SATURATION_RECORDS - 1, 1'b1, 0);
     endfunction
 
     function automatic void workload_setup();
@@ -567,6 +580,11 @@ module levuka_tue_tb;
                 beat_queue.push_back({workload_record(workload_index + 1), workload_record(workload_index)});
                 gap_queue.push_back(0);
                 workload_index += 2;
+            end else if (source == SOURCE_DROPPED) begin
+                if (dropped_index >= SATURATION_RECORDS) return;
+                beat_queue.push_back({dropped_record(dropped_index + 1), dropped_record(dropped_index)});
+                gap_queue.push_back(0);
+                dropped_index += 2;
             end else if (source == SOURCE_RANDOM) begin
                 if (traffic_left <= 0) return;
                 gap = 0;
@@ -2296,6 +2314,22 @@ module levuka_tue_tb;
     endtask
 
     // ------------------------------------------------------------ held permits and the window bound
+    // A table of its own for every group
+    task automatic own_tables(output int table_number [MAX_GROUPS], output int bank [MAX_GROUPS]);
+        for (int g = 0; g < MAX_GROUPS; g++) begin
+            table_number[g] = -1;
+            bank[g] = 0;
+        end
+        for (int g = 0; g < groups; g++) begin
+            for (int skip = 0; table_number[g] < 0; skip++) begin
+                bit used = 1'b0;
+                find_route(g, skip, table_number[g], bank[g]);
+                for (int other = 0; other < g; other++) if (table_number[other] == table_number[g]) used = 1'b1;
+                if (used) table_number[g] = -1;
+            end
+        end
+    endtask
+
     task automatic held_permit_burst();
         int table_number [MAX_GROUPS];
         int bank [MAX_GROUPS];
@@ -2308,15 +2342,7 @@ module levuka_tue_tb;
 
         $display("cycle %0d: permits held while notices are withheld, then a notice in every cycle", cycle);
         directed_start();
-        for (int g = 0; g < groups; g++) begin
-            table_number[g] = -1;
-            for (int skip = 0; table_number[g] < 0; skip++) begin
-                bit used = 1'b0;
-                find_route(g, skip, table_number[g], bank[g]);
-                for (int other = 0; other < g; other++) if (table_number[other] == table_number[g]) used = 1'b1;
-                if (used) table_number[g] = -1;
-            end
-        end
+        own_tables(table_number, bank);
         quiesce();
         reg_write_task(ADDR_GLOBAL_DEPTH, 4);
         reg_write_task(ADDR_GLOBAL_RATE, 32'h0010);
@@ -2374,6 +2400,263 @@ module levuka_tue_tb;
         quiesce();
         reg_write_task(ADDR_GLOBAL_RATE, 32'h0400);
         reg_write_task(ADDR_GLOBAL_DEPTH, 32'h20);
+    endtask
+
+    // ------------------------------------------------------------ depth lowered under held permits
+    localparam int HELD_ROWS = 20;
+    localparam int HELD_STOP = 200;
+    localparam int HELD_SPAN = 512;
+    localparam int HELD_RATE = 'h20;
+
+    // Writes of a bucket in cycles first to last, both included, within the last 1024 cycles
+    function automatic longint bucket_writes(int bucket, longint first, longint last);
+        return bucket_history[bucket][last % HISTORY] - bucket_history[bucket][(first - 1) % HISTORY];
+    endfunction
+
+    function automatic longint token_share(int unsigned rate, longint window);
+        return (longint'(rate) * window + 255) / 256;
+    endfunction
+
+    // Every group holds two permits with no notice, then the depth of the global bucket, or of
+    // one table on four groups, drops to low_depth below those permits and rises again. The
+    // level is clamped to zero while the permits outnumber the depth, so from the notices'
+    // return the writes stay within the held permits plus the refill at the rate. From the
+    // rise the writes stay within the lowered depth plus the refill. Rows still wait 300
+    // cycles after the rise, where the bench's own window bound takes over.
+    task automatic depth_under_permits(bit table_case, int unsigned low_depth);
+        int table_number [MAX_GROUPS];
+        int bank [MAX_GROUPS];
+        int row [MAX_GROUPS][HELD_ROWS];
+        bit carries [MAX_GROUPS];
+        int slowed = -1;
+        int bucket;
+        int address;
+        int unsigned depth;
+        int held = 0;
+        longint waiting;
+        int first_index;
+        int row_base [MAX_GROUPS][2];
+        longint write_base [MAX_GROUPS];
+        longint bucket_base;
+        longint reopened;
+        longint restored;
+        longint settled_from;
+        longint settled_base;
+        longint last;
+        longint deadline;
+        longint writes;
+        logic [127:0] slots [$];
+        logic [127:0] record;
+        string what;
+
+        directed_start();
+        first_index = record_group.size();
+        own_tables(table_number, bank);
+        for (int g = 0; g < MAX_GROUPS; g++) carries[g] = g < groups && !table_case;
+
+        // one table whose four banks reach four groups
+        if (table_case) begin
+            for (int t = 0; t < TABLES && slowed < 0; t++) begin
+                bit distinct = 1'b1;
+                for (int b = 0; b < 4; b++) begin
+                    if (route(t, b) < 0) distinct = 1'b0;
+                    for (int other = 0; other < b; other++) if (route(t, b) == route(t, other)) distinct = 1'b0;
+                end
+                if (distinct) slowed = t;
+            end
+            if (slowed < 0) begin
+                fail("no table reaches four groups");
+                finish_run();
+            end
+            for (int b = 0; b < 4; b++) begin
+                table_number[route(slowed, b)] = slowed;
+                bank[route(slowed, b)] = b;
+                carries[route(slowed, b)] = 1'b1;
+            end
+        end
+        for (int g = 0; g < groups; g++) held += carries[g] ? 2 : 0;
+
+        // budgets, then full buckets
+        quiesce();
+        if (table_case) begin
+            bucket = slowed;
+            address = ADDR_TABLE_DEPTH + slowed;
+            depth = 16;
+            reg_write_task(ADDR_GLOBAL_RATE, 32'h0400);
+            reg_write_task(ADDR_GLOBAL_DEPTH, 32'h20);
+            for (int g = 0; g < groups; g++) begin
+                if (carries[g]) continue;
+                reg_write_task(ADDR_TABLE_RATE + table_number[g], 32'h0100);
+                reg_write_task(ADDR_TABLE_DEPTH + table_number[g], 16);
+            end
+            reg_write_task(ADDR_TABLE_RATE + slowed, HELD_RATE);
+            reg_write_task(ADDR_TABLE_DEPTH + slowed, depth);
+            what = $sformatf("table %0d depth %0d lowered to %0d under %0d held permits", slowed, depth, low_depth, held);
+        end else begin
+            bucket = GLOBAL_BUCKET;
+            address = ADDR_GLOBAL_DEPTH;
+            depth = 32;
+            for (int g = 0; g < groups; g++) begin
+                reg_write_task(ADDR_TABLE_RATE + table_number[g], 32'h0100);
+                reg_write_task(ADDR_TABLE_DEPTH + table_number[g], 16);
+            end
+            reg_write_task(ADDR_GLOBAL_RATE, HELD_RATE);
+            reg_write_task(ADDR_GLOBAL_DEPTH, depth);
+            what = $sformatf("global depth %0d lowered to %0d under %0d held permits", depth, low_depth, held);
+        end
+        $display("cycle %0d: %s", cycle, what);
+        set_bubbles(MODE_OFF, 0, 0);
+        tick(SETTLE_CYCLES + 20);
+
+        // rows of every group, the first two staged with their permits
+        for (int i = 0; i < HELD_ROWS; i++) begin
+            for (int g = 0; g < groups; g++) begin
+                row[g][i] = fresh_row(30 + i, bank[g]);
+                directed_record(table_number[g], row[g][i], i % 4, i == HELD_ROWS - 1 && g == groups - 1, record);
+                slots.push_back(record);
+            end
+        end
+        send_slots(slots);
+        wait_sent();
+        tick(60);
+
+        for (int g = 0; g < groups; g++) begin
+            write_base[g] = group_writes[g];
+            for (int i = 0; i < 2; i++) begin
+                int key = (g << 20) | row[g][i];
+                row_base[g][i] = row_writes.exists(key) ? row_writes[key] : 0;
+            end
+        end
+        reg_write_task(address, low_depth);
+        bucket_base = bucket_total[bucket];
+        set_bubbles(MODE_ON, 256, 0);
+        reopened = cycle - 1;
+
+        // rows that hold their permits leave at the first notices
+        tick(8);
+        for (int g = 0; g < groups; g++) begin
+            if (!carries[g]) continue;
+            for (int i = 0; i < 2; i++) begin
+                int key = (g << 20) | row[g][i];
+                int count = row_writes.exists(key) ? row_writes[key] : 0;
+                if (count != row_base[g][i] + 1) begin
+                    fail($sformatf("%s: group %0d wrote its staged row %05h %0d times in 8 cycles of notices, expected once",
+                                   what, g, row[g][i], count - row_base[g][i]));
+                end
+            end
+        end
+
+        // while lowered
+        while (cycle < reopened + HELD_STOP + 2) tick();
+        last = reopened + HELD_STOP - 1;
+        writes = bucket_total[bucket] - bucket_base;
+        if (low_depth == 0) begin
+            if (writes != held) begin
+                fail($sformatf("%s: %0d writes in %0d cycles at depth 0, the held permits allow exactly %0d",
+                               what, writes, HELD_STOP, held));
+            end
+            for (int g = 0; g < groups; g++) begin
+                if (carries[g] && group_writes[g] - write_base[g] != 2) begin
+                    fail($sformatf("%s: group %0d wrote %0d rows at depth 0, expected its 2 granted rows",
+                                   what, g, group_writes[g] - write_base[g]));
+                end
+            end
+        end else begin
+            for (longint c = reopened; c <= last; c++) begin
+                longint sum = bucket_writes(bucket, reopened, c);
+                if (sum > held + token_share(HELD_RATE, c - reopened + 1)) begin
+                    fail($sformatf("%s: %0d writes in the first %0d cycles of notices, bound %0d (held permits and refill from zero)",
+                                   what, sum, c - reopened + 1, held + token_share(HELD_RATE, c - reopened + 1)));
+                    break;
+                end
+            end
+            if (writes <= held) begin
+                fail($sformatf("%s: no row beyond the held permits written in %0d cycles at depth %0d",
+                               what, HELD_STOP, low_depth));
+            end
+        end
+        for (int g = 0; g < groups; g++) begin
+            if (!carries[g] && group_writes[g] - write_base[g] != HELD_ROWS) begin
+                fail($sformatf("%s: group %0d of table %0d wrote %0d of its %0d rows while table %0d was lowered",
+                               what, g, table_number[g], group_writes[g] - write_base[g], HELD_ROWS, slowed));
+            end
+        end
+        $display("%s: %0d writes in %0d cycles of notices at depth %0d", what, writes, HELD_STOP, low_depth);
+
+        // raised again
+        waiting = held / 2 * HELD_ROWS - (bucket_total[bucket] - bucket_base);
+        reg_write_task(address, depth);
+        restored = command_raise_cycle;
+        settled_from = bound_valid_from;
+        bucket_base = bucket_total[bucket];
+        while (cycle < restored + HELD_SPAN + 2) tick();
+        last = restored + HELD_SPAN - 1;
+        for (longint c = restored; c <= last; c++) begin
+            longint sum = bucket_writes(bucket, restored, c);
+            if (sum > low_depth + token_share(HELD_RATE, c - restored + 1)) begin
+                fail($sformatf("%s: %0d writes in %0d cycles from the depth's rise, bound %0d (lowered depth and refill)",
+                               what, sum, c - restored + 1, low_depth + token_share(HELD_RATE, c - restored + 1)));
+                break;
+            end
+        end
+        writes = bucket_total[bucket] - bucket_base;
+        if (writes == 0 && waiting > 0) begin
+            fail($sformatf("%s: %0d rows waited at the depth's rise, and none was written in the next %0d cycles",
+                           what, waiting, HELD_SPAN));
+        end
+
+        // every row left, and the window bound saw rows after the settling time
+        settled_base = bucket_history[bucket][(settled_from - 1) % HISTORY];
+        deadline = cycle + 2000;
+        while (expected_cpl.size() != 0 && cycle < deadline) tick();
+        if (expected_cpl.size() != 0) begin
+            fail($sformatf("%s: batch not complete 2000 cycles after the depth rose", what));
+            finish_run();
+        end
+        drain(4);
+        check_case_written(first_index, what);
+        if (bucket_total[bucket] == settled_base) begin
+            fail($sformatf("%s: no write after cycle %0d, so the window bound at depth %0d went unchecked",
+                           what, settled_from, depth));
+        end
+        $display("%s: %0d writes in %0d cycles after the depth rose, %0d under the window bound, all rows written",
+                 what, writes, HELD_SPAN, bucket_total[bucket] - settled_base);
+
+        // budgets back to their reset values
+        quiesce();
+        reg_write_task(ADDR_GLOBAL_RATE, 32'h0400);
+        reg_write_task(ADDR_GLOBAL_DEPTH, 32'h20);
+        for (int g = 0; g < groups; g++) begin
+            reg_write_task(ADDR_TABLE_RATE + table_number[g], 32'h0100);
+            reg_write_task(ADDR_TABLE_DEPTH + table_number[g], 8);
+        end
+    endtask
+
+    // ------------------------------------------------------------ record count saturation
+    // One batch of 2^20 + 2 records, every one dropped at ingest, so the groups stay idle
+    // while its count passes 2^20 - 1.
+    task automatic count_saturation();
+        longint start;
+        directed_start();
+        quiesce();
+        reg_write_task(ADDR_TABLE_ENABLE, ~(32'h1 << dropped_table));
+        dropped_sequence = shadow_seq_next;
+        dropped_index = 0;
+        start = cycle;
+        $display("cycle %0d: one batch of %0d records to disabled table %0d", cycle, SATURATION_RECORDS, dropped_table);
+        source = SOURCE_DROPPED;
+        while (dropped_index < SATURATION_RECORDS || beat_queue.size() != 0 || presenting) tick();
+        source = SOURCE_QUEUE;
+
+        // the bench's own count saturates as well
+        if (expected_cpl.size() != 1 || expected_cpl[0][51:32] != 20'hFFFFF || !expected_cpl[0][57]) begin
+            fail($sformatf("long batch: bench expects completion %h, not a saturated count with the disabled-table flag",
+                           expected_cpl.size() != 0 ? expected_cpl[0] : 64'h0));
+        end
+        drain(4);
+        $display("long batch complete after %0d cycles", cycle - start);
+        quiesce();
+        reg_write_task(ADDR_TABLE_ENABLE, 32'hFFFF_FFFF);
     endtask
 
     // ------------------------------------------------------------ a group that sees only markers
@@ -2749,15 +3032,23 @@ module levuka_tue_tb;
                 run_workload();
             end
             "merge", "batches", "budget": begin
-                cycle_limit = 120000;
+                cycle_limit = $test$plusargs("saturation") ? 800000 : 120000;
                 run_case(test_name);
                 model_loaded = 1'b0;
                 if (test_name == "merge") merge_directed();
                 if (test_name == "batches") begin
+                    // Half a million cycles, too long for the gate-level runs
+                    if ($test$plusargs("saturation")) count_saturation();
                     idle_group(groups - 1);
                     idle_group(0);
                 end
-                if (test_name == "budget") held_permit_burst();
+                if (test_name == "budget") begin
+                    held_permit_burst();
+                    depth_under_permits(1'b0, 0);
+                    depth_under_permits(1'b1, 0);
+                    depth_under_permits(1'b0, 3);
+                    depth_under_permits(1'b1, 3);
+                end
                 close_run();
             end
             "sweep": begin
