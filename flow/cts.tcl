@@ -108,6 +108,14 @@ dict for {pin net} $sram_clocks {
 close $sram_leaves
 
 # ============================================================================
+# Clock slew
+# ============================================================================
+
+source flow/clock_slew.tcl
+set split [split_clock_nets $clock_slew_target 8]
+utl::info FLW 92 "$split clock buffers added for slew"
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
@@ -121,7 +129,7 @@ estimate_parasitics -placement
 # The hold margin covers the gap between placement estimates and extracted
 # parasitics at the fast corner.
 set setup_margin 0.0
-set hold_margin  10.0
+set hold_margin  6.0
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
 # ============================================================================
@@ -143,7 +151,14 @@ foreach fence [$block getRegions] {
 
 global_connect
 check_supply_pins
-detailed_placement
+
+# Hold buffers gather at the scan and port inputs, so the legalizer gets a
+# wider window than its default of 500 sites and 100 rows. A failure leaves
+# the unlegalized database behind to be read.
+if {[catch {detailed_placement -max_displacement {1500 300}} message]} {
+    write_db $out/4_cts_unlegal.odb
+    utl::error FLW 93 $message
+}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -20,6 +20,12 @@ set_dont_use $dont_use
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ============================================================================
+# Scan chains
+# ============================================================================
+
+source flow/scan_stitch.tcl
+
+# ============================================================================
 # Ports and electrical repair
 # ============================================================================
 
@@ -36,6 +42,21 @@ check_supply_pins
 # Port and repair buffers that landed in the clk_reg strip, or west of it
 # at the pins, join its fence, which would otherwise push them past wall 0.
 set block [ord::get_db_block]
+
+# The scan port buffers serve chains that run east of the strip, and the
+# strip's rows near the west pins are full, so they stand just east of it.
+set strip [lindex [[lindex [$block getRegions] 0] getBoundaries] 0]
+foreach term [$block getBTerms] {
+    if {![string match scan_in* [$term getName]] && ![string match scan_out* [$term getName]]} continue
+    foreach pin [[$term getNet] getITerms] {
+        set inst [$pin getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setLocation [expr {[$strip xMax] + 2 * [$block getDbUnitsPerMicron]}] \
+                [lindex [$inst getLocation] 1]
+        }
+    }
+}
+
 foreach fence [$block getRegions] {
     set box   [lindex [$fence getBoundaries] 0]
     set group [lindex [$fence getGroups] 0]

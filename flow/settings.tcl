@@ -13,6 +13,10 @@ set cell_lefs       [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                           $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set sram_masters    {fakeram_256x128 fakeram_256x64 fakeram7_64x21}
 set rc_script       $platform/setRC.tcl
+set rcx_rules       $platform/rcx_patterns.rules
+set lyt_file        $platform/KLayout/asap7.lyt
+set cell_gds        [list $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+                          $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
 set site            asap7sc7p5t
 
 # Flops, clock gates and clock buffers are LVT and SLVT serves logic only,
@@ -118,3 +122,19 @@ set max_signal      M7
 set min_clock       M4
 set max_clock       M7
 set supply_layers   {M8 M9}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Worst clock-net slew at SS after the tree, on placement parasitics. The
+# kit's limit is 60 ps at the typical corner, which reads within 5% of SS on
+# these wire-bound nets.
+set clock_slew_target 55.0
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+set route_end_iteration 64
+set fill_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
