@@ -13,7 +13,7 @@ FLOW_ENV    := BUILD=$(BUILD) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)"
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 FLOW_SDC    := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn place cts groute check-floorplan flow-always
+.PHONY: synth floorplan pdn place cts groute route eco final gds check-floorplan flow-always
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -21,6 +21,10 @@ pdn:       $(FLOW_DIR)/2_pdn.odb
 place:     $(FLOW_DIR)/3_place.odb
 cts:       $(FLOW_DIR)/4_cts.odb
 groute:    $(FLOW_DIR)/5_groute.odb
+route:     $(FLOW_DIR)/6_route.odb
+eco:       $(FLOW_DIR)/6_eco.odb
+final:     $(FLOW_DIR)/6_final.odb
+gds:       $(FLOW_DIR)/6_final.gds
 
 # ============================================================================
 # Content stamps
@@ -51,13 +55,25 @@ $(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/2_floorplan.odb flow-always
 	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON),$(FLOW_HOME))
 
 $(FLOW_DIR)/place.sum: $(FLOW_DIR)/2_pdn.odb flow-always
-	$(call stamp,$< flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/3_place.odb flow-always
-	$(call stamp,$< flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+	$(call stamp,$< flow/cts.tcl flow/clock_slew.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(FLOW_DIR)/groute.sum: $(FLOW_DIR)/4_cts.odb flow-always
 	$(call stamp,$< flow/groute.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/5_groute.odb flow-always
+	$(call stamp,$< flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/6_route.odb flow-always
+	$(call stamp,$< flow/eco.tcl flow/scan_tail.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/6_eco.odb flow-always
+	$(call stamp,$< flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+
+$(FLOW_DIR)/gds.sum: $(FLOW_DIR)/6_final.odb flow-always
+	$(call stamp,$(FLOW_DIR)/6_final.def flow/gds.py flow/settings.tcl,$(FLOW_HOME))
 
 # ============================================================================
 # Stages
@@ -80,6 +96,21 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sum
 
 $(FLOW_DIR)/5_groute.odb: $(FLOW_DIR)/groute.sum
 	$(call stage,groute,openroad -exit -no_init -threads $(THREADS) flow/groute.tcl)
+
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/route.sum
+	$(call stage,route,openroad -exit -no_init -threads $(THREADS) flow/route.tcl)
+
+# Repairs only what the extracted timing misses
+$(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.sum
+	$(call stage,eco,openroad -exit -no_init -threads $(THREADS) flow/eco.tcl)
+
+# The DEF, netlist and parasitics come with the final database.
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sum
+	$(call stage,final,openroad -exit -no_init -threads $(THREADS) flow/final.tcl)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.sum
+	$(call stage,gds,klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/6_final.def \
+	    -rd out=$@ -rd top=levuka_tue)
 
 # ============================================================================
 # Floorplan targets
