@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# break_netlist.py: netlist copies with one known fault
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+
+sys.dont_write_bytecode = True
+
+import netlist
+
+THROUGH = re.compile(r"^(BUF|INV|HB)")
+REGISTER = re.compile(r"^(DFF|SDF)")
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
+
+
+def replace_pin(text, instance, pin, expression):
+    """Instance text with one pin reconnected."""
+    statement = text[instance.start:instance.end]
+    pattern = re.compile(r"(\.%s\s*\()\s*(?:\\\S+\s|[^()\\])*?\s*\)" % re.escape(pin), re.S)
+    statement, count = pattern.subn(lambda match: match.group(1) + expression + ")", statement)
+    if count != 1:
+        sys.exit("cannot find pin %s of %s" % (pin, instance.name))
+    return statement
+
+
+def rewrite(text, edits, path, failure):
+    """Writes text with each (instance, new statement) in place, and the
+    failure that a check must report on it."""
+    pieces = []
+    position = 0
+    for instance, statement in sorted(edits, key=lambda edit: edit[0].start):
+        pieces += [text[position:instance.start], statement]
+        position = instance.end
+    pieces.append(text[position:])
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write("// Copy with a fault made by break_netlist.py\n" + "".join(pieces))
+    with open(re.sub(r"\.v$", "", path) + ".expect", "w") as handle:
+        handle.write(failure + "\n")
+
+
+# ============================================================================
+# Scan chain: two SI connections swapped
+# ============================================================================
+
+def break_chain(arguments):
+    modules, text = netlist.read(arguments.netlist)
+    design = netlist.top(modules)
+    registers = []
+    with open(arguments.chains) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 3 and fields[0] == str(arguments.chain):
+                registers.append(fields[2].replace("\\", ""))
+    if len(registers) < 8:
+        sys.exit("chain %d has %d registers, too few to break" % (arguments.chain, len(registers)))
+
+    # The registers from the first to just before the second drop out of
+    # the chain into a loop of their own, so the chain gets shorter.
+    first_position = len(registers) // 3
+    second_position = 2 * len(registers) // 3
+    first = registers[first_position]
+    second = registers[second_position]
+    instances = {instance.name.replace("\\", ""): instance for instance in design.instances}
+    if first not in instances or second not in instances:
+        sys.exit("chain %d: %s or %s is not in the netlist" % (arguments.chain, first, second))
+    one, other = instances[first], instances[second]
+    edits = [(one, replace_pin(text, one, "SI", other.pins["SI"])),
+             (other, replace_pin(text, other, "SI", one.pins["SI"]))]
+    remaining = len(registers) - (second_position - first_position)
+    rewrite(text, edits, arguments.out, "chain %d shifts as %d registers, the listing has %d" %
+            (arguments.chain, remaining, len(registers)))
+    print("chain %d: SI of %s and %s swapped, %d registers leave the chain" %
+          (arguments.chain, first, second, second_position - first_position))
+
+
+# ============================================================================
+# Reset: a port register that loads its own output
+# ============================================================================
+
+def driver(modules, module, net):
+    """The assignment or instance pin that drives a net of a module."""
+    for left, right in module.assigns:
+        if left == net:
+            return right, None
+    for instance in module.instances:
+        for pin, expression in instance.pins.items():
+            if netlist.plain(expression) != net:
+                continue
+            if instance.cell in modules:
+                if modules[instance.cell].direction.get(pin) == "output":
+                    return instance, pin
+            elif pin in OUTPUT_PINS:
+                return instance, pin
+    return None, None
+
+
+def port_register(modules, port):
+    """The register behind a top-level output, through buffers and hierarchy."""
+    module = netlist.top(modules)
+    net = port
+    path = []
+    for _ in range(100):
+        source, pin = driver(modules, module, net)
+        if source is None:
+            sys.exit("%s: nothing drives %s in %s" % (port, net, module.name))
+        if isinstance(source, str):
+            net = netlist.plain(source)
+        elif source.cell in modules:
+            path.append(source.name)
+            module = modules[source.cell]
+            net = pin
+        elif THROUGH.match(source.cell):
+            net = netlist.plain(source.pins["A"])
+        elif REGISTER.match(source.cell):
+            return module, source, path
+        else:
+            sys.exit("%s is driven by %s, a %s" % (port, source.name, source.cell))
+    sys.exit("%s: no register found" % port)
+
+
+def break_reset(arguments):
+    modules, text = netlist.read(arguments.netlist)
+    module, register, path = port_register(modules, arguments.port)
+    edit = replace_pin(text, register, "D", register.pins["QN"])
+    rewrite(text, [(register, edit)], arguments.out, "%s is x" % arguments.port)
+    print("%s: register %s now loads its own QN, so it has no reset" %
+          (arguments.port, "/".join(path + [register.name])))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="fault", required=True)
+    chain = commands.add_parser("chain", help="swap the SI pins of two registers of one chain")
+    chain.add_argument("--chains", required=True, help="chain listing")
+    chain.add_argument("--chain", type=int, default=5)
+    reset = commands.add_parser("reset", help="take the reset off the register behind a port")
+    reset.add_argument("--port", default="in_ready")
+    for command in (chain, reset):
+        command.add_argument("--netlist", required=True)
+        command.add_argument("--out", required=True, help="broken copy")
+    arguments = parser.parse_args()
+    for path in (arguments.netlist, getattr(arguments, "chains", None)):
+        if path and not os.path.isfile(path):
+            sys.exit("%s does not exist" % path)
+    if arguments.fault == "chain":
+        break_chain(arguments)
+    else:
+        break_reset(arguments)
+
+
+if __name__ == "__main__":
+    main()
