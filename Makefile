@@ -36,9 +36,35 @@ signoff-early: $(BUILD)/flow/3_place.odb
 # The flow through placement, the early check and the floorplan check
 ci-flow: place signoff-early check-floorplan
 
-ci: signoff-function ci-flow
+# ============================================================================
+# Sign-off
+# ============================================================================
 
-test: ci
+.PHONY: signoff own-checks signoff-record
+
+# The project's own checks on the final layout and netlists, each with the
+# self-test that shows it failing on a damaged copy
+own-checks: scan-shift scan-shift-selftest four-state four-state-selftest \
+            check-layout check-layout-selftest
+
+# Every check of the sign-off command on the routed design, in both modes,
+# after the own checks. An own check that fails does not stop the sign-off
+# run, but the target fails at the end. Misses that signoff/pending lists
+# leave the verdict OPEN.
+SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/levuka_tue -j $(THREADS)
+
+signoff: $(BUILD)/flow/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory -k own-checks || { status=1; echo "own checks: FAILED"; }; \
+	$(SIGNOFF_RUN) || status=1; \
+	exit $$status
+
+# As signoff, and renews runs/signoff.csv
+signoff-record: $(BUILD)/flow/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory -k own-checks || { status=1; echo "own checks: FAILED"; }; \
+	$(SIGNOFF_RUN) --record || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

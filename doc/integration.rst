@@ -39,8 +39,10 @@ The north blocks follow the table memories' bank order from west to east,
 with group 0 westmost, and each sits directly above its group. Within a block
 the order from west to east is ``tm_bubble[g]``, ``tm_wr_valid[g]``, then
 group g's bits of ``tm_wr_row``, ``tm_wr_be`` and ``tm_wr_data``, each from
-its lowest bit. The pin order is handed off as a list, one pin per line from
-west to east. The south pins are centred below the middle of the block, and
+its lowest bit. The pin order is handed off as ``doc/north_pins.csv``, one
+pin per line from west to east with its bus, bit, group, centre and layer. It
+is written from the final database by ``make pin-order``, and ``make
+check-layout`` fails when the committed file differs. The south pins are centred below the middle of the block, and
 the order of the south and west pins is not fixed.
 
 ===========
@@ -70,7 +72,23 @@ For scan shift, ``scan_en`` and ``test_mode`` are held high and both clocks run
 at 100 MHz. In test mode the reset pins act directly on the registers, so the
 tester holds both reset pins high during shift. The block has 16 scan chains
 on ``scan_in`` and ``scan_out``. Chain 15 holds the clk_reg registers and the
-others the clk_core registers.
+others the clk_core registers. No chain crosses a clock-gate branch: chains 0
+to 4 hold the registers on the free clk_core and chains 5 to 14 two to each
+bank group. The chain lengths are listed below.
+
+======  ==========  =========================================
+Chain   Registers   Clock
+======  ==========  =========================================
+0-4     1,315-1,316 clk_core, free
+5-14    880-881     clk_core, one bank group's gated clock
+15      82          clk_reg
+======  ==========  =========================================
+
+Every scan flip-flop has an inverting output, so a chain inverts the shifted
+data once for each register. A chain of odd length therefore delivers the
+complement of what was shifted in. The order of the registers on each chain
+is listed by the flow in ``reports/scan_chains.txt`` and follows the
+placement.
 
 ==============
 5 Ring setup
