@@ -23,9 +23,10 @@ SIGNOFF_OUT    := $(BUILD)/signoff
 
 .PHONY: signoff-function signoff-early ci-flow
 
-# Function checks: lock, design, bench and mutants
+# Function checks: lock, design, bench, coverage (from RTL freeze on) and
+# mutants
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_OUT)/function -j $(THREADS)
 
 # Constraints and taps on the placed database
