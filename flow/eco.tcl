@@ -101,11 +101,29 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
             $inst setPlacementStatus LOCKED
         }
     }
-    detailed_placement
+
+    # New cells in the clk_reg strip join its fence. Where a new cell finds no
+    # free site among locked neighbours, they are freed and may move too.
+    foreach fence [$block getRegions] {
+        set box   [lindex [$fence getBoundaries] 0]
+        set group [lindex [$fence getGroups] 0]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [$inst getPlacementStatus] eq "LOCKED"} continue
+            lassign [$inst getLocation] x y
+            if {$x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+            }
+        }
+    }
+    set legal [expr {![catch {detailed_placement -max_displacement {1500 300}}]}]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
         }
+    }
+    if {!$legal} {
+        utl::warn FLW 103 "new cells not legal among locked neighbours, placing again with all cells free"
+        detailed_placement -max_displacement {1500 300}
     }
 }
 global_connect
