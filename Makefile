@@ -67,5 +67,9 @@ signoff-record: $(BUILD)/flow/6_final.gds
 	$(SIGNOFF_RUN) --record || status=1; \
 	exit $$status
 
+ci: signoff-function ci-flow
+
+test: ci
+
 clean:
 	rm -rf $(BUILD)/*
