@@ -54,14 +54,14 @@ own-checks: scan-shift scan-shift-selftest four-state four-state-selftest \
 # leave the verdict OPEN.
 SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/levuka_tue -j $(THREADS)
 
-signoff: $(BUILD)/flow/6_final.gds
+signoff: $(BUILD)/flow/6_final.gds $(BUILD)/flow/1_synth_bus.v
 	@status=0; \
 	$(MAKE) --no-print-directory -k own-checks || { status=1; echo "own checks: FAILED"; }; \
 	$(SIGNOFF_RUN) || status=1; \
 	exit $$status
 
 # As signoff, and renews runs/signoff.csv
-signoff-record: $(BUILD)/flow/6_final.gds
+signoff-record: $(BUILD)/flow/6_final.gds $(BUILD)/flow/1_synth_bus.v
 	@status=0; \
 	$(MAKE) --no-print-directory -k own-checks || { status=1; echo "own checks: FAILED"; }; \
 	$(SIGNOFF_RUN) --record || status=1; \

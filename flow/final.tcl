@@ -14,7 +14,13 @@ set_propagated_clock [all_clocks]
 # Fill
 # ============================================================================
 
-filler_placement $fill_cells
+# The legalizer keeps LVT and SLVT cells apart by implant, so the rows that
+# hold SLVT cells take the SLVT twins of the fillers.
+set fillers {}
+foreach master $fill_cells {
+    lappend fillers $master [regsub {_L$} $master _SL]
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supply_pins
@@ -23,15 +29,29 @@ check_supply_pins
 # Final views
 # ============================================================================
 
-# Written before extraction, which drops the router's patches
-write_db $out/6_final.odb
-write_def $out/6_final.def
-
 set physical {}
-foreach master [concat $fill_cells $tap_cell] {
+foreach master [concat $fillers $tap_cell] {
     lappend physical $master
 }
 write_verilog -remove_cells $physical $out/6_final.v
+
+# Synthesis split the buses into escaped bit names. Without the escapes the
+# ports read back as the RTL's buses, which the sign-off simulations of the
+# final netlist need. The netlist above keeps the bit names.
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+    set name [string map {\\ ""} [$term getName]]
+    if {$name eq [$term getName]} continue
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getName] eq [$term getName]} {
+        $net rename $name
+    }
+    $term rename $name
+}
+
+# Written before extraction, which drops the router's patches
+write_db $out/6_final.odb
+write_def $out/6_final.def
 
 # ============================================================================
 # Timing on extracted parasitics

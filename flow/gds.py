@@ -33,20 +33,20 @@ if top_cell is None:
     sys.exit(f"gds: no cell {top} in the DEF")
 
 # Cell views from LEF give way to the kit's layouts. Cells with no layout
-# in the kit (the SRAMs) keep their LEF pins and outline.
+# in the kit (the SRAMs) are left empty, as black boxes: their LEF pin shapes
+# beside the router's pin wires broke M4 width and spacing rules.
 drawn = pya.Layout()
 for path in gds.split():
     drawn.read(path)
 drawn_names = {cell.name for cell in drawn.each_cell()}
 
-kept = []
+black_boxes = []
 for cell in layout.each_cell():
     if cell.cell_index() == top_cell.cell_index() or cell.name.startswith("VIA"):
         continue
-    if cell.name in drawn_names:
-        cell.clear()
-    else:
-        kept.append(cell.name)
+    if cell.name not in drawn_names:
+        black_boxes.append(cell.name)
+    cell.clear()
 
 for path in gds.split():
     layout.read(path)
@@ -57,9 +57,9 @@ final.create_cell(top).copy_tree(layout.cell(top))
 
 # A used cell left without shapes means a layout went missing.
 empty = [cell.name for cell in final.each_cell()
-         if cell.bbox().empty() and not cell.name.startswith("VIA")]
+         if cell.bbox().empty() and not cell.name.startswith("VIA") and cell.name not in black_boxes]
 if empty:
     sys.exit(f"gds: {len(empty)} cells without shapes: {' '.join(sorted(empty)[:10])}")
 
 final.write(out)
-print(f"gds: wrote {out}, LEF views kept for {' '.join(sorted(set(kept)))}")
+print(f"gds: wrote {out}, black boxes {' '.join(sorted(set(black_boxes)))}")

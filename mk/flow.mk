@@ -48,6 +48,9 @@ endef
 $(FLOW_DIR)/synth.sum: flow-always
 	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/settings.tcl,$(RTL_FILES) $(FLOW_HOME))
 
+$(FLOW_DIR)/synth_ports.sum: $(FLOW_DIR)/1_synth.v flow-always
+	$(call stamp,$< flow/synth_ports.tcl flow/settings.tcl,$(FLOW_HOME))
+
 $(FLOW_DIR)/floorplan.sum: $(FLOW_DIR)/1_synth.v flow-always
 	$(call stamp,$< flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
@@ -81,6 +84,12 @@ $(FLOW_DIR)/gds.sum: $(FLOW_DIR)/6_final.odb flow-always
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.sum
 	$(call stage,synth,yosys -c flow/synth.tcl)
+
+# The sign-off's copy of the synthesized netlist, with bus ports
+$(FLOW_DIR)/1_synth_bus.v: $(FLOW_DIR)/synth_ports.sum
+	$(call stage,synth_ports,env PORTS_STEP=rename openroad -exit -no_init flow/synth_ports.tcl)
+	@$(FLOW_ENV) PORTS_STEP=write openroad -exit -no_init flow/synth_ports.tcl >> $(FLOW_DIR)/logs/synth_ports.log 2>&1 || \
+	    { tail -n 20 $(FLOW_DIR)/logs/synth_ports.log; rm -f $@; exit 1; }
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sum
 	$(call stage,floorplan,openroad -exit -no_init -threads $(THREADS) flow/floorplan.tcl)

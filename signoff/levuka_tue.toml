@@ -7,7 +7,7 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/1_synth_bus.v"
 odb   = "build/flow/6_final.odb"
 gds   = "build/flow/6_final.gds"
 
