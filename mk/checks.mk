@@ -92,7 +92,11 @@ foreach term [$block getBTerms] {
     }
 }
 foreach {name offset} {{tm_bubble\[0\]} 200 cpl_valid 400} {
-    set pin [lindex [[$block findBTerm $name] getBPins] 0]
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+        set term [$block findBTerm [string map {\\ ""} $name]]
+    }
+    set pin [lindex [$term getBPins] 0]
     set box [lindex [$pin getBoxes] 0]
     set dx  [expr {$east + $offset - [$box xMin]}]
     set dy  [expr {[$die yMax] - [$box yMax]}]

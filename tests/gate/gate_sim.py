@@ -200,7 +200,7 @@ def write_chains(chains, folder):
 
 def simulate(bench, netlist_path, folder, timeout, marker):
     """Compiles and runs one bench; returns its verdict lines and the log."""
-    binary = os.path.join(folder, "bench.vvp")
+    binary = os.path.abspath(os.path.join(folder, "bench.vvp"))
     log = os.path.join(folder, "simulation.log")
     sources = [os.path.join(HERE, bench), netlist_path, os.path.join(folder, "cells.v")] + \
         [os.path.join(ROOT, model) for model in SRAM_MODELS]
