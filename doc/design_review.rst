@@ -68,8 +68,9 @@ those of the Levuka-TUE specification. The findings are listed below.
      - The open bits in flops are cleared by reset, and SRAM contents from
        before a reset are never used (section 4.3, rule 1).
      - ``+test=resets`` (a core reset in mid-traffic with rows open, then
-       records to those sets). The four-state run from power-up on the
-       netlist is planned with the routed netlist and has not run yet.
+       records to those sets). The four-state run of the final netlist from
+       all unknown (``make four-state``, run P4): every functional control
+       output is known after reset.
    * - 5
      - The kit's SRAM models OR each write into the old word and start unknown.
        A first write leaves unknown bits where it writes zeros, and a later row
@@ -78,8 +79,8 @@ those of the Levuka-TUE specification. The findings are listed below.
      - Overwrite models of the three macros, named as the macros, replace the
        kit's models in every simulation (section 4.7).
      - ``+test=merge`` writes one row-SRAM address twice with a bit cleared the
-       second time, on the RTL. The gate-level runs of the sign-off command
-       will repeat it on the netlists; they have not run yet.
+       second time, on the RTL, and the sign-off gatesim check repeats it on
+       the synthesized and final netlists of run P4.
    * - 6
      - With one global token, groups 1 and 4 ask for tables 3 and 7 in one
        cycle. Priority held only within a table, so both were granted and the
@@ -96,8 +97,9 @@ those of the Levuka-TUE specification. The findings are listed below.
        synchronous reset. ``tm_wr_valid`` stays unknown.
      - high
      - The synchronized reset holds every group's gate open (section 4.6).
-     - ``+test=resets`` from a random state with every group idle. The
-       four-state run on the netlist from all unknown has not run yet.
+     - ``+test=resets`` from a random state with every group idle, and the
+       four-state run of the final netlist from all unknown (run P4), in
+       which ``tm_wr_valid`` of every group is known after reset.
    * - 8
      - At G = 5 with 44,000 cells the core is 415 x 82.9 um, lower than the
        84 um SRAM. At G = 6 the strip below the walls is about 6 um, about 200

@@ -10,7 +10,9 @@ Every run of the flow that reached a stage is listed below. WNS and TNS are
 setup at the SS corner in the func mode, hold is at the FF corner, both
 before clock tree synthesis where the stage is placement. Area is the
 standard-cell area without taps. Overflow and DRC counts stay empty until a
-run reaches global and detailed routing.
+run reaches global and detailed routing. DRC is the router's marker count
+after detailed routing, and for P4 also the sign-off deck's count of rules
+that stock blocks do not break. A stage that failed is named with the cause.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +61,58 @@ run reaches global and detailed routing.
      - n/a
      - 13,163
      - p3_clock_tree.rst
+   * - R3
+     - 5
+     - detailed route of the P3 database (trial, 4 threads)
+     - 93,362
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router markers after 7 passes, 91 min
+     - 13,163
+     - p4_first_layout.rst
+   * - P4a
+     - 5
+     - placement failed: 15 scan input buffers found no site in the clk_reg fence
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - p4_first_layout.rst
+   * - P4b
+     - 5
+     - clock tree failed: 9,724 hold buffers on scan links across clock-gate branches, 12 not legal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - p4_first_layout.rst
+   * - P4c
+     - 5
+     - clock tree failed: 6,443 hold buffers with chains on one branch each, legalization failed at the default window
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - p4_first_layout.rst
+   * - P4
+     - 5
+     - sign-off: detailed route, ECO, GDS, full sign-off run
+     - 95,705
+     - +32.4
+     - 0
+     - -2.1
+     - 0
+     - 0 router markers; 184 deck markers in 2 supply-via rules
+     - 13,354
+     - p4_first_layout.rst
