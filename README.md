@@ -28,8 +28,9 @@ no reason for one.
 
 Figures of run P4 come from the stage scripts of commit `082b014`, built
 from synthesis on at 8 threads and judged by `make signoff-record`, whose
-figures are in `runs/signoff.csv`. The flow through placement of that commit
-was rebuilt by a clean-clone `.ci/run` with the same placement figures. Run
+figures are in `runs/signoff.csv`. A clean-clone `.ci/run` of commit
+`639d6e3`, whose stages through placement equal those of `082b014`, rebuilt
+the placement with the same figures. Run
 P2 is the placed trial of commit `74dc2a3`. Each figure names the run that
 made it (runs/index.rst).
 
@@ -72,7 +73,7 @@ Closed:
 - Self-checking testbench, twelve runs, passing on the RTL; coverage 100%
   of lines and 99.7% of branches; mutant bars met (27 of 30, 17 of 20).
 - Scan: 16 chains stitched after placement, no chain across a clock or a
-  clock-gate branch, each ending on a reset register; the shift simulation
+  clock-gate branch; the shift simulation
   passes through every chain of the final netlist.
 - Clock tree with clock-pin slew within 60 ps at the typical corner and port
   registers within 5% of the period of the mean arrival.
