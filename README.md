@@ -61,10 +61,11 @@ made it (runs/index.rst).
 ## What is closed and what is open
 
 Nothing is signed off. The recorded sign-off run of P4 passed 24 checks and
-failed slack, electrical, ir and drc; the pending list was written after
-that run, so its verdict read FAIL, and with the list the verdict is OPEN.
-Every miss stands in `signoff/pending` with its figure and reason, and is
-listed below.
+failed slack, electrical, ir and drc. The pending list was written after
+that run started, so its verdict read FAIL. A second run of electrical, slack
+and ir with the list read OPEN for all three; the drc rows were not run
+again. Every miss stands in `signoff/pending` with its figure and reason,
+and is listed below.
 
 Closed:
 - Specification, interface, integration notes and review table (doc/).
