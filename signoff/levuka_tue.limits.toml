@@ -88,3 +88,8 @@ figure = "die_aspect"             # long edges north and south
 value = "die_width_um / die_height_um"
 min = 4.98
 max = 5.02
+
+[[goal]]
+figure = "die_area_um2"           # the outline fixed at RTL freeze: 486.00 x 97.20 um at 52% utilization
+min = 47230
+max = 47250
