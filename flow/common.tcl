@@ -80,12 +80,17 @@ proc check_supply_pins {} {
     }
 }
 
-# The grid checker needs M8 and M9 resistances, which the kit's LEF lacks.
-proc check_grid {args} {
-    global m8_m9_rc
-    foreach {layer resistance} $m8_m9_rc {
-        set_layer_rc -layer $layer -resistance $resistance -capacitance 0
+# Supply resistances from the settings, where the kit's LEF gives none
+proc set_supply_resistance {} {
+    global sheet_ohms cut_ohms
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} [concat $sheet_ohms $cut_ohms] {
+        [$tech findLayer $layer] setResistance $ohms
     }
+}
+
+proc check_grid {args} {
+    set_supply_resistance
     foreach net {VDD VSS} {
         check_power_grid -net $net {*}$args
     }

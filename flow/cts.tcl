@@ -126,11 +126,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The hold margin covers the gap between placement estimates and extracted
-# parasitics at the fast corner.
-set setup_margin 0.0
-set hold_margin  6.0
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+repair_timing -setup_margin $cts_setup_margin -hold_margin $cts_hold_margin -verbose
 
 # ============================================================================
 # Legalization

@@ -1,11 +1,19 @@
 # ----------------------------------------------------------------------------
-# eco.tcl: scan tails and timing repair on the routed design
+# eco.tcl: timing repair rounds on the routed design
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
 
+# The kit update's ECO runs this stage again on its own kit, start and name.
+if {[info exists ::env(KIT)] && $::env(KIT) ne ""} {
+    source flow/kit_settings.tcl
+}
+set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "6_route"}]
+set stage [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "6_eco"}]
+
 read_libraries {SS TT FF}
-read_db $out/6_route.odb
+read_db $out/$start.odb
+remove_fillers
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -56,6 +64,19 @@ proc tear {shapes} {
     return $torn
 }
 
+# The router's markers after its last iteration
+proc count_markers {file} {
+    set markers 0
+    set drc [open $file r]
+    while {[gets $drc line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        }
+    }
+    close $drc
+    return $markers
+}
+
 define_process_corner -ext_model_index 0 X
 proc extract {name} {
     global out rcx_rules
@@ -66,117 +87,171 @@ proc extract {name} {
     }
 }
 
-extract 6_route
+# ============================================================================
+# Repair rounds
+# ============================================================================
+
+# Each round repairs the extracted timing at SS, TT and FF, places the new
+# and resized cells among locked neighbours, and routes only the nets that
+# changed, so that paths the repair did not touch keep their wires. Rounds
+# end when the sign-off margins hold.
 set tt [sta::find_scene tt]
-set setup_before [sta::time_sta_ui [sta::worst_slack_scene $ss max]]
-set hold_before  [sta::time_sta_ui [sta::worst_slack_scene $ff min]]
-set hold_before_tt [sta::time_sta_ui [sta::worst_slack_scene $tt min]]
+proc slacks {} {
+    global ss tt ff
+    return [list [sta::time_sta_ui [sta::worst_slack_scene $ss max]] \
+                 [sta::time_sta_ui [sta::worst_slack_scene $ff min]] \
+                 [sta::time_sta_ui [sta::worst_slack_scene $tt min]]]
+}
+proc electrical_misses {} {
+    set misses 0
+    foreach kind {slew capacitance} {
+        incr misses [sta::max_${kind}_violation_count]
+    }
+    return $misses
+}
+
+extract $start
+lassign [slacks] setup_before hold_before hold_before_tt
 utl::info FLW 100 [format "routed: setup %.1f ps at SS, hold %.1f ps at FF, %.1f ps at TT" \
     $setup_before $hold_before $hold_before_tt]
 
-set shapes [net_shapes]
-global_route -start_incremental
+set rounds {}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set full_reroute 0
+    lassign [slacks] setup hold hold_tt
+    set misses [electrical_misses]
+    set edit [expr {$round == 1 && [info exists ::env(ECO_EDIT)] && $::env(ECO_EDIT) ne ""}]
+    if {!$edit && $setup >= $signoff_setup_margin && min($hold, $hold_tt) >= $signoff_hold_margin
+        && $misses == 0} break
 
-# ============================================================================
-# Scan chain tails
-# ============================================================================
-
-source flow/scan_tail.tcl
-
-# ============================================================================
-# Electrical and timing repair
-# ============================================================================
-
-# Sign-off times the typical corner too, where an input path missed hold
-# that neither SS nor FF showed, so all three are loaded. Extracted wires
-# also gave slews over the Liberty limit that the estimates had not shown.
-# The margins are small because the parasitics are extracted. Cells that
-# existed keep their places, and only new or resized ones move.
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
-repair_design
-set setup_margin 2.0
-set hold_margin  2.0
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
-
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-
-# New cells in the clk_reg strip join its fence. Where a new cell finds no
-# free site among locked neighbours, they are freed and may move too.
-foreach fence [$block getRegions] {
-    set box   [lindex [$fence getBoundaries] 0]
-    set group [lindex [$fence getGroups] 0]
+    set shapes [net_shapes]
+    set before [dict create]
     foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [$inst getPlacementStatus] eq "LOCKED"} continue
-        lassign [$inst getLocation] x y
-        if {$x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-            $group addInst $inst
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+
+    # A netlist edit of the kit update's ECO comes first, so that its nets
+    # are torn and routed with the repair's.
+    if {$edit} {
+        source $::env(ECO_EDIT)
+    }
+    repair_design
+    repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
+    repair_design
+
+    # Cells that existed keep their places, and only new or resized ones
+    # move. New cells in the clk_reg strip join its fence.
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
         }
     }
-}
-set legal [expr {![catch {detailed_placement -max_displacement {1500 300}}]}]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
+    foreach fence [$block getRegions] {
+        set box   [lindex [$fence getBoundaries] 0]
+        set group [lindex [$fence getGroups] 0]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [$inst getPlacementStatus] eq "LOCKED"} continue
+            lassign [$inst getLocation] x y
+            if {$x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+            }
+        }
     }
-}
-if {!$legal} {
-    utl::warn FLW 103 "new cells not legal among locked neighbours, placing again with all cells free"
-    detailed_placement -max_displacement {1500 300}
-}
-global_connect
-check_supply_pins
-
-# ============================================================================
-# Incremental route
-# ============================================================================
-
-utl::info FLW 102 "[tear $shapes] routed nets changed and lost their wires"
-global_route -end_incremental
-
-# Routing only the changed nets among the old wires gave over two million
-# markers in the router's first pass, so every signal wire goes and the
-# router starts again from the guides.
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    set legal [expr {![catch {detailed_placement -max_displacement {1500 300}}]}]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
     }
-}
+    if {!$legal} {
+        utl::warn FLW 103 "new cells not legal among locked neighbours, placing again with all cells free"
+        detailed_placement -max_displacement {1500 300}
+    }
+    global_connect
+    check_supply_pins
 
-detailed_route \
-    -output_drc           $reports/eco_drc.rpt \
-    -droute_end_iter      $route_end_iteration \
-    -or_seed 1 \
-    -verbose 1
-check_antennas -report_file $reports/eco_antennas.txt
-if {![design_is_routed]} {
-    utl::error FLW 101 "nets left unrouted after the ECO route"
-}
+    set torn [tear $shapes]
+    global_route -end_incremental
+    utl::info FLW 102 "round $round: $torn routed nets changed and lost their wires"
 
-write_db $out/6_eco.odb
+    # The router's first pass shows whether the old wires leave room for the
+    # new ones. Where it leaves too many markers, or finds a pin it cannot
+    # reach, every signal wire goes and the router starts from the guides.
+    set first [catch {detailed_route -output_drc $reports/${stage}_drc_$round.rpt -droute_end_iter 1 \
+        -or_seed 1 -verbose 1} message]
+    set markers [count_markers $reports/${stage}_drc_$round.rpt]
+    utl::info FLW 104 "round $round: [expr {$first ? "router stopped: $message" : "$markers markers after the first pass"}]"
+    if {$first || $markers > $eco_marker_limit} {
+        set full_reroute 1
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    detailed_route \
+        -output_drc           $reports/${stage}_drc_$round.rpt \
+        -droute_end_iter      $route_end_iteration \
+        -or_seed 1 \
+        -verbose 1
+    set markers [count_markers $reports/${stage}_drc_$round.rpt]
+    if {!$full_reroute && ($markers > 0 || ![design_is_routed])} {
+        utl::warn FLW 106 "round $round: $markers markers among the old wires, routing every net again"
+        set full_reroute 1
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        detailed_route \
+            -output_drc           $reports/${stage}_drc_$round.rpt \
+            -droute_end_iter      $route_end_iteration \
+            -or_seed 1 \
+            -verbose 1
+        set markers [count_markers $reports/${stage}_drc_$round.rpt]
+    }
+    if {![design_is_routed]} {
+        utl::error FLW 101 "nets left unrouted after ECO round $round"
+    }
+    extract $stage
+    lassign [slacks] setup hold hold_tt
+    lappend rounds [list $round $torn [dict size $before] [llength [$block getInsts]] \
+        $full_reroute $markers $setup $hold $hold_tt [electrical_misses]]
+    utl::info FLW 105 [format "round %d: setup %.1f ps at SS, hold %.1f ps at FF, %.1f ps at TT, %d markers" \
+        $round $setup $hold $hold_tt $markers]
+}
+check_antennas -report_file $reports/${stage}_antennas.txt
+
+write_db $out/$stage.odb
 
 # ============================================================================
 # Reports
 # ============================================================================
 
-extract 6_eco
-set figures [open $reports/eco_summary.txt w]
+if {![llength $rounds]} {
+    extract $stage
+}
+lassign [slacks] setup hold hold_tt
+set figures [open $reports/${stage}_summary.txt w]
 puts $figures [format "setup_routed_ss_ps %10.1f" $setup_before]
 puts $figures [format "hold_routed_ff_ps  %10.1f" $hold_before]
-puts $figures [format "setup_wns_ss_ps    %10.1f" [sta::time_sta_ui [sta::worst_slack_scene $ss max]]]
+puts $figures [format "hold_routed_tt_ps  %10.1f" $hold_before_tt]
+puts $figures [format "setup_wns_ss_ps    %10.1f" $setup]
 puts $figures [format "setup_tns_ss_ps    %10.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ss max]]]
-puts $figures [format "hold_wns_ff_ps     %10.1f" [sta::time_sta_ui [sta::worst_slack_scene $ff min]]]
+puts $figures [format "hold_wns_ff_ps     %10.1f" $hold]
 puts $figures [format "hold_tns_ff_ps     %10.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ff min]]]
-puts $figures [format "hold_wns_tt_ps     %10.1f" [sta::time_sta_ui [sta::worst_slack_scene $tt min]]]
+puts $figures [format "hold_wns_tt_ps     %10.1f" $hold_tt]
+puts $figures [format "electrical_misses  %10d" [electrical_misses]]
+puts $figures "round torn_nets cells_before cells_after full_reroute markers setup_ss hold_ff hold_tt electrical"
+foreach entry $rounds {
+    puts $figures [format "%5d %9d %12d %11d %12d %7d %8.1f %7.1f %7.1f %10d" {*}$entry]
+}
 close $figures
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt

@@ -4,8 +4,14 @@
 
 source flow/common.tcl
 
+if {[info exists ::env(KIT)] && $::env(KIT) ne ""} {
+    source flow/kit_settings.tcl
+}
+set start [expr {[info exists ::env(FINAL_START)] ? $::env(FINAL_START) : "6_eco"}]
+set stage [expr {[info exists ::env(FINAL_NAME)] ? $::env(FINAL_NAME) : "6_final"}]
+
 read_libraries {SS FF}
-read_db $out/6_eco.odb
+read_db $out/$start.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -33,7 +39,7 @@ set physical {}
 foreach master [concat $fillers $tap_cell] {
     lappend physical $master
 }
-write_verilog -remove_cells $physical $out/6_final.v
+write_verilog -remove_cells $physical $out/$stage.v
 
 # Synthesis split the buses into escaped bit names. Without the escapes the
 # ports read back as the RTL's buses, which the sign-off simulations of the
@@ -52,5 +58,5 @@ foreach term [$block getBTerms] {
 }
 
 # Written before extraction, which drops the router's patches
-write_db $out/6_final.odb
-write_def $out/6_final.def
+write_db $out/$stage.odb
+write_def $out/$stage.def

@@ -61,11 +61,7 @@ estimate_parasitics -global_routing
 repair_design
 legalize
 
-# Route parasitics move fast-corner hold by about 12 ps against the tree's
-# estimate, so hold is repaired again here with a smaller margin.
-set setup_margin 0.0
-set hold_margin  5.0
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+repair_timing -setup_margin $groute_setup_margin -hold_margin $groute_hold_margin -verbose
 legalize
 
 check_supply_pins

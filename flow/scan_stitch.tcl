@@ -173,6 +173,55 @@ foreach branch [lsort [dict keys $branches]] {
 lappend chains [stripe_order $domain(clk_reg)]
 
 # ============================================================================
+# Chain ends
+# ============================================================================
+
+# In functional operation scan_out shows the last register of its chain. A
+# register with a plain synchronous reset ($_SDFF_, not one whose reset waits
+# for an enable) makes the port known after reset, and the one nearest the
+# port keeps the output wire short. Synchronizer stages keep their places.
+proc pin_centre {term} {
+    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set ends {}
+set chain 0
+foreach order $chains {
+    set term [$block findBTerm "scan_out\\\[$chain\\\]"]
+    if {$term eq "NULL"} {
+        utl::error FLW 83 "no scan_out port for chain $chain"
+    }
+    lassign [pin_centre $term] px py
+    set best -1
+    set distance 0
+    set index 0
+    foreach inst $order {
+        set name [$inst getName]
+        if {[string match {*$_SDFF_*} $name] && ![dict exists $follower $inst] && ![dict exists $followed $inst]} {
+            lassign [$inst getLocation] x y
+            set d [expr {abs($x - $px) + abs($y - $py)}]
+            if {$best < 0 || $d < $distance} {
+                set best $index
+                set distance $d
+            }
+        }
+        incr index
+    }
+    if {$best < 0} {
+        utl::error FLW 84 "chain $chain holds no register with a plain synchronous reset"
+    }
+    set last [lindex $order $best]
+    lappend ends [lreplace $order $best $best] $last
+    utl::info FLW 85 "chain $chain ends on [$last getName], [format %.1f [expr {$distance / double($dbu)}]] um from its port"
+    incr chain
+}
+set chains {}
+foreach {order last} $ends {
+    lappend chains [concat $order [list $last]]
+}
+
+# ============================================================================
 # Stitching
 # ============================================================================
 

@@ -89,28 +89,50 @@ set pin_pitch_ns    0.144
 # Power grid
 # ============================================================================
 
+# The chip lands on every M9 strap, so each is a supply pin along its whole
+# length. M7 straps carry the step from M6 to M8, so that no via stack needs
+# an M6 pad wider than the deck's 640 nm. Wide M8 and M9 straps keep 1 um
+# apart, the deck's spacing for edges of 1 um and longer.
 set rail_width      0.018
 set rail_pitch      0.54
 set m5_width        0.12
 set m5_spacing      0.072
-set m5_pitch        5.4
+set m5_pitch        1.62
 set m5_offset       0.3
 set m6_width        0.288
 set m6_spacing      0.096
-set m6_pitch        5.4
+set m6_pitch        2.7
 set m6_offset       0.513
+set m7_width        0.416
+set m7_spacing      0.224
+set m7_pitch        2.7
+set m7_offset       1.6
 set m8_width        1.6
-set m8_spacing      0.8
-set m8_pitch        21.6
+set m8_spacing      1.2
+set m8_pitch        10.8
+set m8_offset       2.0
 set m9_width        1.6
-set m9_spacing      0.8
-set m9_pitch        43.2
+set m9_spacing      1.2
+set m9_pitch        10.8
 set m9_offset       4.0
 set sram_m5_width   0.12
 set sram_m5_pitch   2.16
-set via_m5_m8_pitch 0.078
+set tag_m5_pitch    1.08
+set row_srams       {fakeram_256x128 fakeram_256x64}
+set tag_srams       {fakeram7_64x21}
+set via_m6_m7_pitch 0.078
+set via_m7_m8_pitch 0.078
 set via_m8_m9_pitch 0.114
-set m8_m9_rc        {M8 8.4e-3 M9 8.9e-3}
+
+# Sheet resistance in ohms a square (the kit's RC per micron at minimum
+# width) and resistance a cut, for the flow's own drop analysis. The kit
+# gives M8 and M9 none, so they take M7's.
+set sheet_ohms      {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380
+                     M7 0.401 M8 0.401 M9 0.401}
+set cut_ohms        {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2
+                     V8 6.3}
+set sram_power_mw   {fakeram_256x128 4.0 fakeram_256x64 2.5 fakeram7_64x21 1.0}
+set ir_target_pct   1.5
 
 # ============================================================================
 # Placement
@@ -132,9 +154,36 @@ set supply_layers   {M8 M9}
 # these wire-bound nets.
 set clock_slew_target 55.0
 
+# Repair margins in ps after the tree, on placement estimates. Extracted
+# wires moved fast-corner hold by up to 22 ps against them.
+set cts_setup_margin    0.0
+set cts_hold_margin     10.0
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+set groute_setup_margin 10.0
+set groute_hold_margin  10.0
+
 # ============================================================================
 # Detailed route
 # ============================================================================
 
 set route_end_iteration 64
+
+# ============================================================================
+# Routed-design ECO
+# ============================================================================
+
+# Sign-off margins in ps. Setup keeps room for the kit update's added wire
+# capacitance, and hold covers the 4 to 6 ps that a block loses in the
+# chip's flat timing. The repair aims above them, because routing the new
+# cells moves their own paths by a few ps.
+set signoff_setup_margin 20.0
+set signoff_hold_margin  5.0
+set eco_setup_margin     25.0
+set eco_hold_margin      9.0
+set eco_rounds           3
+set eco_marker_limit     5000
 set fill_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

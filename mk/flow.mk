@@ -55,7 +55,7 @@ $(FLOW_DIR)/floorplan.sum: $(FLOW_DIR)/1_synth.v flow-always
 	$(call stamp,$< flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/2_floorplan.odb flow-always
-	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON),$(FLOW_HOME))
+	$(call stamp,$< flow/pdn.tcl flow/pdn_grid.tcl $(FLOW_COMMON),$(FLOW_HOME))
 
 $(FLOW_DIR)/place.sum: $(FLOW_DIR)/2_pdn.odb flow-always
 	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
@@ -70,7 +70,7 @@ $(FLOW_DIR)/route.sum: $(FLOW_DIR)/5_groute.odb flow-always
 	$(call stamp,$< flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/6_route.odb flow-always
-	$(call stamp,$< flow/eco.tcl flow/scan_tail.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+	$(call stamp,$< flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/6_eco.odb flow-always
 	$(call stamp,$< flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
@@ -120,6 +120,19 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sum
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.sum
 	$(call stage,gds,klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/6_final.def \
 	    -rd out=$@ -rd top=levuka_tue)
+
+# ============================================================================
+# Drop analysis
+# ============================================================================
+
+.PHONY: ir
+
+# The flow's own static drop on the placed design, timer power unless
+# IR_POWER names a sign-off run's per-instance table
+IR_DB ?= $(FLOW_DIR)/3_place.odb
+ir: $(IR_DB)
+	$(FLOW_ENV) IR_DB=$(IR_DB) IR_POWER="$(IR_POWER)" openroad -exit -no_init -threads $(THREADS) \
+	    flow/ir.tcl > $(FLOW_DIR)/logs/ir.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/ir.log; exit 1; }
 
 # ============================================================================
 # Floorplan targets

@@ -4,7 +4,7 @@
 
 GATE_DIR   := $(BUILD)/gate
 NETLIST    ?= $(BUILD)/flow/6_final.v
-CHAINS     ?= $(BUILD)/flow/reports/scan_chains_final.txt
+CHAINS     ?= $(BUILD)/flow/reports/scan_chains.txt
 GATE_NAME   = $(notdir $(basename $(NETLIST)))
 GATE_SIM   := python3 tests/gate/gate_sim.py
 GATE_BREAK := python3 tests/gate/break_netlist.py
@@ -23,11 +23,9 @@ GATE_LISTING = $(filter $(BUILD)/flow/%,$(CHAINS))
 # Netlists from the flow databases
 # ============================================================================
 
-# The final stage writes its netlist, placement the chain listing and the
-# ECO the final one.
+# The final stage writes its netlist and placement the chain listing.
 $(BUILD)/flow/6_final.v: $(BUILD)/flow/6_final.odb
 $(BUILD)/flow/reports/scan_chains.txt: $(BUILD)/flow/3_place.odb
-$(BUILD)/flow/reports/scan_chains_final.txt: $(BUILD)/flow/6_eco.odb
 
 # For example NETLIST=$(BUILD)/gate/3_place.v
 $(GATE_DIR)/%.v: $(BUILD)/flow/%.odb tests/gate/write_netlist.tcl
