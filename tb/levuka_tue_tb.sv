@@ -2049,6 +2049,95 @@ module levuka_tue_tb;
         end
     endtask
 
+    // ------------------------------------------------------------ issue tag read racing a merge's tag read
+    // Rows Q, R and T open in sets 4, 3 and 5 behind two staged rows, and a record on R follows
+    // T's opener in the same beat. R is then neither cached nor the oldest set, so the record reads
+    // R's tag word. The twin case opens no T and sends a hit on R in its place, so the same record
+    // merges from the cached tag in the same cycle. Notices then start in every cycle, both staged
+    // rows leave in consecutive cycles, and the issue takes Q and then R one cycle after each.
+    task automatic hold_race(input int group, input bit cached, input int delay, output int copies,
+                             output bit together);
+        int table_number;
+        int bank;
+        int row;
+        int first_index;
+        logic [127:0] oldest;
+        logic [127:0] opener;
+        logic [127:0] third;
+        logic [127:0] last;
+        longint beat;
+        string what;
+
+        directed_start();
+        first_index = record_group.size();
+        find_route(group, 0, table_number, bank);
+        what = $sformatf("hold race, group %0d, %s, notices from %0d cycles after the last record",
+                         group, cached ? "hit on R" : "T opened", delay);
+        fill_staged_rows(table_number, bank);
+
+        row = fresh_row(3, bank);
+        watch(group, row);
+        directed_record(table_number, fresh_row(4, bank), 0, 1'b0, oldest);
+        directed_record(table_number, row, 0, 1'b0, opener);
+        if (cached) begin
+            directed_record(table_number, row, 2, 1'b0, third);
+        end else begin
+            directed_record(table_number, fresh_row(5, bank), 0, 1'b0, third);
+        end
+        directed_record(table_number, row, 1, 1'b1, last);
+        send_beat(oldest, opener, 0, beat);
+        send_beat(third, last, 0, beat);
+        while (beats_accepted < beat) tick();
+        tick(delay);
+        set_bubbles(MODE_ON, 256, 0);
+        drain(4);
+
+        // With the hit, the issue can take R after each of its three records
+        copies = watch_log.size();
+        together = 1'b0;
+        if (copies < 1 || copies > (cached ? 3 : 2)) begin
+            fail($sformatf("%s: row %05h written %0d times, expected 1 to %0d", what, row, copies, cached ? 3 : 2));
+        end else if (written_entry(copies - 1, 1) != entry_of(last)) begin
+            fail($sformatf("%s: last write of row %05h carries %h in word 1, expected %h",
+                           what, row, written_entry(copies - 1, 1), entry_of(last)));
+        end else begin
+            together = watch_log[copies - 1].words[0] && written_entry(copies - 1, 0) == entry_of(opener);
+        end
+        check_case_written(first_index, what);
+        watch_group = -1;
+    endtask
+
+    // By rule 5 a merge that has read its tag word finishes ahead of the issue, so the record on R
+    // joins R's first copy exactly when it does so after a hit, at every delay. The sweep must also
+    // see both outcomes, or it never crossed the cycles in which the issue meets the merge.
+    task automatic sweep_hold_race(int group);
+        string outcome = "";
+        string twin = "";
+        bit merged = 1'b0;
+        bit reopened = 1'b0;
+        for (int delay = 0; delay < SWEEP_DELAYS; delay++) begin
+            int copies;
+            int twin_copies;
+            bit together;
+            bit twin_together;
+            hold_race(group, 1'b0, delay, copies, together);
+            hold_race(group, 1'b1, delay, twin_copies, twin_together);
+            outcome = {outcome, $sformatf("%0d", copies)};
+            twin = {twin, $sformatf("%0d", twin_copies)};
+            if (together) merged = 1'b1;
+            if (!together) reopened = 1'b1;
+            if (together != twin_together) begin
+                fail($sformatf("hold race, group %0d, notices from %0d cycles after the last record: the record on R %s R's first copy after a tag read, %s it after a hit",
+                               group, delay, together ? "joined" : "missed", twin_together ? "joined" : "missed"));
+            end
+        end
+        $display("hold race, group %0d: writes of R for notice delays 0 to %0d: %s after a tag read, %s after a hit",
+                 group, SWEEP_DELAYS - 1, outcome, twin);
+        if (!merged || !reopened) begin
+            fail($sformatf("hold race, group %0d: the delay sweep never crossed the merge (writes %s)", group, outcome));
+        end
+    endtask
+
     // ------------------------------------------------------------ pending tag word bypass
     task automatic tag_bypass(int group, int gap);
         int table_number;
@@ -2292,6 +2381,9 @@ module levuka_tue_tb;
         sweep_issue_race(1, 0);
         sweep_issue_race(1, 1);
         sweep_issue_race(0, 1);
+
+        $display("cycle %0d: issue tag read racing a merge's own tag read", cycle);
+        for (int g = 0; g < groups; g++) sweep_hold_race(g);
 
         $display("cycle %0d: pending tag word bypassed within one beat", cycle);
         for (int gap = 0; gap < 4; gap++) begin
