@@ -67,6 +67,40 @@ signoff-record: $(BUILD)/flow/6_final.gds $(BUILD)/flow/1_synth_bus.v
 	$(SIGNOFF_RUN) --record || status=1; \
 	exit $$status
 
+# ============================================================================
+# ECO release on the updated kit
+# ============================================================================
+
+.PHONY: own-checks-eco signoff-eco signoff-eco-record views-eco
+
+SIGNOFF_ECO_RUN = $(SIGNOFF) run signoff/levuka_tue_eco.toml --out $(SIGNOFF_OUT)/levuka_tue_eco -j $(THREADS)
+ECO_NETLIST     = $(BUILD)/flow/7_final.v
+
+# The ban, the SRAM places and pins, the layout figures and the netlist
+# simulations, on the ECO's final views
+own-checks-eco: check-kit check-kit-selftest check-banned check-banned-selftest \
+                check-srams check-srams-selftest
+	$(MAKE) --no-print-directory check-layout FINAL_DB=$(BUILD)/flow/7_final.odb
+	$(MAKE) --no-print-directory four-state NETLIST=$(ECO_NETLIST)
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_NETLIST)
+
+signoff-eco: $(BUILD)/flow/7_final.gds $(BUILD)/flow/1_synth_bus.v
+	@status=0; \
+	$(MAKE) --no-print-directory -k own-checks-eco || { status=1; echo "own checks: FAILED"; }; \
+	$(SIGNOFF_ECO_RUN) || status=1; \
+	exit $$status
+
+signoff-eco-record: $(BUILD)/flow/7_final.gds $(BUILD)/flow/1_synth_bus.v
+	@status=0; \
+	$(MAKE) --no-print-directory -k own-checks-eco || { status=1; echo "own checks: FAILED"; }; \
+	$(SIGNOFF_ECO_RUN) --record || status=1; \
+	exit $$status
+
+# Hand-off views of the ECO release, from its database and the updated kit
+views-eco: $(BUILD)/flow/7_final.gds
+	$(MAKE) --no-print-directory views VIEW_LEVEL=levuka_tue_eco VIEW_DB=$(BUILD)/flow/7_final.odb \
+	    VIEW_LIB_DIR=$(abspath $(BUILD))/kit/lib/NLDM VIEW_RCX_RULES=$(abspath $(BUILD))/kit/rcx_patterns.rules
+
 ci: signoff-function ci-flow
 
 test: ci

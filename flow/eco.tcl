@@ -6,12 +6,22 @@ source flow/common.tcl
 
 # The kit update's ECO runs this stage again on its own kit, start and name.
 if {[info exists ::env(KIT)] && $::env(KIT) ne ""} {
-    source flow/kit_settings.tcl
+    source $::env(KIT)/kit_update.tcl
 }
 set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "6_route"}]
 set stage [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "6_eco"}]
 
 read_libraries {SS TT FF}
+
+# The updated kit's Liberty lacks the banned cells, which the start still
+# holds until the swap, so their old timing is read for the start alone.
+if {[info exists kit_banned_dir]} {
+    foreach corner {SS TT FF} {
+        foreach lib [glob $kit_banned_dir/*_${corner}_*] {
+            read_liberty -corner [string tolower $corner] $lib
+        }
+    }
+}
 read_db $out/$start.odb
 remove_fillers
 set ::clock_tree_built 1
@@ -77,6 +87,23 @@ proc count_markers {file} {
     return $markers
 }
 
+# Every signal wire goes, and the router starts again from the guides.
+proc route_from_guides {report} {
+    global route_end_iteration
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route \
+        -output_drc           $report \
+        -droute_end_iter      $route_end_iteration \
+        -or_seed 1 \
+        -verbose 1
+}
+
 define_process_corner -ext_model_index 0 X
 proc extract {name} {
     global out rcx_rules
@@ -110,7 +137,7 @@ proc electrical_misses {} {
     return $misses
 }
 
-extract $start
+extract ${stage}_start
 lassign [slacks] setup_before hold_before hold_before_tt
 utl::info FLW 100 [format "routed: setup %.1f ps at SS, hold %.1f ps at FF, %.1f ps at TT" \
     $setup_before $hold_before $hold_before_tt]
@@ -177,44 +204,24 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -end_incremental
     utl::info FLW 102 "round $round: $torn routed nets changed and lost their wires"
 
-    # The router's first pass shows whether the old wires leave room for the
-    # new ones. Where it leaves too many markers, or finds a pin it cannot
-    # reach, every signal wire goes and the router starts from the guides.
-    set first [catch {detailed_route -output_drc $reports/${stage}_drc_$round.rpt -droute_end_iter 1 \
-        -or_seed 1 -verbose 1} message]
-    set markers [count_markers $reports/${stage}_drc_$round.rpt]
-    utl::info FLW 104 "round $round: [expr {$first ? "router stopped: $message" : "$markers markers after the first pass"}]"
-    if {$first || $markers > $eco_marker_limit} {
-        set full_reroute 1
-        foreach net [$block getNets] {
-            if {[$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-    }
-    detailed_route \
+    # The router keeps the old wires and routes the torn nets among them.
+    # Where it stops on a pin it cannot reach, or ends with markers, the
+    # whole design is routed again.
+    set stopped [catch {detailed_route \
         -output_drc           $reports/${stage}_drc_$round.rpt \
         -droute_end_iter      $route_end_iteration \
         -or_seed 1 \
-        -verbose 1
+        -verbose 1} message]
+    if {$stopped} {
+        utl::warn FLW 104 "round $round: router stopped: $message"
+        set full_reroute 1
+        route_from_guides $reports/${stage}_drc_$round.rpt
+    }
     set markers [count_markers $reports/${stage}_drc_$round.rpt]
     if {!$full_reroute && ($markers > 0 || ![design_is_routed])} {
         utl::warn FLW 106 "round $round: $markers markers among the old wires, routing every net again"
         set full_reroute 1
-        foreach net [$block getNets] {
-            if {[$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        detailed_route \
-            -output_drc           $reports/${stage}_drc_$round.rpt \
-            -droute_end_iter      $route_end_iteration \
-            -or_seed 1 \
-            -verbose 1
+        route_from_guides $reports/${stage}_drc_$round.rpt
         set markers [count_markers $reports/${stage}_drc_$round.rpt]
     }
     if {![design_is_routed]} {

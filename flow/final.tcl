@@ -5,7 +5,7 @@
 source flow/common.tcl
 
 if {[info exists ::env(KIT)] && $::env(KIT) ne ""} {
-    source flow/kit_settings.tcl
+    source $::env(KIT)/kit_update.tcl
 }
 set start [expr {[info exists ::env(FINAL_START)] ? $::env(FINAL_START) : "6_eco"}]
 set stage [expr {[info exists ::env(FINAL_NAME)] ? $::env(FINAL_NAME) : "6_final"}]

@@ -185,5 +185,4 @@ set signoff_hold_margin  5.0
 set eco_setup_margin     25.0
 set eco_hold_margin      9.0
 set eco_rounds           3
-set eco_marker_limit     5000
 set fill_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
