@@ -76,19 +76,18 @@ others the clk_core registers. No chain crosses a clock-gate branch: chains 0
 to 4 hold the registers on the free clk_core and chains 5 to 14 two to each
 bank group. The chain lengths are listed below.
 
-======  ==========  =========================================
-Chain   Registers   Clock
-======  ==========  =========================================
-0-4     1,315-1,316 clk_core, free
-5-14    880-881     clk_core, one bank group's gated clock
-15      82          clk_reg
-======  ==========  =========================================
+======  ===========  =========================================
+Chain   Registers    Clock
+======  ===========  =========================================
+0-4     1,315-1,316  clk_core, free
+5-14    880-881      clk_core, one bank group's gated clock
+15      82           clk_reg
+======  ===========  =========================================
 
 Every scan flip-flop has an inverting output, so a chain inverts the shifted
 data once for each register. A chain of odd length therefore delivers the
 complement of what was shifted in. The order of the registers on each chain
-is listed by the flow in ``reports/scan_chains.txt`` and follows the
-placement.
+follows the placement and is handed off with the views (section 9).
 
 ==============
 5 Ring setup
@@ -162,17 +161,82 @@ and is budgeted at chip level.
 9 Hand-off views
 ===================
 
-The Makefile builds the views listed below from a clean checkout, for the
-original release ``levuka_tue`` and for the ECO release ``levuka_tue_eco``.
+The views of a release are written by ``make views`` from its routed
+database into ``build/views/<release>/``. The text views are committed under
+``views/<release>/``. The layout views are rebuilt by make and are identified
+by their checksums in ``views/<release>/SHA256SUMS-large``, and a rebuild from
+the same database gives the same checksums. The original release is
+``levuka_tue``. The ECO release ``levuka_tue_eco`` is made by the same rules,
+with its own database, Liberty files and extraction rules given in
+``VIEW_DB``, ``VIEW_LIB_DIR`` and ``VIEW_RCX_RULES``.
 
-==============  ==============================================================
-View            Contents
-==============  ==============================================================
-GDS             routed layout with the SRAM macros referenced
-LEF             abstract with pins, obstructions and the supply straps
-Liberty         timing model of the block at the slow and fast corners
-netlist         Verilog gate netlist after routing, scan chains included
-SPEF            extracted parasitics of the routed block
-SDC             constraints of the func and shift modes
-pin order       north-edge pins, one per line from west to east
-==============  ==============================================================
+The views of the original release are listed below.
+
+===============================  =========  ==================================================
+File                             Committed  Contents
+===============================  =========  ==================================================
+``levuka_tue.gds``               no         routed layout with the SRAMs referenced
+``levuka_tue.def``               no         routed design
+``levuka_tue.v``                 no         gate netlist with bus ports, without fill and taps
+``levuka_tue_ss.spef`` (tt, ff)  no         extracted parasitics
+``levuka_tue_func.sdc`` (shift)  yes        constraints of the mode on the routed block
+``levuka_tue.lef``               yes        abstract with pins, obstructions, VDD and VSS
+``levuka_tue_ss.lib`` (tt, ff)   yes        timing model in func mode
+``levuka_tue_scan_chains.txt``   yes        length, ports, clock and register order of each chain
+``levuka_tue_north_pins.csv``    yes        north pins from west to east
+===============================  =========  ==================================================
+
+The GDS and DEF are the flow's own. The netlist is written from the final
+database, so its bus ports match the abstract, the models and the
+parasitics. The kit's extraction rules hold one process corner, so the three
+SPEF files hold one extraction, with its date cleared. The abstract has VDD
+and VSS as pins on the M8 and M9 straps, and obstructions made of the block's
+own shapes on each layer. Each SDC is written by the timer after the mode's
+constraints are read on the routed database with propagated clocks. Its port
+delays name the register whose clock arrival is nearest the mean at SS, TT
+and FF as reference pin. The scan chain view is traced through the netlist
+and must match the order that the flow stitched.
+
+9.1 Timing models
+-----------------
+
+Each model is written with the libraries of one corner loaded, from the func
+constraints without their input driving cells, because the chip's own
+drivers take their place. The SRAMs have a typical view only, read at every
+corner, so the models' figures are estimates. A model has setup and hold
+checks at the inputs, clock-to-output arcs as tables of load, and the clock
+tree latency of each clock (353 to 470 ps for ``clk_core`` at SS). Its VDD and
+VSS appear as input pins without arcs.
+
+``make views-check`` reads the committed abstract and SS model, places the
+block as a black box in a wrapper and times it with the func constraints at
+SS. It compares the worst setup slack of every port with the flat routed
+timing of the same port paths, and fails where one differs by more than
+10 ps. Both sides count the port budgets from the clock edge at the clock
+ports and take no derate, so the slacks below are lower than sign-off slack
+on the outputs and higher on the inputs by the mean clock arrival. The
+resets are not compared, because their settling bound ignores the clock
+latency that the model's arcs include. Hold is not compared, nor are the TT
+and FF models. The results on the run P4 database are listed below, in ps,
+with the difference taken as model minus flat.
+
+==========  =====  =====  ======  ======  =====  ===================  ============
+Group       Ports  Timed  Flat    Model   Diff   Largest port diff    Derated diff
+==========  =====  =====  ======  ======  =====  ===================  ============
+north_in    5      5      877.8   877.6   -0.2   -0.2 tm_bubble[4]    28.9
+north_out   1535   1535   16.2    11.3    -4.9   -5.2 tm_wr_row[7]    -5.2
+south_in    258    248    644.2   644.2   0.0    1.0 in_data[96]      33.4
+south_out   66     60     -74.0   -78.8   -4.8   -5.1 cpl_data[45]    -5.1
+reg_in      44     44     5939.0  5939.2  0.2    0.2 reg_wdata[11]    6.4
+reg_out     33     33     5768.0  5760.7  -7.3   -7.3 reg_rdata[23]   -7.7
+scan_in     16     16     846.0   847.9   1.9    1.9 scan_in[13]      35.9
+scan_out    16     16     -375.8  -380.7  -4.9   -6.2 scan_out[15]    -5.2
+==========  =====  =====  ======  ======  =====  ===================  ============
+
+The untimed ports are ten unused bits of ``in_data`` and six tied bits of
+``cpl_data``. Note that the model's setup checks take no derate, so with the
+5% derates of the block SDC the input groups read up to 35.9 ps optimistic
+(derated diff). The chip must keep that margin on the block's inputs or time
+them flat. ``make views-check-selftest`` moves the setup arc of ``in_valid``
+in a copy of the model by 100 ps, and the check then fails on that port by
+-99.3 ps.

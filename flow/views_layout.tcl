@@ -1,0 +1,179 @@
+# ----------------------------------------------------------------------------
+# views_layout.tcl: netlist, abstract, parasitics and scan chains
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set level  $::env(VIEW_LEVEL)
+set views  $::env(VIEW_OUT)
+read_db $::env(VIEW_DB)
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Netlist and abstract
+# ============================================================================
+
+# The database holds bus ports since the final stage, so the netlist is
+# written here to match the LEF, Liberty and SPEF, whereas the flow's own
+# netlist keeps the bit names of synthesis.
+if {$::env(VIEW_NETLIST_OUT) ne ""} {
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(VIEW_NETLIST_OUT)
+}
+
+write_abstract_lef $views/$level.lef
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Names without the escapes of the database
+proc plain {name} {
+    return [string map {\\ ""} $name]
+}
+
+# The register or port that drives a net, through the buffers and inverters
+# that hold fixing put on the scan links
+proc scan_source {net} {
+    while 1 {
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "INPUT"} {
+                return [list port [plain [$term getName]]]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            utl::error FLW 120 "scan net [$net getName] has no driver"
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return [list register $inst]
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            utl::error FLW 121 "scan net [$net getName] is driven by [$inst getName] ($master)"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# The clock port behind a clock pin, through the tree and the clock gates
+proc clock_port {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            utl::error FLW 122 "clock net [$net getName] has no driver"
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            utl::error FLW 123 "clock net [$net getName] is driven by [$inst getName] ($master)"
+        }
+    }
+    return [plain [[lindex [$net getBTerms] 0] getName]]
+}
+
+# Successor of each register and scan input along the links
+set next [dict create]
+set registers 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    incr registers
+    set source [scan_source [[$inst findITerm SI] getNet]]
+    if {[dict exists $next $source]} {
+        utl::error FLW 124 "[lindex $source 1] drives two scan inputs"
+    }
+    dict set next $source [list register $inst]
+}
+
+set chains {}
+set ports  [dict create]
+foreach term [$block getBTerms] {
+    dict set ports [plain [$term getName]] $term
+}
+for {set chain 0} {[dict exists $ports "scan_in\[$chain\]"]} {incr chain} {
+    set scan_out [dict get $ports "scan_out\[$chain\]"]
+    set last     [scan_source [$scan_out getNet]]
+    set step     [list port "scan_in\[$chain\]"]
+    set order    {}
+    while {$step ne $last} {
+        if {![dict exists $next $step] || [llength $order] > $registers} {
+            utl::error FLW 125 "chain $chain breaks after [llength $order] registers"
+        }
+        set step [dict get $next $step]
+        lappend order [lindex $step 1]
+    }
+    set clocks {}
+    foreach inst $order {
+        set clock [clock_port [[$inst findITerm CLK] getNet]]
+        if {$clock ni $clocks} {
+            lappend clocks $clock
+        }
+    }
+    if {[llength $clocks] != 1} {
+        utl::error FLW 126 "chain $chain is clocked by [llength $clocks] ports: $clocks"
+    }
+    lappend chains [list $chain $order $clocks]
+}
+
+set stitched 0
+foreach entry $chains {
+    incr stitched [llength [lindex $entry 1]]
+}
+if {$stitched != $registers} {
+    utl::error FLW 127 "$stitched of $registers scan registers are on a chain"
+}
+
+# The order must be the one that the flow listed when it stitched the chains.
+set listed [dict create]
+set listing [open $::env(VIEW_CHAINS) r]
+while {[gets $listing line] >= 0} {
+    if {![regexp {^(\d+) (\d+) (.+)$} $line -> chain position name]} {
+        utl::error FLW 128 "unreadable line in $::env(VIEW_CHAINS): $line"
+    }
+    dict lappend listed $chain [plain $name]
+}
+close $listing
+
+set file [open $views/${level}_scan_chains.txt w]
+puts $file "# ${level}_scan_chains.txt: generated by flow/views_layout.tcl (make views), do not edit"
+puts $file "# chain length scan_in scan_out clock"
+foreach entry $chains {
+    lassign $entry chain order clocks
+    set names {}
+    foreach inst $order {
+        lappend names [plain [$inst getName]]
+    }
+    if {![dict exists $listed $chain] || [dict get $listed $chain] ne $names} {
+        utl::error FLW 129 "chain $chain differs from $::env(VIEW_CHAINS)"
+    }
+    puts $file "chain $chain [llength $order] scan_in\[$chain\] scan_out\[$chain\] $clocks"
+}
+puts $file "# chain position register, in shift order from scan_in"
+foreach entry $chains {
+    lassign $entry chain order clocks
+    set position 0
+    foreach inst $order {
+        puts $file "$chain $position [plain [$inst getName]]"
+        incr position
+    }
+}
+close $file
+utl::info FLW 130 "[llength $chains] scan chains, $registers registers"
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# The kit's extraction rules hold one process corner, so one extraction
+# serves the three Liberty corners. Extraction drops the router's patches
+# from the database in memory, so it comes after the abstract.
+if {$::env(VIEW_SPEF_OUT) ne ""} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
+    write_spef $::env(VIEW_SPEF_OUT)
+}

@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# reports.mk: clock, exception and unit reports and pictures
+# ----------------------------------------------------------------------------
+
+BUILD       ?= build
+THREADS     ?= 8
+REPORT_DIR  := $(BUILD)/flow/reports
+REPORT_LOGS := $(BUILD)/flow/logs
+REPORT_DB   ?= $(BUILD)/flow/6_eco.odb
+REPORT_SPEF ?= $(BUILD)/flow/6_eco.spef
+PLACED_DB   ?= $(BUILD)/flow/3_place.odb
+PICTURE_DB  ?= $(PLACED_DB)
+REPORT_ENV   = BUILD=$(BUILD) THREADS=$(THREADS)
+
+.PHONY: reports clock-report exception-report unit-cells picture-units picture-density
+
+reports: clock-report exception-report unit-cells picture-units picture-density
+
+$(REPORT_DIR) $(REPORT_LOGS):
+	mkdir -p $@
+
+# An openroad report run, its log kept and its output removed on failure
+define report_run
+	@echo "$(1): $(2) > $(REPORT_LOGS)/$(1).log"
+	@$(REPORT_ENV) $(3) openroad -exit -no_init -threads $(THREADS) $(2) > $(REPORT_LOGS)/$(1).log 2>&1 || \
+	    { tail -n 20 $(REPORT_LOGS)/$(1).log; rm -f $@; exit 1; }
+endef
+
+# ============================================================================
+# Clock insertion delay
+# ============================================================================
+
+# The parasitics come with the database from the same stage.
+clock-report: $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.txt
+
+$(REPORT_DIR)/clock_%.txt: $(REPORT_DB) flow/clock_report.tcl flow/settings.tcl flow/common.tcl \
+                           $(FLOW_SDC) | $(REPORT_DIR) $(REPORT_LOGS)
+	$(call report_run,clock_$*,flow/clock_report.tcl,REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) \
+	    REPORT_CORNER=$* REPORT_FILE=$@)
+
+# ============================================================================
+# Timing exceptions
+# ============================================================================
+
+exception-report: $(REPORT_DIR)/exceptions_func.txt $(REPORT_DIR)/exceptions_shift.txt
+
+$(REPORT_DIR)/exceptions_%.txt: $(REPORT_DB) flow/exceptions_report.tcl flow/settings.tcl flow/common.tcl \
+                                $(FLOW_SDC) | $(REPORT_DIR) $(REPORT_LOGS)
+	$(call report_run,exceptions_$*,flow/exceptions_report.tcl,REPORT_DB=$(REPORT_DB) REPORT_MODE=$* \
+	    REPORT_FILE=$@)
+
+# ============================================================================
+# Cells by unit
+# ============================================================================
+
+unit-cells: $(REPORT_DIR)/unit_cells_place.txt $(REPORT_DIR)/unit_cells_eco.txt
+
+$(REPORT_DIR)/unit_cells_place.txt: $(PLACED_DB) flow/unit_cells.tcl | $(REPORT_DIR) $(REPORT_LOGS)
+	$(call report_run,unit_cells_place,flow/unit_cells.tcl,REPORT_DB=$(PLACED_DB) REPORT_FILE=$@)
+
+$(REPORT_DIR)/unit_cells_eco.txt: $(REPORT_DB) flow/unit_cells.tcl | $(REPORT_DIR) $(REPORT_LOGS)
+	$(call report_run,unit_cells_eco,flow/unit_cells.tcl,REPORT_DB=$(REPORT_DB) REPORT_FILE=$@)
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+$(REPORT_DIR)/picture.def: $(PICTURE_DB) | $(REPORT_DIR) $(REPORT_LOGS)
+	echo "read_db $<; write_def $@" | openroad -no_init -exit > $(REPORT_LOGS)/picture_def.log 2>&1 \
+	    || { tail -n 20 $(REPORT_LOGS)/picture_def.log; rm -f $@; exit 1; }
+
+# Both write to doc/images, where they are committed.
+picture-units: $(REPORT_DIR)/picture.def flow/picture_units.py
+	PICTURE_DEF=$< PICTURE_UNITS=doc/images/placement_units.png klayout -zz -r flow/picture_units.py
+
+picture-density: $(REPORT_DIR)/picture.def flow/picture_units.py
+	PICTURE_DEF=$< PICTURE_DENSITY=doc/images/density.png klayout -zz -r flow/picture_units.py
