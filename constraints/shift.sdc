@@ -17,5 +17,10 @@ set scan_share       0.4
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The reset pins are held high while the chains shift. With test_mode at 1
+# they would reach every reset register directly, outside the reason of the
+# reset exceptions, which then match only in func mode.
+set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
+
 source constraints/levuka_tue.sdc
 source constraints/scan.sdc

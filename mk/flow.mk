@@ -11,7 +11,9 @@ RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print
 
 FLOW_ENV    := BUILD=$(BUILD) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)"
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
-FLOW_SDC    := $(wildcard constraints/*.sdc)
+# The constraints that the stages read. The shift mode's own file is read by
+# sign-off alone.
+FLOW_SDC    := constraints/func.sdc constraints/levuka_tue.sdc constraints/scan.sdc
 
 .PHONY: synth floorplan pdn place cts groute route eco final gds check-floorplan flow-always
 
