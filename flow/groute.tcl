@@ -50,7 +50,7 @@ proc legalize {} {
     }
     global_connect
     global_route -start_incremental
-    detailed_placement
+    detailed_placement -max_displacement {1500 300}
     optimize_mirroring
     global_route -end_incremental
     estimate_parasitics -global_routing
