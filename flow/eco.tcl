@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl: timing repair rounds on the routed design
+# eco.tcl: timing repair on the routed design
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -115,13 +115,13 @@ proc extract {name} {
 }
 
 # ============================================================================
-# Repair rounds
+# Repair
 # ============================================================================
 
-# Each round repairs the extracted timing at SS, TT and FF, places the new
+# The repair works on the extracted timing at SS, TT and FF, places the new
 # and resized cells among locked neighbours, and routes only the nets that
-# changed, so that paths the repair did not touch keep their wires. Rounds
-# end when the sign-off margins hold.
+# changed, so that paths it did not touch keep their wires. It runs only
+# where a sign-off margin is missed, or where the kit update edits cells.
 set tt [sta::find_scene tt]
 proc slacks {} {
     global ss tt ff
@@ -137,25 +137,31 @@ proc electrical_misses {} {
     return $misses
 }
 
-extract ${stage}_start
+set parasitics [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : $start}]
+foreach corner {ss tt ff} {
+    read_spef -corner $corner $out/$parasitics.spef
+}
 lassign [slacks] setup_before hold_before hold_before_tt
 utl::info FLW 100 [format "routed: setup %.1f ps at SS, hold %.1f ps at FF, %.1f ps at TT" \
     $setup_before $hold_before $hold_before_tt]
 
-set rounds {}
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-    set full_reroute 0
-    lassign [slacks] setup hold hold_tt
-    set misses [electrical_misses]
-    set edit [expr {$round == 1 && [info exists ::env(ECO_EDIT)] && $::env(ECO_EDIT) ne ""}]
-    if {!$edit && $setup >= $signoff_setup_margin && min($hold, $hold_tt) >= $signoff_hold_margin
-        && $misses == 0} break
-
+# One round a session. The router's patches would not survive an
+# extraction in the same session, so the database is written before the
+# parasitics of the result are extracted.
+set round 1
+set full_reroute 0
+set torn 0
+set markers 0
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set misses [electrical_misses]
+set edit [expr {[info exists ::env(ECO_EDIT)] && $::env(ECO_EDIT) ne ""}]
+set needed [expr {$edit || $setup_before < $signoff_setup_margin
+                  || min($hold_before, $hold_before_tt) < $signoff_hold_margin || $misses > 0}]
+if {$needed} {
     set shapes [net_shapes]
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [[$inst getMaster] getName]
-    }
     global_route -start_incremental
 
     # A netlist edit of the kit update's ECO comes first, so that its nets
@@ -202,37 +208,32 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     set torn [tear $shapes]
     global_route -end_incremental
-    utl::info FLW 102 "round $round: $torn routed nets changed and lost their wires"
+    utl::info FLW 102 "$torn routed nets changed and lost their wires"
 
     # The router keeps the old wires and routes the torn nets among them.
-    # Where it stops on a pin it cannot reach, or ends with markers, the
-    # whole design is routed again.
+    # Its first pass shows whether that works. Where it stops on a pin it
+    # cannot reach, or leaves many markers, the whole design is routed again.
     set stopped [catch {detailed_route \
-        -output_drc           $reports/${stage}_drc_$round.rpt \
-        -droute_end_iter      $route_end_iteration \
+        -output_drc           $reports/${stage}_drc.rpt \
+        -droute_end_iter      1 \
         -or_seed 1 \
         -verbose 1} message]
-    if {$stopped} {
-        utl::warn FLW 104 "round $round: router stopped: $message"
+    set markers [expr {$stopped ? -1 : [count_markers $reports/${stage}_drc.rpt]}]
+    utl::info FLW 104 [expr {$stopped ? "router stopped: $message" : "$markers markers after the first pass"}]
+    if {$stopped || $markers > $eco_first_pass_markers} {
         set full_reroute 1
-        route_from_guides $reports/${stage}_drc_$round.rpt
+        route_from_guides $reports/${stage}_drc.rpt
+    } elseif {$markers > 0} {
+        detailed_route \
+            -output_drc           $reports/${stage}_drc.rpt \
+            -droute_end_iter      $route_end_iteration \
+            -or_seed 1 \
+            -verbose 1
     }
-    set markers [count_markers $reports/${stage}_drc_$round.rpt]
-    if {!$full_reroute && ($markers > 0 || ![design_is_routed])} {
-        utl::warn FLW 106 "round $round: $markers markers among the old wires, routing every net again"
-        set full_reroute 1
-        route_from_guides $reports/${stage}_drc_$round.rpt
-        set markers [count_markers $reports/${stage}_drc_$round.rpt]
-    }
+    set markers [count_markers $reports/${stage}_drc.rpt]
     if {![design_is_routed]} {
-        utl::error FLW 101 "nets left unrouted after ECO round $round"
+        utl::error FLW 101 "nets left unrouted after the ECO"
     }
-    extract $stage
-    lassign [slacks] setup hold hold_tt
-    lappend rounds [list $round $torn [dict size $before] [llength [$block getInsts]] \
-        $full_reroute $markers $setup $hold $hold_tt [electrical_misses]]
-    utl::info FLW 105 [format "round %d: setup %.1f ps at SS, hold %.1f ps at FF, %.1f ps at TT, %d markers" \
-        $round $setup $hold $hold_tt $markers]
 }
 check_antennas -report_file $reports/${stage}_antennas.txt
 
@@ -242,9 +243,7 @@ write_db $out/$stage.odb
 # Reports
 # ============================================================================
 
-if {![llength $rounds]} {
-    extract $stage
-}
+extract $stage
 lassign [slacks] setup hold hold_tt
 set figures [open $reports/${stage}_summary.txt w]
 puts $figures [format "setup_routed_ss_ps %10.1f" $setup_before]
@@ -256,9 +255,10 @@ puts $figures [format "hold_wns_ff_ps     %10.1f" $hold]
 puts $figures [format "hold_tns_ff_ps     %10.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ff min]]]
 puts $figures [format "hold_wns_tt_ps     %10.1f" $hold_tt]
 puts $figures [format "electrical_misses  %10d" [electrical_misses]]
-puts $figures "round torn_nets cells_before cells_after full_reroute markers setup_ss hold_ff hold_tt electrical"
-foreach entry $rounds {
-    puts $figures [format "%5d %9d %12d %11d %12d %7d %8.1f %7.1f %7.1f %10d" {*}$entry]
-}
+puts $figures [format "torn_nets          %10d" $torn]
+puts $figures [format "cells_before       %10d" [dict size $before]]
+puts $figures [format "cells_after        %10d" [llength [$block getInsts]]]
+puts $figures [format "full_reroute       %10d" $full_reroute]
+puts $figures [format "router_markers     %10d" $markers]
 close $figures
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt

@@ -183,6 +183,9 @@ set route_end_iteration 64
 set signoff_setup_margin 20.0
 set signoff_hold_margin  5.0
 set eco_setup_margin     25.0
-set eco_hold_margin      9.0
-set eco_rounds           3
+set eco_hold_margin      12.0
+
+# Markers after the router's first pass among the old wires, above which
+# the ECO routes every net again from the guides
+set eco_first_pass_markers 20000
 set fill_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
