@@ -104,6 +104,49 @@ proc route_from_guides {report} {
         -verbose 1
 }
 
+# Wires of the cells beside a new, resized or moved cell, whose pins may
+# have lost their access points. Clock nets keep theirs.
+proc tear_neighbours {before} {
+    global eco_neighbour_reach
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set reach [expr {round($eco_neighbour_reach * $dbu)}]
+    set bins  [dict create]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $reach}]} {$x <= [$box xMax] / $reach} {incr x} {
+            dict lappend bins "$x [expr {[$box yMin] / $reach}]" $inst
+        }
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            lappend changed $inst
+        }
+    }
+    set torn 0
+    foreach inst $changed {
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $reach - 1}]} {$x <= [$box xMax] / $reach + 1} {incr x} {
+            for {set y [expr {[$box yMin] / $reach - 1}]} {$y <= [$box yMin] / $reach + 1} {incr y} {
+                if {![dict exists $bins "$x $y"]} continue
+                foreach other [dict get $bins "$x $y"] {
+                    foreach term [$other getITerms] {
+                        set net [$term getNet]
+                        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+                        set wire [$net getWire]
+                        if {$wire ne "NULL"} {
+                            odb::dbWire_destroy $wire
+                            incr torn
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $torn
+}
+
 define_process_corner -ext_model_index 0 X
 proc extract {name} {
     global out rcx_rules
@@ -154,7 +197,7 @@ set torn 0
 set markers 0
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set misses [electrical_misses]
 set edit [expr {[info exists ::env(ECO_EDIT)] && $::env(ECO_EDIT) ne ""}]
@@ -177,7 +220,7 @@ if {$needed} {
     # move. New cells in the clk_reg strip join its fence.
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
             && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
@@ -207,17 +250,33 @@ if {$needed} {
     check_supply_pins
 
     set torn [tear $shapes]
+    incr torn [tear_neighbours $before]
     global_route -end_incremental
     utl::info FLW 102 "$torn routed nets changed and lost their wires"
 
     # The router keeps the old wires and routes the torn nets among them.
     # Its first pass shows whether that works. Where it stops on a pin it
     # cannot reach, or leaves many markers, the whole design is routed again.
-    set stopped [catch {detailed_route \
-        -output_drc           $reports/${stage}_drc.rpt \
-        -droute_end_iter      1 \
-        -or_seed 1 \
-        -verbose 1} message]
+    for {set attempt 0} {$attempt <= $eco_access_retries} {incr attempt} {
+        set stopped [catch {detailed_route \
+            -output_drc           $reports/${stage}_drc.rpt \
+            -droute_end_iter      1 \
+            -or_seed 1 \
+            -verbose 1} message]
+        if {!$stopped || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> owner]} break
+        set inst [$block findInst $owner]
+        if {$inst eq "NULL"} break
+        utl::info FLW 107 "$owner has a pin without access point, its nets lose their wires"
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr torn
+            }
+        }
+    }
     set markers [expr {$stopped ? -1 : [count_markers $reports/${stage}_drc.rpt]}]
     utl::info FLW 104 [expr {$stopped ? "router stopped: $message" : "$markers markers after the first pass"}]
     if {$stopped || $markers > $eco_first_pass_markers} {
