@@ -17,6 +17,14 @@ outline has a 5:1 aspect ratio with the long edges north and south, and it
 was fixed at RTL freeze. The ECO release keeps the outline, every pin and
 every SRAM in place, so either release drops into the same slot.
 
+A copy may be placed as drawn (R0) or mirrored east to west (MY). Both keep
+the north edge, with its write ports, facing the table memories and the rows
+in their drawn orientation. Mirroring reverses the north pin order, so that
+group 0 becomes the eastmost group and the pins of each group run from east
+to west. A pipeline whose table memories follow the drawn bank order from
+west to east takes an R0 copy. The orientations that turn the north edge
+away from the table memories (MX, R180) are not allowed.
+
 ==================
 2 Pins and order
 ==================
@@ -152,10 +160,22 @@ south outputs.
 8 Power
 =========
 
-The block's VDD and VSS pins are its M8 and M9 straps, and signals stay on M1
-to M7. The block holds a static drop of 2% per rail inside its own grid,
-measured from these pins. The drop of the chip grid up to the pins adds to it
-and is budgeted at chip level.
+The block's VDD and VSS pins are its M9 straps, each a pin along its whole
+length. There are 45 VSS and 44 VDD straps, 1.6 um wide, running north to
+south over the core (y from 2.15 to 95.05 um) at a pitch of 10.8 um for each
+rail. The first VSS strap spans x from 5.36 to 6.96 um and the first VDD
+strap 8.16 to 9.76 um, and the others follow every 10.8 um. The chip grid
+feeds the block over these straps, on any point of their length. Below
+them the block's own grid steps down through M8, M7, M6 and M5 to the rows,
+as the Levuka-TUE specification describes in section 12. Signals stay on M1 to
+M7.
+
+The block holds its static drop within 2% per rail inside its own grid,
+measured from the M9 straps with the workload's power and the SRAM figures of
+the requirements. The sign-off drop of the routed block is given in the
+README with its run. The drop of the chip grid up to the straps adds to it
+and is budgeted at chip level. The power on the workload is given in the
+README with its run.
 
 ===================
 9 Hand-off views

@@ -63,6 +63,50 @@ Every SRAM, clock gate and synchronizer sits behind a wrapper module
 (``tue_sram_256x128``, ``tue_sram_256x64``, ``tue_sram_64x21``,
 ``tue_clock_gate``, ``tue_sync_2ff``, ``tue_reset_sync``).
 
+1.3 Placed size
+---------------
+
+The requirements estimate about 50,000 placed cells, a figure made for six
+bank groups that comes to about 44,000 at five. The placed design holds
+87,434 standard cells before the clock tree (run P5, without taps and fill),
+and the clock tree, hold repair and routed-design repair bring it to the
+figure that the README gives for the routed design. The placed cells are
+listed below by unit beside the estimate (``make unit-cells``).
+
+=====================  ===============  ===============  ===============
+Unit                   Estimate         Synthesized      Placed (P5)
+=====================  ===============  ===============  ===============
+bank group (each)      6,000            10,231           9,692 to 9,706
+  input FIFO                                             1,967
+  reorder buffer                                         1,269
+  row merge                                              1,141
+  age queue                                              1,943 to 1,957
+  issue, staged rows                                     2,477
+  port registers                                         881
+ingest                 3,000            6,591            6,196
+binning                4,000            7,783            6,896
+governor               3,500            12,272           12,092
+completion             1,000            1,535            1,445
+registers              2,500            7,300            6,732
+port buffers           none             none             1,961
+repair buffers, ties   none             none             3,624
+total at G = 5         44,000           86,753           87,434
+=====================  ===============  ===============  ===============
+
+The units alone hold 81,849 cells, 1.9 times the estimate. Each bank group
+holds 3,700 cells more than estimated, because the estimate left out the
+staged rows and the port registers. The issue stage with its two staged rows
+(604 flip-flops) takes 2,477 cells and the age queue 1,943, together three
+quarters of a whole group in the estimate. The governor holds 32 table
+buckets with their counters and the permit queues, 3.5 times its estimate,
+and is mostly arithmetic (990 of its 12,092 cells are flip-flops). The
+register bank holds a rate, a depth and a group map for each of the 32 tables
+in about 1,300 flip-flops. Ingest and binning are about twice their
+estimates, mostly in the beat FIFO (1,352 flip-flops) and the item pipeline
+of binning (1,180). The port and repair buffers of placement add 5,585 cells
+that no estimate counted, and the clock tree and hold buffers follow after
+placement.
+
 =========
 2 Formats
 =========
@@ -596,7 +640,10 @@ Test is full scan with 16 chains. Chains 0 to 14 hold clk_core registers and
 chain 15 holds the clk_reg registers, so no chain changes clock. Chains are
 stitched by location after placement. No chain ends on a synchronizer's first
 stage, so no scan output is driven by a flip-flop that samples an
-asynchronous input. ``scan_out`` is tied low in the RTL and is driven by the
+asynchronous input. Each chain ends on the register with a plain synchronous
+reset (not one whose reset waits for an enable) that is nearest its
+``scan_out`` pin, so every scan output is known after reset in functional
+operation and its wire stays short. ``scan_out`` is tied low in the RTL and is driven by the
 chain ends after stitching. In shift mode the clock gates are open and the
 reset synchronizers are bypassed.
 
@@ -737,14 +784,39 @@ within those regions, and their order is not fixed.
 12 Power grid
 ==============
 
-The grid has M1 and M2 followpins along the rows, M5 and M6 straps over the
-standard cells, and M8 and M9 straps that carry the block's VDD and VSS pins.
-Over the SRAMs the M5 straps meet the macros' M4 supply pins. No M6 strap runs
-over a wall, which leaves M6 to the bus. Signals use M2 to M7.
+The grid runs from the M1 and M2 followpins along the rows to straps on M5 to
+M9. The chip lands on the M9 straps, and each of them is a block pin along its
+whole length. Every strap pair holds one VDD and one VSS strap. The layers are
+listed below (offsets from the core's lower left corner).
 
-The static drop limit is 2% per rail, 14 mV at 0.7 V. The drop analysis uses
-the SRAM figures below at 850 MHz, which are estimates, and the activity of
-the workload run for the standard cells.
+=====  ===========  =========  ===========  ============  =====================================
+Layer  Direction    Width      Pair pitch   Spacing       Role
+=====  ===========  =========  ===========  ============  =====================================
+M1     horizontal   0.018 um   0.54 um      followpins    cell rails
+M2     horizontal   0.018 um   0.54 um      followpins    cell rails, stacked to M5
+M5     vertical     0.12 um    1.62 um      0.072 um      rails to M6
+M6     horizontal   0.288 um   2.7 um       0.096 um      M5 to M7, across the SRAMs too
+M7     vertical     0.416 um   2.7 um       0.224 um      M6 to M8
+M8     horizontal   1.6 um     10.8 um      1.2 um        distribution
+M9     vertical     1.6 um     10.8 um      1.2 um        block pins, 45 VSS and 44 VDD
+=====  ===========  =========  ===========  ============  =====================================
+
+Each step between layers is a via array at every crossing. The arrays from
+V6 up have a cut pitch of 78 nm (V6, V7) and 114 nm (V8), because the
+default arrays break the deck's cut spacing. The M7 straps carry the step
+from M6 to M8, so no via stack needs an M6 pad taller than the deck's 640 nm.
+M8 and M9 straps keep 1.2 um apart, above the deck's 1 um spacing for wide
+metal.
+
+Over each SRAM a macro grid adds M5 straps that cross the SRAM's M4 supply
+pins, at a pair pitch of 2.16 um over the reorder buffers and row SRAMs and
+1.08 um over the 5.5 um wide tag SRAMs, so that each tag SRAM is fed by
+several straps of each rail. These straps end on the core grid's M6 straps,
+which cross every SRAM.
+
+The static drop limit is 2% per rail, 14 mV at 0.7 V. The analysis adds the
+SRAM figures below to each SRAM's Liberty power and takes the workload run's
+activity for the standard cells.
 
 =================  ==================
 Macro              Power (estimate)
@@ -755,8 +827,14 @@ fakeram7_64x21     1 mW
 one group          7.5 mW
 =================  ==================
 
-At G = 5 the SRAMs draw 37.5 mW, 54 mA at 0.7 V. The strap pitch is the widest
-that keeps the drop within the limit.
+The M5 and M6 pitches set the drop. The worst point of the earlier grid (M5
+at 5.4 um, M6 at 5.4 um, M8 and M9 at 21.6 and 43.2 um, and no M7) was a tag
+SRAM fed through one M5 strap, at 4.1% on VDD. Halving the M6 pitch alone
+gave 2.6%, and halving the M5 pitch alone 2.4%, both short of the limit.
+The flow's own drop analysis (``make ir``, sheet resistances from the kit's
+RC figures, M8 and M9 taken as M7) compared the grids on one placement with
+the per-instance power of the earlier sign-off run. The grid above read
+1.31% on VDD and 1.28% on VSS there.
 
 =================
 13 Timing budget
@@ -776,6 +854,12 @@ SRAM setup                     50 ps typical, 55 ps derated
 port register arrival          within 5% of the period (59 ps) of the mean
 crossings, reset inputs        maximum delay of one clk_core period, no hold check
 =============================  ====================================================
+
+The routed design is closed with margin on the limits: setup slack of at
+least 20 ps at SS, for the kit update's added wire capacitance, and hold slack
+of at least 5 ps at FF and TT, because a block reads 4 to 6 ps worse in the
+chip's flat timing than alone. Both hold in func and shift mode. The margins
+are flow settings and do not change the constraints.
 
 An LVT scan flip-flop at SS takes about 85 ps from clock to output and needs
 about 30 ps of setup. A register-to-register path then has about 950 ps for
@@ -800,6 +884,77 @@ south  ``in_ready``, ``cpl_valid``,        clk_core      output 590 ps    about 
 west   ``reg_*``                           clk_reg       4.0 ns each way  about 5.9 ns
 west   scan                                mode's clock  40% of period    about 60%
 =====  ==================================  ============  ===============  ============
+
+13.1 Timing exceptions
+----------------------
+
+The constraints hold four case values that set the modes, one more in shift
+mode for the reset pins, and six path exceptions that both modes share. Every
+path exception lies between the two asynchronous clocks or starts at a reset
+pin. No multicycle path and no false path lies inside one clock, so no
+exception rests on a proof or an assertion.
+
+The path exceptions are listed below with the endpoints that each covers on
+the routed database of run P5 (``make exception-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC command
+     - func
+     - shift
+     - Endpoints
+     - Reason
+   * - ``set_max_delay 1176.5 -ignore_clock_latency -from clk_reg -to clk_core``
+     - 44
+     - 44
+     - ``reg_bank``: request synchronizer first stage (1), ``write_captured``
+       (1), ``address_captured`` (10), ``data_captured`` (32)
+     - request level through ``tue_sync_2ff``, held buses captured at least
+       two cycles after they settle (section 7)
+   * - ``set_max_delay 1176.5 -ignore_clock_latency -from clk_core -to clk_reg``
+     - 33
+     - 33
+     - ``reg_port``: acknowledge synchronizer first stage (1), ``reg_rdata``
+       (32)
+     - acknowledge level through ``tue_sync_2ff``, read data held while the
+       acknowledge is high (section 7)
+   * - ``set_false_path -hold -from clk_reg -to clk_core``
+     - 44
+     - 44
+     - as for the maximum delay from clk_reg
+     - as for the maximum delay from clk_reg
+   * - ``set_false_path -hold -from clk_core -to clk_reg``
+     - 33
+     - 33
+     - as for the maximum delay from clk_core
+     - as for the maximum delay from clk_core
+   * - ``set_max_delay 1176.5 -ignore_clock_latency -from {rst_core_n rst_reg_n}``
+     - 4
+     - 0
+     - first stage of both reset synchronizers (2) and the two test-mode
+       select gates where the paths stop (2)
+     - reset pins sampled by ``tue_reset_sync`` (section 10.3)
+   * - ``set_false_path -hold -from {rst_core_n rst_reg_n}``
+     - 4
+     - 0
+     - as for the maximum delay from the reset pins
+     - as for the maximum delay from the reset pins
+
+In shift mode ``test_mode`` routes each reset pin past its synchronizer to the
+reset of about 5,000 registers. The reset exceptions then reached all of them,
+which is wider than their reason, and they covered 10,006 of the 10,322
+excepted endpoints that the sign-off run of P4 recorded. The reset pins are
+held high during shift (Levuka-TUE interface, section 8.4), and the shift
+constraints now say so by a case value, so the reset exceptions match paths in
+func mode only.
+
+The crossing exceptions cover the registers of the handshake and nothing else.
+The sign-off crossing check proves the synchronizer, qualified and reset
+schemes, and the testbench runs ``+test=registers`` and ``+test=resets``
+read back every register through the handshake and reset each domain in every
+cycle of a transfer. No assertion of the testbench checks the two-cycle
+settling of the held buses directly.
 
 ===================================
 14 Cells and threshold voltages
@@ -828,6 +983,221 @@ instance, repairs timing with the allowed cells only, and routes
 incrementally. It leaves no banned instance and moves no SRAM or pin. The RTL
 and scripts of the frozen design stay as they are, and the ECO release,
 ``levuka_tue_eco``, meets the same targets.
+
+15.1 Updated kit
+----------------
+
+``flow/kit_update.py`` reads the installed ASAP7 kit and writes the updated
+copy into ``build/kit`` (``make kit``). The installed kit is never written,
+and no file of either kit is committed. The libraries are those that
+``cell_libs`` in the flow settings reads at SS, TT and FF, which are the
+INVBUF, AO, OA and SIMPLE libraries at LVT and SLVT and the sequential library
+at LVT. The SLVT sequential library is read for its cell names only, because
+the flow never reads it. The outputs are listed below.
+
+==================================  ==========================================================
+Output                              Contents
+==================================  ==========================================================
+``lib/NLDM/*``                      the libraries the flow reads, banned cell groups removed
+``banned/*``                        the banned cells' original groups, one library per source
+``setRC.tcl``                       the layer RC script with capacitances scaled
+``rcx_patterns.rules``              the extraction rules with capacitances scaled
+``dont_use.txt``                    the banned cells, one name per line
+``kit_update.tcl``                  kit paths, banned cells with their rule, extended dont-use
+``summary.txt``                     the script's summary and the cell-by-cell list
+==================================  ==========================================================
+
+A cell group is removed whole, from its ``cell`` line to its closing brace,
+and every other line of a library stays as it is. Compressed libraries are
+written compressed under the same names. The libraries in ``banned`` carry
+the source library's header with ``_banned`` added to the library name, so
+that they never stand in for the updated ones.
+
+15.2 Banned cells
+-----------------
+
+Every rule is applied to each Vt and corner, and the three corners ban the
+same cells. The rules read the cells as follows.
+
+* SLVT sequential. A cell with the ``_ASAP7_75t_SL`` suffix whose Liberty
+  group holds a ``ff``, ``latch`` or ``statetable`` group or is an integrated
+  clock gate. These are the 33 cells of the SLVT sequential library
+  (``DFF*``, ``SDF*``, ``DHL*``, ``DLL*`` and ``ICG*``). No other SLVT library
+  holds a sequential cell.
+* Smallest drive. A buffer or inverter is a cell with one input and one
+  output whose function is that input or its complement. The drive follows
+  the last ``x`` of the name, with ``p`` as the decimal point (``xp33`` is
+  0.33, ``x5p33`` is 5.33). A family is the name with its drive taken out, so
+  a variant letter after the drive (the ``f`` of ``BUFx4f``) makes a family of
+  its own. The cell with the smallest drive of each family is banned.
+* AOI and OAI with four or more inputs. An inverting AND-OR or OR-AND cell is
+  named ``AOI`` or ``OAI`` followed by its input groups, or, for the
+  multi-level cells, by alternating ``A`` and ``O`` stages ending in ``I``
+  (``A2O1A1I``, ``A2O1A1O1I``, ``O2A1O1I``). The inputs are counted from the
+  Liberty input pins and equal the sum of the digits of the name.
+
+The buffer and inverter families are the same at LVT and SLVT. Their drives
+and the banned member of each are listed below. The four hold buffers have one
+drive each (0.67), so each is the smallest of its own family and all four are
+banned.
+
+==================  =======================================  ===================
+Family              Drives in the kit                        Banned
+==================  =======================================  ===================
+``BUFx*``           2, 3, 4, 5, 8, 10, 12, 24                ``BUFx2``
+``BUFx*f``          4, 6, 12, 16                             ``BUFx4f``
+``CKINVDCx*``       5.33, 6.67, 8, 9.33, 10, 11, 12, 14,     ``CKINVDCx5p33``
+                    16, 20
+``HB1x*``           0.67                                     ``HB1xp67``
+``HB2x*``           0.67                                     ``HB2xp67``
+``HB3x*``           0.67                                     ``HB3xp67``
+``HB4x*``           0.67                                     ``HB4xp67``
+``INVx*``           0.33, 0.67, 1, 2, 3, 4, 5, 6, 8, 11, 13  ``INVxp33``
+==================  =======================================  ===================
+
+The AOI and OAI cells of the kit and their inputs are listed below. The cells
+with three inputs (``AOI21`` and ``OAI21`` at every drive) stay allowed.
+
+=====================================================  ======  ===========
+Cells                                                  Inputs  Banned
+=====================================================  ======  ===========
+``AOI21x1``, ``AOI21xp33``, ``AOI21xp5``               3       no
+``OAI21x1``, ``OAI21xp33``, ``OAI21xp5``               3       no
+``AOI211x1``, ``AOI211xp5``, ``OAI211xp5``             4       yes
+``AOI22x1``, ``AOI22xp33``, ``AOI22xp5``               4       yes
+``OAI22x1``, ``OAI22xp33``, ``OAI22xp5``               4       yes
+``AOI31xp33``, ``AOI31xp67``, ``OAI31xp33``,           4       yes
+``OAI31xp67``
+``A2O1A1Ixp33``, ``O2A1O1Ixp33``, ``O2A1O1Ixp5``       4       yes
+``AOI221x1``, ``AOI221xp5``, ``OAI221xp5``             5       yes
+``AOI311xp33``, ``OAI311xp33``                         5       yes
+``AOI32xp33``, ``OAI32xp33``                           5       yes
+``A2O1A1O1Ixp25``                                      5       yes
+``AOI222xp33``, ``OAI222xp33``                         6       yes
+``AOI321xp33``, ``OAI321xp33``                         6       yes
+``AOI33xp33``, ``OAI33xp33``                           6       yes
+``AOI322xp5``, ``OAI322xp33``                          7       yes
+``AOI331xp33``, ``OAI331xp33``                         7       yes
+``AOI332xp33``, ``OAI332xp33``                         8       yes
+``AOI333xp33``, ``OAI333xp33``                         9       yes
+=====================================================  ======  ===========
+
+The number of banned cells at each Vt is listed below. Every banned cell
+appears at both Vts except the sequential ones, which are SLVT only.
+
+=====================  =====  =====
+Rule                   LVT    SLVT
+=====================  =====  =====
+SLVT sequential        0      33
+smallest drive         8      8
+AOI and OAI, 4 inputs  38     38
+total                  46     79
+=====================  =====  =====
+
+Note that ``BUFx2_ASAP7_75t_L``, the buffer that the synthesis settings name
+for port feed-throughs and as the driver that ABC assumes, is banned. The
+frozen design keeps it, and the ECO must not insert it.
+
+15.3 Wire capacitance
+---------------------
+
+The capacitance factor of each routing layer is listed below. M8 and M9 carry
+power only and are not scaled, and no resistance changes.
+
+=====  ======  ================================================
+Layer  Factor  Layer RC script
+=====  ======  ================================================
+M1     1.12    ``set_layer_rc`` capacitance (a placeholder, 1e-10)
+M2     1.12    ``set_layer_rc`` capacitance
+M3     1.12    ``set_layer_rc`` capacitance
+M4     1.08    ``set_layer_rc`` capacitance
+M5     1.08    ``set_layer_rc`` capacitance
+M6     1.08    ``set_layer_rc`` capacitance
+M7     1.08    ``set_layer_rc`` capacitance
+=====  ======  ================================================
+
+The averaged lines ``set_wire_rc -signal`` and ``-clock`` serve estimates
+before routing, where the layer of a wire is not known. Each takes the
+capacitance-weighted mean factor of the layers that the flow routes that kind
+of net on, as listed below.
+
+============  ==========  =======
+Line          Layers      Factor
+============  ==========  =======
+``-signal``   M2 to M7    1.09324
+``-clock``    M4 to M7    1.08
+============  ==========  =======
+
+The extraction rules hold one table per wire layer (``Metal N``, where N
+counts the routing layers from M1) and per neighbourhood (``OVER``,
+``UNDER``, ``DIAGUNDER`` and ``OVER m UNDER n``). OpenRCX reads each row of
+such a table as four numbers, listed below. Both capacitance columns of every
+row are scaled by the factor of the table's own layer (``Metal 1`` to
+``Metal 7``), whatever the neighbouring layer. The ``RESOVER`` tables hold
+resistance against two distances and no capacitance, and stay as they are.
+
+======  ============================  ======
+Column  Quantity                      Scaled
+======  ============================  ======
+1       distance to the neighbour     no
+2       coupling capacitance          yes
+3       ground (fringe) capacitance   yes
+4       resistance                    no
+======  ============================  ======
+
+15.4 Use in the flow
+--------------------
+
+A stage of the ECO sources ``build/kit/kit_update.tcl`` after the flow
+settings. This points ``lib_dir``, ``rc_script`` and ``rcx_rules`` at the
+updated kit and adds the banned cells to ``dont_use``. The SRAM libraries keep
+their installed paths, because they are not changed. A stage that opens a
+database still holding banned instances also reads the libraries in
+``build/kit/banned`` for its corner, so that those instances link and keep
+their original timing until they are replaced.
+
+``flow/eco_kit_sta.tcl`` (``make kit-sta CORNER=SS``) times a routed database
+on the updated kit, in one session for each mode at one corner. It extracts
+the parasitics with the updated rules, fails when a loaded driver lacks them,
+reads the mode's SDC, and reports the worst and total setup and hold slack,
+the failing endpoints, the slew and capacitance violations, and the banned
+instances by rule and by unit.
+
+15.5 Checks
+-----------
+
+Each check is shown to fail on a damaged copy by its own self-test. The
+checks are listed below.
+
+==============================  ==========================  ==================================================
+Check                           Target                      Fails when
+==============================  ==========================  ==================================================
+``tests/kit/check_kit_update``  ``check-kit``               a library differs from the installed one other
+                                                            than by the banned groups, a banned cell is left,
+                                                            or a capacitance is not scaled by its layer's
+                                                            factor
+``tests/kit/check_banned``      ``check-banned``            the netlist instantiates a banned cell
+``tests/kit/check_srams``       ``check-srams``             an SRAM origin or orientation, or a pin's layer,
+                                                            shape or placement, differs from the frozen DEF
+==============================  ==========================  ==================================================
+
+
+15.6 Replacement and repair
+---------------------------
+
+The ECO stage (``make kit-eco``) opens the frozen routed database with the
+updated kit and runs the routed-design ECO of the original flow on it, with
+the replacement below as its first edit (``flow/kit_swap.tcl``). A buffer or
+inverter of the smallest drive takes the next drive up of its family and Vt,
+and an SLVT register would take its LVT twin. An AOI or OAI of four or more
+inputs becomes the AO or OA of the same structure, at the smallest allowed
+drive not below the old one, followed by an ``INVx1`` of the same Vt. Pin
+names are the same in both, so each input keeps its net. The clock tree holds
+only ``CKINVDCx5p33`` of the banned cells, and its change is a resize. The
+replacements and the repair's new and resized cells are then legalized among
+the locked cells, and their nets are routed again among the old wires, as in
+the original flow's ECO stage, with the sign-off margins of section 13. No
+SRAM or pin moves, and ``check-srams`` holds the final DEF to the frozen one.
 
 ====================================
 16 Verification and sign-off names

@@ -116,3 +116,14 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - 0 router markers; 184 deck markers in 2 supply-via rules
      - 13,354
      - p4_first_layout.rst
+   * - P5
+     - 5
+     - ECO route (running)
+     - 97,357 after the tree
+     - +44.1 routed
+     - 0
+     - -5.9 routed
+     - 0
+     - 0 (router)
+     - n/a
+     - p5_closure.rst
