@@ -104,49 +104,6 @@ proc route_from_guides {report} {
         -verbose 1
 }
 
-# Wires of the cells beside a new, resized or moved cell, whose pins may
-# have lost their access points. Clock nets keep theirs.
-proc tear_neighbours {before} {
-    global eco_neighbour_reach
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set reach [expr {round($eco_neighbour_reach * $dbu)}]
-    set bins  [dict create]
-    set changed {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        for {set x [expr {[$box xMin] / $reach}]} {$x <= [$box xMax] / $reach} {incr x} {
-            dict lappend bins "$x [expr {[$box yMin] / $reach}]" $inst
-        }
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne
-            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-            lappend changed $inst
-        }
-    }
-    set torn 0
-    foreach inst $changed {
-        set box [$inst getBBox]
-        for {set x [expr {[$box xMin] / $reach - 1}]} {$x <= [$box xMax] / $reach + 1} {incr x} {
-            for {set y [expr {[$box yMin] / $reach - 1}]} {$y <= [$box yMin] / $reach + 1} {incr y} {
-                if {![dict exists $bins "$x $y"]} continue
-                foreach other [dict get $bins "$x $y"] {
-                    foreach term [$other getITerms] {
-                        set net [$term getNet]
-                        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-                        set wire [$net getWire]
-                        if {$wire ne "NULL"} {
-                            odb::dbWire_destroy $wire
-                            incr torn
-                        }
-                    }
-                }
-            }
-        }
-    }
-    return $torn
-}
-
 define_process_corner -ext_model_index 0 X
 proc extract {name} {
     global out rcx_rules
@@ -161,10 +118,10 @@ proc extract {name} {
 # Repair
 # ============================================================================
 
-# The repair works on the extracted timing at SS, TT and FF, places the new
-# and resized cells among locked neighbours, and routes only the nets that
-# changed, so that paths it did not touch keep their wires. It runs only
-# where a sign-off margin is missed, or where the kit update edits cells.
+# The repair works on the extracted timing at SS, TT and FF and places the
+# new and resized cells among locked neighbours, so that the cells of paths
+# it did not touch keep their places. It runs only where a sign-off margin
+# is missed, or where the kit update edits cells.
 set tt [sta::find_scene tt]
 proc slacks {} {
     global ss tt ff
@@ -250,45 +207,14 @@ if {$needed} {
     check_supply_pins
 
     set torn [tear $shapes]
-    incr torn [tear_neighbours $before]
     global_route -end_incremental
-    utl::info FLW 102 "$torn routed nets changed and lost their wires"
+    utl::info FLW 102 "$torn routed nets changed"
 
-    # The router keeps the old wires and routes the torn nets among them.
-    # Its first pass shows whether that works. Where it stops on a pin it
-    # cannot reach, or leaves many markers, the whole design is routed again.
-    for {set attempt 0} {$attempt <= $eco_access_retries} {incr attempt} {
-        set stopped [catch {detailed_route \
-            -output_drc           $reports/${stage}_drc.rpt \
-            -droute_end_iter      1 \
-            -or_seed 1 \
-            -verbose 1} message]
-        if {!$stopped || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> owner]} break
-        set inst [$block findInst $owner]
-        if {$inst eq "NULL"} break
-        utl::info FLW 107 "$owner has a pin without access point, its nets lose their wires"
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr torn
-            }
-        }
-    }
-    set markers [expr {$stopped ? -1 : [count_markers $reports/${stage}_drc.rpt]}]
-    utl::info FLW 104 [expr {$stopped ? "router stopped: $message" : "$markers markers after the first pass"}]
-    if {$stopped || $markers > $eco_first_pass_markers} {
-        set full_reroute 1
-        route_from_guides $reports/${stage}_drc.rpt
-    } elseif {$markers > 0} {
-        detailed_route \
-            -output_drc           $reports/${stage}_drc.rpt \
-            -droute_end_iter      $route_end_iteration \
-            -or_seed 1 \
-            -verbose 1
-    }
+    # Routing only the torn nets among the old wires left markers that the
+    # router never cleared (3,500 over 60 passes in run P5), so every signal
+    # wire goes and the router starts again from the guides.
+    set full_reroute 1
+    route_from_guides $reports/${stage}_drc.rpt
     set markers [count_markers $reports/${stage}_drc.rpt]
     if {![design_is_routed]} {
         utl::error FLW 101 "nets left unrouted after the ECO"

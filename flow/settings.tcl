@@ -185,13 +185,4 @@ set signoff_hold_margin  5.0
 set eco_setup_margin     25.0
 set eco_hold_margin      12.0
 
-# Markers after the router's first pass among the old wires, above which
-# the ECO routes every net again from the guides
-set eco_first_pass_markers 20000
-
-# The ECO also routes again the nets of cells within this reach (um) of a
-# changed cell, and of a cell whose pin the router finds without access
-# point, up to this many times.
-set eco_neighbour_reach    1.0
-set eco_access_retries     3
 set fill_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -72,7 +72,7 @@ $(FLOW_DIR)/route.sum: $(FLOW_DIR)/5_groute.odb flow-always
 	$(call stamp,$< flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/6_route.odb flow-always
-	$(call stamp,$< flow/extract.tcl flow/eco.tcl flow/eco_reroute.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+	$(call stamp,$< flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/6_eco.odb flow-always
 	$(call stamp,$< flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
@@ -116,12 +116,7 @@ $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.sum
 	$(call stage,eco,env EXTRACT_START=6_route openroad -exit -no_init -threads $(THREADS) flow/extract.tcl)
 	@$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/eco.tcl >> $(FLOW_DIR)/logs/eco.log 2>&1 || \
 	    { tail -n 20 $(FLOW_DIR)/logs/eco.log; rm -f $@; exit 1; }
-	@markers=$$(awk '/^router_markers/ {print $$2}' $(FLOW_DIR)/reports/6_eco_summary.txt); \
-	if [ "$$markers" != "0" ]; then \
-	    echo "eco: $$markers router markers, flow/eco_reroute.tcl >> $(FLOW_DIR)/logs/eco.log"; \
-	    $(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/eco_reroute.tcl >> $(FLOW_DIR)/logs/eco.log 2>&1 || \
-	        { tail -n 20 $(FLOW_DIR)/logs/eco.log; rm -f $@; exit 1; }; \
-	fi
+
 
 # The DEF, netlist and parasitics come with the final database.
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sum

@@ -92,7 +92,7 @@ kit-final: $(FLOW_DIR)/7_final.odb
 kit-gds:   $(FLOW_DIR)/7_final.gds
 
 $(FLOW_DIR)/kit_eco.sum: $(FLOW_DIR)/6_final.odb $(KIT_DIR)/kit_update.tcl flow-always
-	$(call stamp,$< $(KIT_DIR)/kit_update.tcl flow/extract.tcl flow/eco.tcl flow/eco_reroute.tcl flow/kit_swap.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+	$(call stamp,$< $(KIT_DIR)/kit_update.tcl flow/extract.tcl flow/eco.tcl flow/kit_swap.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(FLOW_DIR)/kit_final.sum: $(FLOW_DIR)/7_eco.odb flow-always
 	$(call stamp,$< flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
@@ -108,12 +108,7 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/kit_eco.sum
 	@$(FLOW_ENV) $(KIT_ENV) ECO_START=6_final ECO_SPEF=7_eco_start ECO_NAME=7_eco ECO_EDIT=flow/kit_swap.tcl \
 	    openroad -exit -no_init -threads $(THREADS) flow/eco.tcl >> $(FLOW_DIR)/logs/kit_eco.log 2>&1 || \
 	    { tail -n 20 $(FLOW_DIR)/logs/kit_eco.log; rm -f $@; exit 1; }
-	@markers=$$(awk '/^router_markers/ {print $$2}' $(FLOW_DIR)/reports/7_eco_summary.txt); \
-	if [ "$$markers" != "0" ]; then \
-	    echo "kit_eco: $$markers router markers, flow/eco_reroute.tcl >> $(FLOW_DIR)/logs/kit_eco.log"; \
-	    $(FLOW_ENV) $(KIT_ENV) ECO_NAME=7_eco openroad -exit -no_init -threads $(THREADS) flow/eco_reroute.tcl \
-	        >> $(FLOW_DIR)/logs/kit_eco.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/kit_eco.log; rm -f $@; exit 1; }; \
-	fi
+
 
 $(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/kit_final.sum
 	$(call stage,kit_final,env $(KIT_ENV) FINAL_START=7_eco FINAL_NAME=7_final \
