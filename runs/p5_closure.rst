@@ -14,7 +14,8 @@ misses of run P4 at their causes: the static drop and the supply-via DRC
 rules (a new power grid), the slew, capacitance and four-state misses of the
 scan tails (chain ends chosen at stitching), and hold at FF (repair rounds
 after the final route). Its stages ran at 8 threads with the scripts of
-commit ``9c1de3d`` (synthesis to route from ``117b1fa``, whose stage inputs are the same).
+commit ``671e120`` (synthesis to route from ``117b1fa``, whose stage inputs
+differ only as the last paragraph says).
 
 2 Causes and fixes
 ==================
@@ -71,10 +72,19 @@ patches, and the router's first pass then read 1,771,443 markers at 70%
 (``eco.log`` of that attempt) and was stopped. With the parasitics from a
 session of their own, the second attempt stopped on a scan-enable pin
 without access point (DRT-1231), on a net that the repair had not touched.
-The third attempt also routes the nets of every cell within 1 um of a
-changed cell, 44,255 of 97,829 nets, and its first pass (two router
-iterations) left 3,500 markers, under the 20,000 at which the stage would
-route every net again.
+The third attempt also routed the nets of every cell within 1 um of a
+changed cell, 44,255 of 97,829 nets. Its first pass (two router iterations)
+left 3,500 markers, and the router's further passes never cleared them: the
+count read 3,500 from the 5th to the 64th pass (``eco.log`` of that attempt,
+excerpt in ``runs/reports/p5_eco_route_attempts.txt``). After that repair
+and route the flow's extraction read setup +38.2 ps at SS, hold +10.7 ps at
+FF and +17.3 ps at TT, with 13 slew or capacitance misses, on a layout that
+still held the markers. Incremental routing was therefore given up, and the
+ECO stage routes every net again from the guides, as in P4, which costs
+about 70 minutes at 8 threads on this grid against about 10 for the repair
+itself. The ECO database of the third attempt was lost when its make process
+was stopped (make deleted the target), so the stage ran a fourth time with
+the full reroute.
 
 Exceptions. The reset exceptions reached the reset of about 5,000 registers
 in shift mode through the test bypass, wider than their reason. The shift
@@ -115,7 +125,7 @@ buffers for 1,301 endpoints.
 4 Open
 ======
 
-The ECO stage was still routing when this record was written, so the
+The fourth ECO run was still going when this record was written, so the
 figures after the ECO, the final views and the sign-off run are missing
 here. The flow's stages from synthesis to route ran with a settings file that
 held one more, unused, ECO setting and with stamps over the shift

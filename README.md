@@ -29,13 +29,15 @@ P5 found no reason for one.
 
 Run P5 rebuilds the layout with a new power grid, scan chains that end at
 stitching on a plain-reset register near their port, and an ECO stage that
-repairs hold after the final route and routes the changed nets among the old
-wires. Its stages ran at 8 threads with the stage scripts of commit
-`9c1de3d` (synthesis to route from `117b1fa`, whose stage inputs equal them).
-At the time of this README the ECO stage of P5 is routing, so P5 has no
-sign-off run yet, and nothing is signed off. The P5 figures below come from
-its stage reports and from the flow's own drop analysis, and the sign-off
-figures are still those of P4.
+repairs hold after the final route on extracted parasitics. Its stages ran at
+8 threads with the stage scripts of commit `671e120` (synthesis to route
+from `117b1fa`, whose stage inputs the run record compares). Routing only the
+ECO's changed nets among the old wires left 3,500 router markers that 60
+passes did not clear, so the ECO stage now routes every net again from the
+guides, and that run was still going when this README was written. P5 has
+no sign-off run yet, and nothing is signed off. The P5 figures below come
+from its stage reports and from the flow's own drop analysis, and the
+sign-off figures are still those of P4.
 
 ## Targets and measured results
 
@@ -45,7 +47,7 @@ come from the stage scripts of commit `082b014` and its sign-off run.
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
 | Clock clk_core | 850 MHz at SS, 0.63 V, 100 C | setup +44.1 ps at SS after the route, before the ECO (flow's extraction); sign-off of P4 +32.4 ps | P5, P4 |
-| Hold | no violation at any corner, +5 ps margin at FF and TT | -5.9 ps at FF and +0.4 ps at TT after the route; the ECO repairs to a 12 ps margin (running) | P5 |
+| Hold | no violation at any corner, +5 ps margin at FF and TT | -5.9 ps at FF and +0.4 ps at TT after the route; the ECO repairs to a 12 ps margin and routes again (running) | P5 |
 | Setup margin | +20 ps at SS for the kit update | +44.1 ps after the route | P5 |
 | Port registers | within 5% of the period (59 ps) of the mean arrival | -10.8 to +38.0 ps at SS after the tree; sign-off of P4 46.8 ps | P5, P4 |
 | Clock slew | 60 ps at clock pins, typical corner | 47.3 ps at SS after the tree (estimates); sign-off of P4 23.5 ps at TT | P5, P4 |
@@ -73,8 +75,9 @@ Closed in P5's scripts, to be judged by its sign-off run:
 - Scan: every chain ends on the plain-reset register nearest its port,
   chosen at stitching, before the port buffers and repair. The ECO no longer
   relinks chains.
-- Hold: the ECO repairs at SS, TT and FF on extracted parasitics and routes
-  only the changed nets and their neighbours' among the old wires.
+- Hold: the ECO repairs at SS, TT and FF on extracted parasitics with a
+  12 ps hold and 25 ps setup margin, then routes every net again from the
+  guides.
 - Exceptions: shift mode holds the reset pins high; a sign-off run of sdc,
   exceptions and constrained counted 11 exceptions over 316 of 67,178 timed
   endpoints, all passing (P4 database, new constraints).
@@ -90,8 +93,10 @@ Open:
   views and pictures.
 - The ECO release on the updated kit (E0 timing, ECO run, its sign-off) and
   release 1.0.
-- The incremental route of the ECO stage needs its neighbours' nets too,
-  44,255 of 97,829 nets in P5, and costs about as much as a full route.
+- Incremental routing of the ECO: three attempts failed (1.8 million
+  markers after an extraction in the same session, a pin without access
+  point, then 3,500 markers that the router did not clear), so the full
+  reroute stays, at about 70 minutes a run (runs/p5_closure.rst).
 - The clean-clone rebuild of the whole flow has not been run on the P5
   scripts.
 
