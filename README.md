@@ -98,7 +98,9 @@ Open:
   point, then 3,500 markers that the router did not clear), so the full
   reroute stays, at about 70 minutes a run (runs/p5_closure.rst).
 - The clean-clone rebuild of the whole flow has not been run on the P5
-  scripts.
+  scripts. A clean clone of `671e120` passed `.ci/run` (empty HOME), and its
+  placement gave the same placement summary and scan-chain listing as P5,
+  byte for byte.
 
 ## Running it
 
