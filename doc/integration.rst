@@ -65,6 +65,28 @@ budgets count from the mean clock arrival at its port registers, and the
 Liberty view gives that latency, so the chip clock tree balances it against
 the neighbours' registers.
 
+The insertion delay from each clock port to the register and SRAM clock
+pins of the routed block (run P5, func mode, ``make clock-report``) is listed
+below in ps, for each clock and each clock-gate branch. Min, mean and max are
+over the branch's sinks, and skew is max minus min.
+
+=======================  ======  ============================  ============================
+Clock or branch          Sinks   SS min / mean / max, skew     FF min / mean / max, skew
+=======================  ======  ============================  ============================
+clk_core, all sinks      15,397  405.6 / 460.8 / 513.9, 108.3  256.1 / 290.3 / 329.1, 73.0
+clk_core, ungated        6,577   448.0 / 463.7 / 507.7, 59.7   281.5 / 294.0 / 326.9, 45.4
+group 0 gate branch      1,764   457.3 / 482.5 / 513.9, 56.6   287.1 / 305.7 / 329.1, 42.0
+group 1 gate branch      1,764   423.4 / 441.4 / 459.1, 35.7   269.5 / 278.4 / 288.8, 19.3
+group 2 gate branch      1,764   430.8 / 461.5 / 468.5, 37.6   268.8 / 285.6 / 290.9, 22.2
+group 3 gate branch      1,764   405.6 / 434.2 / 451.3, 45.7   256.1 / 271.4 / 283.8, 27.7
+group 4 gate branch      1,764   442.0 / 473.8 / 493.2, 51.2   279.0 / 296.8 / 316.1, 37.1
+clk_reg                  82      66.3 / 67.3 / 68.6, 2.2       39.1 / 40.0 / 41.0, 1.9
+=======================  ======  ============================  ============================
+
+The port registers of clk_core lie within 44.9 ps of their mean arrival
+(sign-off, run P5). The four copies of the block are balanced to these
+figures.
+
 ==================
 4 Resets and test
 ==================

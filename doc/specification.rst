@@ -834,7 +834,8 @@ gave 2.6%, and halving the M5 pitch alone 2.4%, both short of the limit.
 The flow's own drop analysis (``make ir``, sheet resistances from the kit's
 RC figures, M8 and M9 taken as M7) compared the grids on one placement with
 the per-instance power of the earlier sign-off run. The grid above read
-1.31% on VDD and 1.28% on VSS there.
+1.31% on VDD and 1.28% on VSS there. Sign-off read 0.69% on VDD and 0.73% on
+VSS on the routed design of run P5, fed over the M9 straps.
 
 =================
 13 Timing budget

@@ -118,12 +118,23 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - p4_first_layout.rst
    * - P5
      - 5
-     - ECO route (running)
-     - 97,357 after the tree
-     - +44.1 routed
+     - final database; partial sign-off runs
+     - 99,778
+     - +46.5
      - 0
-     - -5.9 routed
+     - +8.6
      - 0
-     - 0 (router)
-     - n/a
+     - 0 router markers; deck not run
+     - 13,652
      - p5_closure.rst
+   * - E0
+     - 5
+     - P5 final database timed on the updated kit
+     - 99,778
+     - +26.8
+     - 0
+     - +8.7
+     - n/a
+     - n/a
+     - 13,652
+     - e0_kit_timing.rst

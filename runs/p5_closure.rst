@@ -97,37 +97,68 @@ Global route. One of 1,080 hold buffers of the global-route repair found no
 site within the legalizer's default reach. Legalization there now allows
 the same 1,500 sites and 300 rows as after the tree.
 
-3 Results so far
-================
+3 Results
+=========
 
 The stage summaries gave the figures below. Times are in ps, setup is at SS
 and hold at FF, func mode with scan enable and test mode free, as the flow
-times them.
+times them. The last column is the ECO stage after its full reroute.
 
-=============================  =========  ==========  ============  ==========
-Figure                         Placement  Clock tree  Global route  Routed
-=============================  =========  ==========  ============  ==========
-Setup WNS at SS                +58.6      +29.8       +11.7         +44.1
-Hold WNS at FF                 -9.9       +3.1        +6.7          -5.9
-Hold WNS at TT                                                      +0.4
-Cells without taps and fill    87,434     97,357
-Hold buffers added                        6,444       1,080
+=============================  =========  ==========  ============  ==========  ==========
+Figure                         Placement  Clock tree  Global route  Routed      After ECO
+=============================  =========  ==========  ============  ==========  ==========
+Setup WNS at SS                +58.6      +29.8       +11.7         +44.1       +46.5
+Hold WNS at FF                 -9.9       +3.1        +6.7          -5.9        +8.6
+Hold WNS at TT                                                      +0.4        +17.5
+Cells without taps and fill    87,434     97,357                                99,778
+Hold buffers added                        6,444       1,080                     1,336
 Utilization                    52.45%
-Overflow, router markers                              0             0
-=============================  =========  ==========  ============  ==========
+Overflow, router markers                              0             0           0
+=============================  =========  ==========  ============  ==========  ==========
 
 Global route used M2 35%, M3 38%, M4 22%, M5 11%, M6 13% and M7 below 1%.
 The denser supply straps took M3 from 36% to 38%, and the detailed router
 needed 70 minutes against 42 in P4 (29,433 markers after its first pass,
-5,179, 3,882, 130 and 0 after the next). The ECO's repair inserted 1,336 hold
-buffers for 1,301 endpoints.
+5,179, 3,882, 130 and 0 after the next). The ECO's full reroute took 55
+minutes (29,700, 5,313, then 1 and 0).
+
+No complete sign-off run was made of P5 in this session. Partial runs, each
+with its own output folder, judged the final database
+(``runs/reports/p5_signoff_partial.txt``). They are listed below.
+
+===========================================  ========  =============================================
+Checks                                       Result    Figures
+===========================================  ========  =============================================
+slack, corners, parasitics                   pass      setup +46.5 ps SS, hold +8.6 ps FF and +17.5 ps
+                                                       TT, both modes
+clocks                                       pass      clock slew 39.0 ps, port skew 44.9 ps
+electrical                                   fail      14 pins over the 320 ps slew limit at SS
+grid, power, ir                              pass      0.69% VDD, 0.73% VSS; 112.8 mW
+lvs                                          pass
+sdc, exceptions, constrained (P4 database)   pass      11 exceptions, 316 of 67,178 endpoints
+===========================================  ========  =============================================
+
+The four-state run of the final netlist (``make four-state``) passes: every
+``scan_out`` bit is known after reset, with the other control outputs. The
+clock report of the routed database is in ``runs/reports/p5_clocks.txt``.
+
+The frozen-database candidate is ``build/flow/6_final.odb`` of this run, with
+sha256 ``c34e719b...8975a`` (``runs/reports/p5_checksums.txt``). It is not
+frozen, because it is not signed off.
 
 4 Open
 ======
 
-The fourth ECO run was still going when this record was written, so the
-figures after the ECO, the final views and the sign-off run are missing
-here. The flow's stages from synthesis to route ran with a settings file that
-held one more, unused, ECO setting and with stamps over the shift
-constraints too; their stamps were renewed by hand after those edits, which
-do not reach the stages' outputs, so that they were not run again.
+* Electrical: 14 pins of one net in the register bank (``reg_bank/net6350``,
+  a BUFx6f repair buffer with 59 loads) read 334 ps against the 320 ps slew
+  limit. The ECO repaired slew before its full reroute, and the new wire of
+  this net came out longer. It stands in ``signoff/pending``.
+* DRC, routing and the rest of the sign-off were not judged on P5 in this
+  session, and no run was recorded. The record check, the second run and
+  the clean-clone rebuild of the whole flow are not done.
+* The flow's stages from synthesis to route ran with a settings file that
+  held one more, unused, ECO setting and with stamps over the shift
+  constraints too. Their stamps were renewed by hand after those edits, which
+  do not reach the stages' outputs, so that they were not run again. The
+  clean-clone CI of commit ``671e120`` rebuilt the placement with the same
+  summary and scan-chain listing.

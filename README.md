@@ -12,7 +12,8 @@ kit at 850 MHz, with NUM_GROUPS = 5 bank groups and three SRAMs each.
 ![Routed layout of levuka_tue, run P5](doc/images/routed.png)
 
 The picture shows the routed GDS of run P5, drawn by `make picture-routed`
-with M2 to M7 in colour and the M8 and M9 supply straps in grey. The 15 SRAMs
+with M2 to M7 in colour (the dense vertical bands are the M5 and M7 supply
+straps) and the M8 and M9 supply straps in grey. The 15 SRAMs
 stand flush with the north edge, one slice a group from west to east, and the
 hub lies between groups 1 and 2 above the south ingest pins.
 `doc/images/placement_units.png` colours the placement of run P5 by unit, and
@@ -29,15 +30,15 @@ P5 found no reason for one.
 
 Run P5 rebuilds the layout with a new power grid, scan chains that end at
 stitching on a plain-reset register near their port, and an ECO stage that
-repairs hold after the final route on extracted parasitics. Its stages ran at
-8 threads with the stage scripts of commit `671e120` (synthesis to route
-from `117b1fa`, whose stage inputs the run record compares). Routing only the
-ECO's changed nets among the old wires left 3,500 router markers that 60
-passes did not clear, so the ECO stage now routes every net again from the
-guides, and that run was still going when this README was written. P5 has
-no sign-off run yet, and nothing is signed off. The P5 figures below come
-from its stage reports and from the flow's own drop analysis, and the
-sign-off figures are still those of P4.
+repairs hold after the final route on extracted parasitics and then routes
+every net again. Its stages ran at 8 threads with the stage scripts of commit
+`671e120` (synthesis to route from `117b1fa`, whose stage inputs the run
+record compares). Routing only the ECO's changed nets among the old wires
+left 3,500 router markers that 60 passes did not clear, so the full reroute
+stays. P5 has no complete sign-off run yet, and nothing is signed off.
+Partial sign-off runs of the P5 database pass slack (with the margins),
+clocks, ir, power, grid, parasitics, corners and lvs, and fail electrical on
+one net. The P4 sign-off figures stand where P5 has none.
 
 ## Targets and measured results
 
@@ -46,61 +47,64 @@ come from the stage scripts of commit `082b014` and its sign-off run.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock clk_core | 850 MHz at SS, 0.63 V, 100 C | setup +44.1 ps at SS after the route, before the ECO (flow's extraction); sign-off of P4 +32.4 ps | P5, P4 |
-| Hold | no violation at any corner, +5 ps margin at FF and TT | -5.9 ps at FF and +0.4 ps at TT after the route; the ECO repairs to a 12 ps margin and routes again (running) | P5 |
-| Setup margin | +20 ps at SS for the kit update | +44.1 ps after the route | P5 |
-| Port registers | within 5% of the period (59 ps) of the mean arrival | -10.8 to +38.0 ps at SS after the tree; sign-off of P4 46.8 ps | P5, P4 |
-| Clock slew | 60 ps at clock pins, typical corner | 47.3 ps at SS after the tree (estimates); sign-off of P4 23.5 ps at TT | P5, P4 |
+| Clock clk_core | 850 MHz at SS, 0.63 V, 100 C | setup +46.5 ps at SS, both modes (sign-off `slack`, partial run) | P5 |
+| Setup margin | +20 ps at SS for the kit update | +46.5 ps | P5 |
+| Hold | no violation, +5 ps margin at FF and TT | +8.6 ps at FF, +17.5 ps at TT, both modes (sign-off `slack`, partial run) | P5 |
+| Port registers | within 5% of the period (59 ps) of the mean arrival | port skew 44.9 ps (sign-off `clocks` passes) | P5 |
+| Clock slew | 60 ps at clock pins, typical corner | 39.0 ps (sign-off `clocks` passes) | P5 |
+| Slew, capacitance | Liberty limits | 14 pins of one net over 320 ps (worst 334 ps) at SS; no capacitance miss (missed, pending) | P5 |
+| Static IR drop | 2% a rail | 0.69% VDD, 0.73% VSS (sign-off `ir`); 4.13% in P4 | P5 |
+| Power | reported | 112.8 mW on the workload (SRAMs 70.8, clock 16.1, leakage 2.1) | P5 |
 | Drain, batch spread evenly | at least 1.5 entries a cycle at G = 6 (250 per kcycle and group) | 1,666 per kcycle at G = 5 (333 per group) | bench `+test=workload` |
-| Placed cells | about 50,000 | 87,434 placed before the tree, 97,357 after it (specification, section 1.3) | P5 |
+| Notice to row write | at most 6 cycles | 3 cycles, fixed | bench, every run |
+| Placed cells | about 50,000 | 99,778 after routing at G = 5 (87,434 placed before the tree; specification, section 1.3) | P5 |
 | SRAMs | 3 a group | 15 at G = 5 | P5 |
 | Utilization | 52% | 52.45% placed before the tree | P5 |
-| Die | fixed at RTL freeze | 486.00 x 97.20 um, 47,239 um2 (sign-off goal 47,230 to 47,250) | P5 |
+| Die | fixed at RTL freeze | 486.00 x 97.20 um, 47,239 um2 | P5 |
 | SLVT share | at most 32% of cells | 14.1% after the tree | P5 |
-| Layers | signals M1 to M7, supply M8 and M9 | global route 0 overflow; route 0 router markers on M2 to M7 | P5 |
-| Static IR drop | 2% a rail | own analysis at placement: 0.50% VDD, 0.55% VSS (timer power), 0.81% and 0.89% (P4 workload power); sign-off of P4 4.13% | P5 |
+| Layers | signals M1 to M7, supply M8 and M9 | M2 to M7 routed with 0 router markers; supply M5 to M9, pins on M9 | P5 |
+| DRC | no marker beyond a stock block's | not judged on P5; 184 markers in 2 supply-via rules in P4 | P4 |
+| LVS | every pin on its net | passes, SRAMs as black boxes | P5 |
+| Exceptions | each with its reason, none wider | 11 over 316 of 67,178 endpoints, passing (P4 database, new constraints) | P4 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches, no exclusion | sign-off `coverage` |
 | Mutants | sign-off bars | 27 of 30, 19 of 20 control | sign-off `mutants` |
-| Late kit update (ECO) | same targets, no banned cell | kit script and checks done; ECO not run | open |
+| Late kit update (ECO) | same targets, no banned cell | P5 database timed on the updated kit: setup +26.8 ps at SS, 13,769 banned instances; ECO not run | E0 |
 
 ## What is closed and what is open
 
-Closed in P5's scripts, to be judged by its sign-off run:
+Closed in run P5, by partial sign-off runs and own checks:
 - Power grid: M7 straps carry the step from M6 to M8, M5 and M6 straps are
   denser, M8 and M9 straps sit at 10.8 um, and every M9 strap is a pin along
-  its whole length (specification, section 12). The supply via stacks that
-  broke M6 maximum width and V7 enclosure in P4 no longer exist. The kit's
-  deck found no marker of a rule that stock blocks do not break inside two
-  clipped windows of the new grid; the whole die has not been checked.
+  its whole length (specification, section 12). Sign-off drop 0.69% and
+  0.73%. The supply via stacks that broke M6 maximum width and V7 enclosure
+  in P4 no longer exist, and the kit's deck found no marker of a rule that
+  stock blocks do not break inside two clipped windows of the new grid; the
+  sign-off drc check has not run on P5.
 - Scan: every chain ends on the plain-reset register nearest its port,
-  chosen at stitching, before the port buffers and repair. The ECO no longer
-  relinks chains.
-- Hold: the ECO repairs at SS, TT and FF on extracted parasitics with a
-  12 ps hold and 25 ps setup margin, then routes every net again from the
-  guides.
-- Exceptions: shift mode holds the reset pins high; a sign-off run of sdc,
-  exceptions and constrained counted 11 exceptions over 316 of 67,178 timed
-  endpoints, all passing (P4 database, new constraints).
-- Mutants 102 and 106 of merge rule 5 are killed by the new merge case
+  chosen at stitching. The four-state run of the final netlist finds every
+  `scan_out` bit known after reset.
+- Hold and setup margins: +8.6 ps at FF, +17.5 ps at TT, +46.5 ps at SS.
+- Exceptions: shift mode holds the reset pins high, and the reset
+  exceptions no longer reach every reset register.
+- Mutants 102 and 106 of merge rule 5 are killed by the merge case
   `hold_race`.
 - Kit update script with its test and self-test, banned-cell and SRAM-place
-  checks, the ECO release stages and sign-off configuration, the hand-off
-  views and their black-box timing test, and the clock, exception and unit
-  reports.
+  checks, ECO release stages and sign-off configuration, hand-off views with
+  their black-box timing test, and clock, exception and unit reports.
+- Clean-clone `.ci/run` of `671e120` passes with an empty HOME, and its
+  placement equals that of P5.
 
 Open:
-- Sign-off of P5, the P5 clock figures for the integration notes, the P5
-  views and pictures.
-- The ECO release on the updated kit (E0 timing, ECO run, its sign-off) and
-  release 1.0.
-- Incremental routing of the ECO: three attempts failed (1.8 million
-  markers after an extraction in the same session, a pin without access
-  point, then 3,500 markers that the router did not clear), so the full
-  reroute stays, at about 70 minutes a run (runs/p5_closure.rst).
-- The clean-clone rebuild of the whole flow has not been run on the P5
-  scripts. A clean clone of `671e120` passed `.ci/run` (empty HOME), and its
-  placement gave the same placement summary and scan-chain listing as P5,
-  byte for byte.
+- Electrical: 14 pins of one register-bank net over the slew limit after
+  the ECO's full reroute (pending). The ECO must repair with a slew margin
+  before the reroute.
+- The complete sign-off run of P5 (drc, routing and the rest), its record,
+  the second run and the clean-clone rebuild of the whole flow; the frozen
+  database therefore is not named yet.
+- Incremental routing of the ECO: three attempts failed, so the full reroute
+  stays, at about 55 to 70 minutes a run (runs/p5_closure.rst).
+- The ECO release on the updated kit, its sign-off, the views of both
+  releases and release 1.0.
 
 ## Running it
 
