@@ -37,8 +37,8 @@ record compares). Routing only the ECO's changed nets among the old wires
 left 3,500 router markers that 60 passes did not clear, so the full reroute
 stays. P5 has no complete sign-off run yet, and nothing is signed off.
 Partial sign-off runs of the P5 database pass slack (with the margins),
-clocks, ir, power, grid, parasitics, corners and lvs, and fail electrical on
-one net. The P4 sign-off figures stand where P5 has none.
+clocks, ir, power, grid, parasitics, corners, drc, routing and lvs, and fail
+electrical on one net. The P4 sign-off figures stand where P5 has none.
 
 ## Targets and measured results
 
@@ -62,8 +62,8 @@ come from the stage scripts of commit `082b014` and its sign-off run.
 | Utilization | 52% | 52.45% placed before the tree | P5 |
 | Die | fixed at RTL freeze | 486.00 x 97.20 um, 47,239 um2 | P5 |
 | SLVT share | at most 32% of cells | 14.1% after the tree | P5 |
-| Layers | signals M1 to M7, supply M8 and M9 | M2 to M7 routed with 0 router markers; supply M5 to M9, pins on M9 | P5 |
-| DRC | no marker beyond a stock block's | not judged on P5; 184 markers in 2 supply-via rules in P4 | P4 |
+| Layers | signals M1 to M7, supply M8 and M9 | M2 to M7 routed, sign-off `routing` passes; supply M5 to M9, pins on M9 | P5 |
+| DRC | no marker beyond a stock block's | 0 markers in the 98 of 490 windows that sign-off checks (the others unchecked); 184 in P4 | P5 |
 | LVS | every pin on its net | passes, SRAMs as black boxes | P5 |
 | Exceptions | each with its reason, none wider | 11 over 316 of 67,178 endpoints, passing (P4 database, new constraints) | P4 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches, no exclusion | sign-off `coverage` |
@@ -77,9 +77,9 @@ Closed in run P5, by partial sign-off runs and own checks:
   denser, M8 and M9 straps sit at 10.8 um, and every M9 strap is a pin along
   its whole length (specification, section 12). Sign-off drop 0.69% and
   0.73%. The supply via stacks that broke M6 maximum width and V7 enclosure
-  in P4 no longer exist, and the kit's deck found no marker of a rule that
-  stock blocks do not break inside two clipped windows of the new grid; the
-  sign-off drc check has not run on P5.
+  in P4 no longer exist, and sign-off drc finds no marker of a rule that
+  stock blocks do not break in the 98 of 490 windows it checks; the other
+  windows were not checked.
 - Scan: every chain ends on the plain-reset register nearest its port,
   chosen at stitching. The four-state run of the final netlist finds every
   `scan_out` bit known after reset.
@@ -98,7 +98,7 @@ Open:
 - Electrical: 14 pins of one register-bank net over the slew limit after
   the ECO's full reroute (pending). The ECO must repair with a slew margin
   before the reroute.
-- The complete sign-off run of P5 (drc, routing and the rest), its record,
+- The complete sign-off run of P5, its record,
   the second run and the clean-clone rebuild of the whole flow; the frozen
   database therefore is not named yet.
 - Incremental routing of the ECO: three attempts failed, so the full reroute
