@@ -137,7 +137,9 @@ grid, power, ir                              pass      0.69% VDD, 0.73% VSS; 112
 drc, routing, lvs                            pass      0 markers of rules that stock blocks do not
                                                        break, in the 98 of 490 windows that sign-off
                                                        checks; 0 router markers
-sdc, exceptions, constrained (P4 database)   pass      11 exceptions, 316 of 67,178 endpoints
+sdc, exceptions, constrained                 pass      11 exceptions, 316 of 67,178 endpoints
+size, structure, crossings, placement,       pass      goals 4 of 5, the drain goal needs the bench
+macros                                                 figure that this partial run did not make
 ===========================================  ========  =============================================
 
 The four-state run of the final netlist (``make four-state``) passes: every

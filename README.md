@@ -37,8 +37,9 @@ record compares). Routing only the ECO's changed nets among the old wires
 left 3,500 router markers that 60 passes did not clear, so the full reroute
 stays. P5 has no complete sign-off run yet, and nothing is signed off.
 Partial sign-off runs of the P5 database pass slack (with the margins),
-clocks, ir, power, grid, parasitics, corners, drc, routing and lvs, and fail
-electrical on one net. The P4 sign-off figures stand where P5 has none.
+clocks, ir, power, grid, parasitics, corners, drc, routing, lvs, size,
+structure, crossings, placement, macros, sdc, constrained and exceptions,
+and fail electrical on one net. The P4 sign-off figures stand where P5 has none.
 
 ## Targets and measured results
 
@@ -65,7 +66,7 @@ come from the stage scripts of commit `082b014` and its sign-off run.
 | Layers | signals M1 to M7, supply M8 and M9 | M2 to M7 routed, sign-off `routing` passes; supply M5 to M9, pins on M9 | P5 |
 | DRC | no marker beyond a stock block's | 0 markers in the 98 of 490 windows that sign-off checks (the others unchecked); 184 in P4 | P5 |
 | LVS | every pin on its net | passes, SRAMs as black boxes | P5 |
-| Exceptions | each with its reason, none wider | 11 over 316 of 67,178 endpoints, passing (P4 database, new constraints) | P4 |
+| Exceptions | each with its reason, none wider | 11 over 316 of 67,178 endpoints (sign-off `exceptions` passes) | P5 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches, no exclusion | sign-off `coverage` |
 | Mutants | sign-off bars | 27 of 30, 19 of 20 control | sign-off `mutants` |
 | Late kit update (ECO) | same targets, no banned cell | P5 database timed on the updated kit: setup +26.8 ps at SS, 13,769 banned instances; ECO not run | E0 |
