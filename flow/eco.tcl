@@ -169,9 +169,9 @@ if {$needed} {
     if {$edit} {
         source $::env(ECO_EDIT)
     }
-    repair_design
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
-    repair_design
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
     # Cells that existed keep their places, and only new or resized ones
     # move. New cells in the clk_reg strip join its fence.

@@ -185,4 +185,11 @@ set signoff_hold_margin  5.0
 set eco_setup_margin     25.0
 set eco_hold_margin      12.0
 
+# Slew and capacitance margins of the ECO's repair, in percent of the
+# limits. The repair judges the wires of the route before it, and the full
+# reroute that follows drew a 59-load register-bank net longer, 4.6% over
+# the slew limit in run P5; the margins keep such a net under the limit.
+set eco_slew_margin      15
+set eco_cap_margin       10
+
 set fill_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
