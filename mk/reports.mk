@@ -75,3 +75,16 @@ picture-units: $(REPORT_DIR)/picture.def flow/picture_units.py
 
 picture-density: $(REPORT_DIR)/picture.def flow/picture_units.py
 	PICTURE_DEF=$< PICTURE_DENSITY=doc/images/density.png klayout -zz -r flow/picture_units.py
+
+# ============================================================================
+# Worst paths of a sign-off run
+# ============================================================================
+
+.PHONY: worst-paths
+
+# Generates runs/reports/<run>_worst_paths.txt, which is committed, from the
+# timing reports of a whole sign-off run (WORST_OUT, its --out folder)
+WORST_RUN ?= run
+WORST_OUT ?= $(BUILD)/signoff/levuka_tue
+worst-paths:
+	python3 flow/worst_paths.py $(WORST_OUT) $(WORST_RUN) runs/reports/$(shell echo $(WORST_RUN) | tr A-Z a-z)_worst_paths.txt
