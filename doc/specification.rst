@@ -1196,9 +1196,13 @@ drive not below the old one, followed by an ``INVx1`` of the same Vt. Pin
 names are the same in both, so each input keeps its net. The clock tree holds
 only ``CKINVDCx5p33`` of the banned cells, and its change is a resize. The
 replacements and the repair's new and resized cells are then legalized among
-the locked cells, and their nets are routed again among the old wires, as in
-the original flow's ECO stage, with the sign-off margins of section 13. No
-SRAM or pin moves, and ``check-srams`` holds the final DEF to the frozen one.
+the locked cells, with the sign-off margins of section 13 and the repair's
+slew and capacitance margins. As in the original flow's ECO stage, the
+global route is updated for the changed nets only, and then every signal net
+is routed again in detail from the global-route guides, since routing only
+the changed nets among the old wires left router markers that did not clear
+(run P5). Supply wiring, the SRAMs and the pins are not rerouted or moved,
+and ``check-srams`` holds the final DEF to the frozen one.
 
 ====================================
 16 Verification and sign-off names

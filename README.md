@@ -127,6 +127,7 @@ model`, Debian's rumur. The ASAP7 kit is read from
 | `make picture-routed` | draws doc/images/routed.png from the GDS |
 | `make ir` | the flow's own static drop analysis on the placed design (`IR_POWER` may name a sign-off power table) |
 | `make reports` | clock insertion and skew by branch, exceptions, cells by unit, unit and density pictures |
+| `make worst-paths WORST_RUN=P6` | the five worst setup and hold paths of a sign-off run's timing reports into runs/reports |
 | `make views`, `make views-check` | hand-off views of the original release and the black-box timing test |
 | `make kit`, `make check-kit` | the updated kit under build/kit and its test against the installed kit |
 | `make kit-sta-all` | timing of a routed database on the updated kit at SS, TT and FF |
