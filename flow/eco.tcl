@@ -169,9 +169,15 @@ if {$needed} {
     if {$edit} {
         source $::env(ECO_EDIT)
     }
+    # repair_design judges the slew at a net's loads at SS alone and
+    # without its margin, so the repair aims at a design-wide limit below
+    # the cells' own by the margin, and the reports after the reroute go
+    # back to the cells' limit.
+    set_max_transition [expr {$kit_max_slew * (1.0 - $eco_slew_margin / 100.0)}] [current_design]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    set_max_transition $kit_max_slew [current_design]
 
     # Cells that existed keep their places, and only new or resized ones
     # move. New cells in the clk_reg strip join its fence.

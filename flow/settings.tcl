@@ -188,8 +188,15 @@ set eco_hold_margin      12.0
 # Slew and capacitance margins of the ECO's repair, in percent of the
 # limits. The repair judges the wires of the route before it, and the full
 # reroute that follows drew a 59-load register-bank net longer, 4.6% over
-# the slew limit in run P5; the margins keep such a net under the limit.
-set eco_slew_margin      15
+# the slew limit in run P5. In run P6 one 112-load net read 305.8 ps at SS
+# before the ECO and 349.6 ps at FF after it, 14% more. repair_design judges
+# load slews at SS alone and without its -slew_margin, so the ECO repairs
+# against a design-wide limit of kit_max_slew less the margin.
+set eco_slew_margin      20
 set eco_cap_margin       10
+
+# The standard cells' max_transition in the kit's Liberty, at every corner
+# and in the updated kit too, in ps
+set kit_max_slew         320.0
 
 set fill_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

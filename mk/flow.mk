@@ -15,7 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 # sign-off alone.
 FLOW_SDC    := constraints/func.sdc constraints/levuka_tue.sdc constraints/scan.sdc
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds check-floorplan flow-always
+.PHONY: synth floorplan pdn place cts groute route eco fix final gds check-floorplan flow-always
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -25,6 +25,7 @@ cts:       $(FLOW_DIR)/4_cts.odb
 groute:    $(FLOW_DIR)/5_groute.odb
 route:     $(FLOW_DIR)/6_route.odb
 eco:       $(FLOW_DIR)/6_eco.odb
+fix:       $(FLOW_DIR)/6_fix.odb
 final:     $(FLOW_DIR)/6_final.odb
 gds:       $(FLOW_DIR)/6_final.gds
 
@@ -74,7 +75,10 @@ $(FLOW_DIR)/route.sum: $(FLOW_DIR)/5_groute.odb flow-always
 $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/6_route.odb flow-always
 	$(call stamp,$< flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
-$(FLOW_DIR)/final.sum: $(FLOW_DIR)/6_eco.odb flow-always
+$(FLOW_DIR)/fix.sum: $(FLOW_DIR)/6_eco.odb flow-always
+	$(call stamp,$< flow/extract.tcl flow/fix.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/6_fix.odb flow-always
 	$(call stamp,$< flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(FLOW_DIR)/gds.sum: $(FLOW_DIR)/6_final.odb flow-always
@@ -118,9 +122,16 @@ $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.sum
 	    { tail -n 20 $(FLOW_DIR)/logs/eco.log; rm -f $@; exit 1; }
 
 
+# Repairs the electrical misses that the ECO's reroute left, on parasitics
+# extracted in a session of their own, and routes only the changed nets
+$(FLOW_DIR)/6_fix.odb: $(FLOW_DIR)/fix.sum
+	$(call stage,fix,env EXTRACT_START=6_eco EXTRACT_NAME=6_fix_start openroad -exit -no_init -threads $(THREADS) flow/extract.tcl)
+	@$(FLOW_ENV) FIX_LOG=$(FLOW_DIR)/logs/fix.log openroad -exit -no_init -threads $(THREADS) flow/fix.tcl >> $(FLOW_DIR)/logs/fix.log 2>&1 || \
+	    { tail -n 20 $(FLOW_DIR)/logs/fix.log; rm -f $@; exit 1; }
+
 # The DEF, netlist and parasitics come with the final database.
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sum
-	$(call stage,final,openroad -exit -no_init -threads $(THREADS) flow/final.tcl)
+	$(call stage,final,env FINAL_START=6_fix openroad -exit -no_init -threads $(THREADS) flow/final.tcl)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.sum
 	$(call stage,gds,klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/6_final.def \

@@ -83,18 +83,22 @@ check-srams-selftest:
 # ECO release on the updated kit
 # ============================================================================
 
-.PHONY: kit-eco kit-final kit-gds
+.PHONY: kit-eco kit-fix kit-final kit-gds
 
 KIT_ENV := KIT=$(abspath $(KIT_DIR))
 
 kit-eco:   $(FLOW_DIR)/7_eco.odb
+kit-fix:   $(FLOW_DIR)/7_fix.odb
 kit-final: $(FLOW_DIR)/7_final.odb
 kit-gds:   $(FLOW_DIR)/7_final.gds
 
 $(FLOW_DIR)/kit_eco.sum: $(FLOW_DIR)/6_final.odb $(KIT_DIR)/kit_update.tcl flow-always
 	$(call stamp,$< $(KIT_DIR)/kit_update.tcl flow/extract.tcl flow/eco.tcl flow/kit_swap.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
-$(FLOW_DIR)/kit_final.sum: $(FLOW_DIR)/7_eco.odb flow-always
+$(FLOW_DIR)/kit_fix.sum: $(FLOW_DIR)/7_eco.odb $(KIT_DIR)/kit_update.tcl flow-always
+	$(call stamp,$< $(KIT_DIR)/kit_update.tcl flow/extract.tcl flow/fix.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+
+$(FLOW_DIR)/kit_final.sum: $(FLOW_DIR)/7_fix.odb flow-always
 	$(call stamp,$< flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(FLOW_DIR)/kit_gds.sum: $(FLOW_DIR)/7_final.odb flow-always
@@ -110,8 +114,15 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/kit_eco.sum
 	    { tail -n 20 $(FLOW_DIR)/logs/kit_eco.log; rm -f $@; exit 1; }
 
 
+$(FLOW_DIR)/7_fix.odb: $(FLOW_DIR)/kit_fix.sum
+	$(call stage,kit_fix,env $(KIT_ENV) EXTRACT_START=7_eco EXTRACT_NAME=7_fix_start \
+	    openroad -exit -no_init -threads $(THREADS) flow/extract.tcl)
+	@$(FLOW_ENV) $(KIT_ENV) FIX_START=7_eco FIX_NAME=7_fix FIX_LOG=$(FLOW_DIR)/logs/kit_fix.log \
+	    openroad -exit -no_init -threads $(THREADS) flow/fix.tcl >> $(FLOW_DIR)/logs/kit_fix.log 2>&1 || \
+	    { tail -n 20 $(FLOW_DIR)/logs/kit_fix.log; rm -f $@; exit 1; }
+
 $(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/kit_final.sum
-	$(call stage,kit_final,env $(KIT_ENV) FINAL_START=7_eco FINAL_NAME=7_final \
+	$(call stage,kit_final,env $(KIT_ENV) FINAL_START=7_fix FINAL_NAME=7_final \
 	    openroad -exit -no_init -threads $(THREADS) flow/final.tcl)
 
 $(FLOW_DIR)/7_final.gds: $(FLOW_DIR)/kit_gds.sum
