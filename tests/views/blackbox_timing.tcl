@@ -54,9 +54,15 @@ foreach mterm [$master getMTerms] {
             lappend layers [[$box getTechLayer] getName]
         }
     }
-    foreach layer $supply_layers {
-        if {$layer ni $layers} {
-            fail "abstract: supply pin $name has no shape on $layer"
+    # The chip's grid lands on the block's top supply straps, which are its
+    # supply pins along their whole length (specification, section 12).
+    set top_supply [lindex $supply_layers end]
+    if {$top_supply ni $layers} {
+        fail "abstract: supply pin $name has no shape on $top_supply"
+    }
+    foreach layer $layers {
+        if {$layer ni $supply_layers} {
+            fail "abstract: supply pin $name has a shape on $layer, below the supply layers"
         }
     }
     dict set supplies $name [$mterm getSigType]
@@ -88,7 +94,7 @@ if {[llength $only_lef] || [llength $only_model]} {
         [llength $only_model] missing in the abstract ([lrange $only_model 0 4])"
 }
 puts "abstract: $top [$master getWidth]x[$master getHeight] dbu, [llength $lef_pins] signal pins,\
-    supplies [dict keys $supplies] on $supply_layers"
+    supplies [dict keys $supplies] on [lindex $supply_layers end]"
 
 # ============================================================================
 # Black box in a wrapper
