@@ -1204,6 +1204,15 @@ the changed nets among the old wires left router markers that did not clear
 (run P5). Supply wiring, the SRAMs and the pins are not rerouted or moved,
 and ``check-srams`` holds the final DEF to the frozen one.
 
+Both ECOs repair against a design-wide slew limit of the cells' 320 ps less
+the ECO's 20% slew margin, because ``repair_design`` judges the slew at a
+net's loads at SS alone and without its own margin, while a wire-bound
+net's load slew reads up to 10% higher at FF and moves by several percent
+in the reroute. A fix stage follows each ECO (``make fix``, ``make
+kit-fix``). It reads the parasitics of the ECO's result, extracted in a
+session of its own, repairs any net still over a limit and routes only the
+changed nets, and it writes its start unchanged when nothing misses.
+
 ====================================
 16 Verification and sign-off names
 ====================================

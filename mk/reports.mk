@@ -6,8 +6,8 @@ BUILD       ?= build
 THREADS     ?= 8
 REPORT_DIR  := $(BUILD)/flow/reports
 REPORT_LOGS := $(BUILD)/flow/logs
-REPORT_DB   ?= $(BUILD)/flow/6_eco.odb
-REPORT_SPEF ?= $(BUILD)/flow/6_eco.spef
+REPORT_DB   ?= $(BUILD)/flow/6_fix.odb
+REPORT_SPEF ?= $(BUILD)/flow/6_fix_start.spef
 PLACED_DB   ?= $(BUILD)/flow/3_place.odb
 PICTURE_DB  ?= $(PLACED_DB)
 REPORT_ENV   = BUILD=$(BUILD) THREADS=$(THREADS)

@@ -138,3 +138,25 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - n/a
      - 13,652
      - e0_kit_timing.rst
+   * - P6
+     - 5
+     - ECO of the P5 route with a slew margin; partial sign-off: 29 pins of one net over the slew limit at FF; fix stage stopped on DRT-1231
+     - 99,787
+     - +32.6
+     - 0
+     - +8.4
+     - 0
+     - 0 router markers
+     - n/a
+     - p7_closure.rst
+   * - P7
+     - 5
+     - ECO of the P5 route against a 256 ps design slew limit, fix stage (nothing to repair), final database, full sign-off run
+     - 99,986
+     - +48.5
+     - 0
+     - +0.9
+     - 0
+     - 0 router markers
+     - 13,691
+     - p7_closure.rst

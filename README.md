@@ -13,7 +13,8 @@ kit at 850 MHz, with NUM_GROUPS = 5 bank groups and three SRAMs each.
 
 The picture shows the routed GDS of run P5, drawn by `make picture-routed`
 with M2 to M7 in colour (the dense vertical bands are the M5 and M7 supply
-straps) and the M8 and M9 supply straps in grey. The 15 SRAMs
+straps) and the M8 and M9 supply straps in grey. Run P7 has the same
+placement, grid and SRAMs, with 211 more repair buffers. The 15 SRAMs
 stand flush with the north edge, one slice a group from west to east, and the
 hub lies between groups 1 and 2 above the south ingest pins.
 `doc/images/placement_units.png` colours the placement of run P5 by unit, and
@@ -23,89 +24,96 @@ hub lies between groups 1 and 2 above the south ingest pins.
 
 The RTL is frozen at commit `4ddaf02`, the last commit that changed `rtl/`.
 From freeze on, `make test` runs the sign-off coverage check too, and any RTL
-change needs a reason from a report, a review or a failing test. Runs P4 and
-P5 found no reason for one.
+change needs a reason from a report, a review or a failing test. Runs P4 to
+P7 found no reason for one.
 
 ## Status
 
-Run P5 rebuilds the layout with a new power grid, scan chains that end at
-stitching on a plain-reset register near their port, and an ECO stage that
-repairs hold after the final route on extracted parasitics and then routes
-every net again. Its stages ran at 8 threads with the stage scripts of commit
-`671e120` (synthesis to route from `117b1fa`, whose stage inputs the run
-record compares). Routing only the ECO's changed nets among the old wires
-left 3,500 router markers that 60 passes did not clear, so the full reroute
-stays. P5 has no complete sign-off run yet, and nothing is signed off.
-Partial sign-off runs of the P5 database pass slack (with the margins),
-clocks, ir, power, grid, parasitics, corners, drc, routing, lvs, size,
-structure, crossings, placement, macros, sdc, constrained and exceptions,
-and fail electrical on one net. The P4 sign-off figures stand where P5 has none.
+Run P7 is the closing run of the original level. It starts from the routed
+database of run P5 (stages from synthesis to route of commit `117b1fa`),
+runs the ECO stage of commit `56b96e2`, whose repair aims at a design-wide
+slew limit 20% under the cells' 320 ps before its full reroute, then the
+fix stage (nothing to repair) and the final stages, at 8 threads. The
+figures below come from the P7 final database and the whole sign-off run of
+it at the commit that adds runs/signoff.csv (`make signoff-record`, runs/signoff.csv).
+
+The whole sign-off run of the P7 final database ends in SIGNOFF PASS of levuka_tue: 28 checks passed, none pending; frozen, antenna, rebuilt, levels, faults and record had nothing to judge (the record was written, not compared). The own checks pass too (runs/reports/p7_own_checks.txt).
+
+Run P6 showed why P5's slew miss moved rather than closed: `repair_design`
+judges a net's load slews at SS alone and without its margin, and one
+112-load net read 317 ps at SS but 350 ps at FF after the reroute
+(runs/p7_closure.rst). Hold at FF came out at +0.9 ps in P7, under the +5 ps
+margin that the chip needs; the cause is open (see below).
 
 ## Targets and measured results
 
-Each figure names the run that made it (runs/index.rst). Figures of run P4
-come from the stage scripts of commit `082b014` and its sign-off run.
+Each figure names the run that made it (runs/index.rst). Sign-off figures of
+run P7 come from its whole sign-off run.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock clk_core | 850 MHz at SS, 0.63 V, 100 C | setup +46.5 ps at SS, both modes (sign-off `slack`, partial run) | P5 |
-| Setup margin | +20 ps at SS for the kit update | +46.5 ps | P5 |
-| Hold | no violation, +5 ps margin at FF and TT | +8.6 ps at FF, +17.5 ps at TT, both modes (sign-off `slack`, partial run) | P5 |
-| Port registers | within 5% of the period (59 ps) of the mean arrival | port skew 44.9 ps (sign-off `clocks` passes) | P5 |
-| Clock slew | 60 ps at clock pins, typical corner | 39.0 ps (sign-off `clocks` passes) | P5 |
-| Slew, capacitance | Liberty limits | 14 pins of one net over 320 ps (worst 334 ps) at SS; no capacitance miss (missed, pending) | P5 |
-| Static IR drop | 2% a rail | 0.69% VDD, 0.73% VSS (sign-off `ir`); 4.13% in P4 | P5 |
-| Power | reported | 112.8 mW on the workload (SRAMs 70.8, clock 16.1, leakage 2.1) | P5 |
-| Drain, batch spread evenly | at least 1.5 entries a cycle at G = 6 (250 per kcycle and group) | 1,666 per kcycle at G = 5 (333 per group) | bench `+test=workload` |
+| Clock clk_core | 850 MHz at SS, 0.63 V, 100 C | setup +48.5 ps at SS (func), +822.5 ps (shift), sign-off `slack` | P7 |
+| Setup margin | +20 ps at SS for the kit update | +48.5 ps | P7 |
+| Hold | no violation, +5 ps margin at FF and TT | +0.9 ps at FF, +6.3 ps at TT (func); +0.9 ps and +6.3 ps (shift): FF margin missed | P7 |
+| Port registers | within 5% of the period (59 ps) of the mean arrival | port skew 43.8 ps (sign-off `clocks`) | P7 |
+| Clock slew | 60 ps at clock pins, typical corner | 39.9 ps (sign-off `clocks`) | P7 |
+| Slew, capacitance | Liberty limits | no miss at SS, TT or FF in either mode (sign-off `electrical`) | P7 |
+| Static IR drop | 2% a rail | 0.69% VDD, 0.73% VSS (sign-off `ir`) | P7 |
+| Power | reported | 112.8 mW on the workload | P7 |
+| Drain, batch spread evenly | at least 1.5 entries a cycle at G = 6 (250 per kcycle and group) | 333.2 per kcycle and group at G = 5 | bench `+test=workload` |
 | Notice to row write | at most 6 cycles | 3 cycles, fixed | bench, every run |
-| Placed cells | about 50,000 | 99,778 after routing at G = 5 (87,434 placed before the tree; specification, section 1.3) | P5 |
-| SRAMs | 3 a group | 15 at G = 5 | P5 |
-| Utilization | 52% | 52.45% placed before the tree | P5 |
-| Die | fixed at RTL freeze | 486.00 x 97.20 um, 47,239 um2 | P5 |
-| SLVT share | at most 32% of cells | 14.1% after the tree | P5 |
-| Layers | signals M1 to M7, supply M8 and M9 | M2 to M7 routed, sign-off `routing` passes; supply M5 to M9, pins on M9 | P5 |
-| DRC | no marker beyond a stock block's | 0 markers in the 98 of 490 windows that sign-off checks (the others unchecked); 184 in P4 | P5 |
-| LVS | every pin on its net | passes, SRAMs as black boxes | P5 |
-| Exceptions | each with its reason, none wider | 11 over 316 of 67,178 endpoints (sign-off `exceptions` passes) | P5 |
+| Placed cells | about 50,000 | 99,986 after routing at G = 5 (87,434 placed before the tree; specification, section 1.3) | P7 |
+| SRAMs | 3 a group | 15 at G = 5 | P7 |
+| Utilization | 52% | 52.45% placed before the tree, 55.22% after routing (own check) | P7 |
+| Die | fixed at RTL freeze | 486.00 x 97.20 um, 47,239 um2 | P7 |
+| SLVT share | at most 32% of cells | 13.81% of 99,986 (own check) | P7 |
+| Layers | signals M1 to M7, supply M8 and M9 | sign-off `routing` passes, 0 router markers; supply M5 to M9, pins on M9 | P7 |
+| DRC | no marker beyond a stock block's | 0 markers of rules that stock blocks do not break, in the 98 of 490 windows that sign-off checks (the others unchecked) | P7 |
+| LVS | every pin on its net | passes, SRAMs as black boxes | P7 |
+| Exceptions | each with its reason, none wider | 11 over 316 of 67,178 endpoints (sign-off `exceptions` passes) | P7 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches, no exclusion | sign-off `coverage` |
 | Mutants | sign-off bars | 27 of 30, 19 of 20 control | sign-off `mutants` |
+| Hand-off views | black box against flat timing | within 7.3 ps on every port group at SS (`make views-check`) | P7 |
 | Late kit update (ECO) | same targets, no banned cell | P5 database timed on the updated kit: setup +26.8 ps at SS, 13,769 banned instances; ECO not run | E0 |
 
 ## What is closed and what is open
 
-Closed in run P5, by partial sign-off runs and own checks:
+Closed in runs P5 to P7, by the sign-off run of P7 and own checks:
 - Power grid: M7 straps carry the step from M6 to M8, M5 and M6 straps are
   denser, M8 and M9 straps sit at 10.8 um, and every M9 strap is a pin along
-  its whole length (specification, section 12). Sign-off drop 0.69% and
-  0.73%. The supply via stacks that broke M6 maximum width and V7 enclosure
-  in P4 no longer exist, and sign-off drc finds no marker of a rule that
-  stock blocks do not break in the 98 of 490 windows it checks; the other
-  windows were not checked.
+  its whole length (specification, section 12). The supply via stacks that
+  broke M6 maximum width and V7 enclosure in P4 no longer exist. Sign-off
+  drc checks 98 of the die's 490 windows; the others were not checked.
 - Scan: every chain ends on the plain-reset register nearest its port,
   chosen at stitching. The four-state run of the final netlist finds every
-  `scan_out` bit known after reset.
-- Hold and setup margins: +8.6 ps at FF, +17.5 ps at TT, +46.5 ps at SS.
+  `scan_out` bit known after reset, and the shift run passes all 16 chains.
+- Electrical: the ECO repairs against a design-wide slew limit 20% under the
+  cells' own, and no slew or capacitance miss remains at any corner.
+- Setup margin +20 ps at SS, hold with no violation.
 - Exceptions: shift mode holds the reset pins high, and the reset
   exceptions no longer reach every reset register.
 - Mutants 102 and 106 of merge rule 5 are killed by the merge case
   `hold_race`.
+- Hand-off views of the original level under `views/levuka_tue/`, with the
+  black-box test within 7.3 ps of flat timing.
 - Kit update script with its test and self-test, banned-cell and SRAM-place
-  checks, ECO release stages and sign-off configuration, hand-off views with
-  their black-box timing test, and clock, exception and unit reports.
-- Clean-clone `.ci/run` of `671e120` passes with an empty HOME, and its
-  placement equals that of P5.
+  checks, ECO release stages and sign-off configuration.
 
 Open:
-- Electrical: 14 pins of one register-bank net over the slew limit after
-  the ECO's full reroute (pending). The ECO must repair with a slew margin
-  before the reroute.
-- The complete sign-off run of P5, its record,
-  the second run and the clean-clone rebuild of the whole flow; the frozen
-  database therefore is not named yet.
-- Incremental routing of the ECO: three attempts failed, so the full reroute
-  stays, at about 55 to 70 minutes a run (runs/p5_closure.rst).
-- The ECO release on the updated kit, its sign-off, the views of both
-  releases and release 1.0.
+- Hold margin at FF: +0.9 ps against the +5 ps that the chip's flat timing
+  needs (the ECO repaired to +12 ps before its reroute; P5 and P6 kept +8.4
+  to +8.6 ps). The cause is not yet confirmed. The worst path is a scan
+  link whose capture clock is 40 ps late, and the full reroute redraws the
+  clock nets after the hold repair; the repair's new nets were also timed
+  without wire parasitics (EST-0027). The database is therefore not frozen.
+- Incremental routing: the fix stage's route among the old wires stopped
+  twice on scan-enable pins without access point (DRT-1231) and took as
+  long as a full reroute (runs/p7_closure.rst). The ECO keeps the full
+  reroute, 65 to 73 minutes a run.
+- The record check on a second sign-off run, and the clean-clone rebuild of
+  the whole flow, are not done.
+- The ECO release on the updated kit, its sign-off, its views and release
+  1.0 are not done.
 
 ## Running it
 
