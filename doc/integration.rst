@@ -66,25 +66,25 @@ Liberty view gives that latency, so the chip clock tree balances it against
 the neighbours' registers.
 
 The insertion delay from each clock port to the register and SRAM clock
-pins of the routed block (run P5, func mode, ``make clock-report``) is listed
+pins of the routed block (run P7, func mode, ``make clock-report``) is listed
 below in ps, for each clock and each clock-gate branch. Min, mean and max are
 over the branch's sinks, and skew is max minus min.
 
 =======================  ======  ============================  ============================
 Clock or branch          Sinks   SS min / mean / max, skew     FF min / mean / max, skew
 =======================  ======  ============================  ============================
-clk_core, all sinks      15,397  405.6 / 460.8 / 513.9, 108.3  256.1 / 290.3 / 329.1, 73.0
-clk_core, ungated        6,577   448.0 / 463.7 / 507.7, 59.7   281.5 / 294.0 / 326.9, 45.4
-group 0 gate branch      1,764   457.3 / 482.5 / 513.9, 56.6   287.1 / 305.7 / 329.1, 42.0
-group 1 gate branch      1,764   423.4 / 441.4 / 459.1, 35.7   269.5 / 278.4 / 288.8, 19.3
-group 2 gate branch      1,764   430.8 / 461.5 / 468.5, 37.6   268.8 / 285.6 / 290.9, 22.2
-group 3 gate branch      1,764   405.6 / 434.2 / 451.3, 45.7   256.1 / 271.4 / 283.8, 27.7
-group 4 gate branch      1,764   442.0 / 473.8 / 493.2, 51.2   279.0 / 296.8 / 316.1, 37.1
-clk_reg                  82      66.3 / 67.3 / 68.6, 2.2       39.1 / 40.0 / 41.0, 1.9
+clk_core, all sinks      15,397  405.4 / 460.2 / 512.5, 107.1  256.0 / 289.9 / 328.0, 72.0
+clk_core, ungated        6,577   445.9 / 462.8 / 505.9, 60.0   281.3 / 293.4 / 326.7, 45.4
+group 0 gate branch      1,764   455.8 / 481.9 / 512.5, 56.7   285.9 / 305.2 / 328.0, 42.0
+group 1 gate branch      1,764   422.3 / 440.9 / 459.0, 36.8   269.8 / 278.0 / 288.7, 19.0
+group 2 gate branch      1,764   430.5 / 461.3 / 468.1, 37.6   268.6 / 285.6 / 290.6, 22.0
+group 3 gate branch      1,764   405.4 / 433.7 / 450.3, 44.9   256.0 / 271.1 / 283.2, 27.2
+group 4 gate branch      1,764   441.8 / 473.6 / 492.9, 51.1   278.8 / 296.7 / 316.0, 37.1
+clk_reg                  82      66.3 / 67.4 / 68.6, 2.3       39.1 / 40.0 / 41.1, 1.9
 =======================  ======  ============================  ============================
 
-The port registers of clk_core lie within 44.9 ps of their mean arrival
-(sign-off, run P5). The four copies of the block are balanced to these
+The port registers of clk_core lie within 43.8 ps of their mean arrival
+(sign-off, run P7). The four copies of the block are balanced to these
 figures.
 
 ==================
@@ -259,26 +259,26 @@ ports and take no derate, so the slacks below are lower than sign-off slack
 on the outputs and higher on the inputs by the mean clock arrival. The
 resets are not compared, because their settling bound ignores the clock
 latency that the model's arcs include. Hold is not compared, nor are the TT
-and FF models. The results on the run P4 database are listed below, in ps,
+and FF models. The results on the run P7 database are listed below, in ps,
 with the difference taken as model minus flat.
 
 ==========  =====  =====  ======  ======  =====  ===================  ============
 Group       Ports  Timed  Flat    Model   Diff   Largest port diff    Derated diff
 ==========  =====  =====  ======  ======  =====  ===================  ============
-north_in    5      5      877.8   877.6   -0.2   -0.2 tm_bubble[4]    28.9
-north_out   1535   1535   16.2    11.3    -4.9   -5.2 tm_wr_row[7]    -5.2
-south_in    258    248    644.2   644.2   0.0    1.0 in_data[96]      33.4
-south_out   66     60     -74.0   -78.8   -4.8   -5.1 cpl_data[45]    -5.1
-reg_in      44     44     5939.0  5939.2  0.2    0.2 reg_wdata[11]    6.4
-reg_out     33     33     5768.0  5760.7  -7.3   -7.3 reg_rdata[23]   -7.7
-scan_in     16     16     846.0   847.9   1.9    1.9 scan_in[13]      35.9
-scan_out    16     16     -375.8  -380.7  -4.9   -6.2 scan_out[15]    -5.2
+north_in    5      5      846.3   846.3   -0.0   -0.5 tm_bubble[1]    30.0
+north_out   1535   1535   21.5    16.7    -4.8   -5.1 tm_wr_row[5]    -5.0
+south_in    258    248    596.2   596.2   0.1    1.6 in_data[63]      35.0
+south_out   66     60     -85.7   -90.0   -4.2   -4.9 cpl_data[37]    -4.5
+reg_in      44     44     5918.5  5919.0  0.5    0.6 reg_addr[5]      7.6
+reg_out     33     33     5767.8  5760.5  -7.3   -7.3 reg_rdata[16]   -7.6
+scan_in     16     16     803.6   804.7   1.1    2.0 scan_in[7]       36.8
+scan_out    16     16     -219.5  -221.0  -1.5   -6.2 scan_out[15]    -1.6
 ==========  =====  =====  ======  ======  =====  ===================  ============
 
 The untimed ports are ten unused bits of ``in_data`` and six tied bits of
 ``cpl_data``. Note that the model's setup checks take no derate, so with the
-5% derates of the block SDC the input groups read up to 35.9 ps optimistic
+5% derates of the block SDC the input groups read up to 36.8 ps optimistic
 (derated diff). The chip must keep that margin on the block's inputs or time
 them flat. ``make views-check-selftest`` moves the setup arc of ``in_valid``
 in a copy of the model by 100 ps, and the check then fails on that port by
--99.3 ps.
+-98.8 ps.
