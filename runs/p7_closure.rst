@@ -137,5 +137,6 @@ checksums are in ``runs/reports/p7_checksums.txt``.
 * Incremental routing: two routes of the fix stage on the P6 database
   stopped on scan-enable pins without access point (DRT-1231) and took as
   long as a full reroute; the ECO keeps the full reroute.
-* The record check on a second sign-off run and the clean-clone rebuild of
-  the whole flow were not done.
+* The clean-clone rebuild of the whole flow was not done. A second whole
+  sign-off run (own output folder) passes, with the record check: 22 of 22
+  figures within 2% of runs/signoff.csv (``runs/reports/p7_signoff.txt``).

@@ -110,8 +110,9 @@ Open:
   twice on scan-enable pins without access point (DRT-1231) and took as
   long as a full reroute (runs/p7_closure.rst). The ECO keeps the full
   reroute, 65 to 73 minutes a run.
-- The record check on a second sign-off run, and the clean-clone rebuild of
-  the whole flow, are not done.
+- The clean-clone rebuild of the whole flow is not done. (A second whole
+  sign-off run of P7 passes, its record check with it: 22 of 22 figures
+  within 2% of runs/signoff.csv; runs/reports/p7_signoff.txt.)
 - The ECO release on the updated kit, its sign-off, its views and release
   1.0 are not done.
 
