@@ -87,16 +87,26 @@ proc count_markers {file} {
     return $markers
 }
 
-# Every signal wire goes, and the router starts again from the guides.
+# Every signal wire goes, and the router starts again from the guides. The
+# clock nets keep theirs, unless the repair changed their pins: a clock net
+# drawn again after the hold repair gives each leaf another arrival than
+# the one the repair timed (run P7 lost 11 ps of hold at FF through the
+# reroute, its worst path a scan link between two leaves).
 proc route_from_guides {report} {
     global route_end_iteration
+    set kept 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} continue
+        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+            incr kept
+            continue
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
+    utl::info FLW 104 "$kept clock nets keep their wires"
     detailed_route \
         -output_drc           $report \
         -droute_end_iter      $route_end_iteration \
@@ -218,7 +228,8 @@ if {$needed} {
 
     # Routing only the torn nets among the old wires left markers that the
     # router never cleared (3,500 over 60 passes in run P5), so every signal
-    # wire goes and the router starts again from the guides.
+    # wire but the clock nets' goes and the router starts again from the
+    # guides.
     set full_reroute 1
     route_from_guides $reports/${stage}_drc.rpt
     set markers [count_markers $reports/${stage}_drc.rpt]

@@ -1,15 +1,16 @@
 # ----------------------------------------------------------------------------
-# fix.tcl: electrical repair on the routed design after the ECO
+# fix.tcl: repair on the routed design after the ECO
 # ----------------------------------------------------------------------------
 #
-# The ECO repairs slew and capacitance on the wires of the route before it
-# and then routes every net again, and a few high-fanout nets come out of
-# that reroute with longer or thinner wires than before. This stage reads
-# the parasitics of the ECO's result, extracted in a session of their own,
-# and repairs only the nets over the Liberty limits at SS, TT or FF. The new
-# and resized cells are placed among locked neighbours, and only the nets
-# whose pins changed or moved lose their wires and are routed again among
-# the old ones. A stage with nothing to repair writes its start unchanged.
+# The ECO repairs on the wires of the route before it and then routes every
+# net again, and a few high-fanout nets come out of that reroute with longer
+# or thinner wires than before, and a few paths with less hold. This stage
+# reads the parasitics of the ECO's result, extracted in a session of their
+# own, and repairs only the nets over the Liberty limits at SS, TT or FF and,
+# where a sign-off margin is missed, the paths under it. The new and resized
+# cells are placed among locked neighbours, and only the nets whose pins
+# changed or moved lose their wires and are routed again among the old ones.
+# A stage with nothing to repair writes its start unchanged.
 
 source flow/common.tcl
 
@@ -130,7 +131,9 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-if {$misses_before > 0} {
+set timing_missed [expr {$setup_before < $signoff_setup_margin
+                         || min($hold_before, $hold_before_tt) < $signoff_hold_margin}]
+if {$misses_before > 0 || $timing_missed} {
     set shapes [net_shapes]
     global_route -start_incremental
 
@@ -140,12 +143,23 @@ if {$misses_before > 0} {
     # repair aims at a design-wide limit below the tightest limit missed,
     # by the ECO's slew margin, which catches such nets at SS too.
     set slew_limit [tightest_slew_limit $reports/${stage}_electrical_before.txt]
-    if {$slew_limit ne ""} {
-        set slew_target [expr {$slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
-        utl::info FLW 116 [format "repair aims at %.1f ps of slew (limit %.1f ps)" $slew_target $slew_limit]
-        set_max_transition $slew_target [current_design]
+    if {$slew_limit eq ""} {
+        set slew_limit $kit_max_slew
     }
+    set slew_target [expr {$slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
+    utl::info FLW 116 [format "repair aims at %.1f ps of slew (limit %.1f ps)" $slew_target $slew_limit]
+    set_max_transition $slew_target [current_design]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+    # Paths under a sign-off margin after the reroute, repaired on its
+    # extracted parasitics at SS, TT and FF
+    if {$timing_missed} {
+        utl::info FLW 118 [format "margins missed: repair aims at %.1f ps of setup and %.1f ps of hold" \
+            $fix_setup_margin $fix_hold_margin]
+        repair_timing -setup_margin $fix_setup_margin -hold_margin $fix_hold_margin -verbose
+        repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    }
+    set_max_transition $kit_max_slew [current_design]
 
     # Cells that existed keep their places; new cells in the clk_reg strip
     # join its fence.

@@ -185,6 +185,13 @@ set signoff_hold_margin  5.0
 set eco_setup_margin     25.0
 set eco_hold_margin      12.0
 
+# Margins of the repair after the ECO, on the parasitics of its reroute.
+# That repair routes only the nets that it changes, so its paths move by
+# less than the 3.4 to 3.6 ps that a full reroute took from hold in runs P5
+# and P6; it aims 4 ps above the sign-off margins.
+set fix_setup_margin     24.0
+set fix_hold_margin      9.0
+
 # Slew and capacitance margins of the ECO's repair, in percent of the
 # limits. The repair judges the wires of the route before it, and the full
 # reroute that follows drew a 59-load register-bank net longer, 4.6% over
