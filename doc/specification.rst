@@ -1199,10 +1199,13 @@ replacements and the repair's new and resized cells are then legalized among
 the locked cells, with the sign-off margins of section 13 and the repair's
 slew and capacitance margins. As in the original flow's ECO stage, the
 global route is updated for the changed nets only, and then every signal net
-is routed again in detail from the global-route guides, since routing only
-the changed nets among the old wires left router markers that did not clear
-(run P5). Supply wiring, the SRAMs and the pins are not rerouted or moved,
-and ``check-srams`` holds the final DEF to the frozen one.
+but the clock nets is routed again in detail from the global-route guides,
+since routing only the changed nets among the old wires left router markers
+that did not clear (run P5). A clock net keeps its wires unless the repair
+or the replacement changed its pins (a resized clock inverter), so that the
+clock arrivals that the hold repair timed are the arrivals after routing.
+Supply wiring, the SRAMs and the pins are not rerouted or moved, and
+``check-srams`` holds the final DEF to the frozen one.
 
 Both ECOs repair against a design-wide slew limit of the cells' 320 ps less
 the ECO's 20% slew margin, because ``repair_design`` judges the slew at a
@@ -1210,8 +1213,11 @@ net's loads at SS alone and without its own margin, while a wire-bound
 net's load slew reads up to 10% higher at FF and moves by several percent
 in the reroute. A fix stage follows each ECO (``make fix``, ``make
 kit-fix``). It reads the parasitics of the ECO's result, extracted in a
-session of its own, repairs any net still over a limit and routes only the
-changed nets, and it writes its start unchanged when nothing misses.
+session of its own, repairs any net still over a limit and, where setup or
+hold is under its sign-off margin at SS, TT or FF, the paths under it
+(aiming at the fix margins of ``flow/settings.tcl``, 4 ps above the
+sign-off margins). It routes only the changed nets, and it writes its start
+unchanged when nothing misses.
 
 ====================================
 16 Verification and sign-off names

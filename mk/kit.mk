@@ -73,6 +73,12 @@ check-banned: $(KIT_DIR)/kit_update.tcl
 check-banned-selftest: $(KIT_DIR)/kit_update.tcl
 	python3 tests/kit/check_banned.py $(FROZEN_V) $(KIT_DIR)/dont_use.txt --selftest $(KIT_SELFTEST)/banned
 
+# Clock-tree cells resized, moved, added or removed by the ECO
+.PHONY: kit-clock-changes
+kit-clock-changes:
+	python3 flow/clock_changes.py $(FROZEN_DEF) $(ECO_DEF) $(FLOW_DIR)/reports/kit_clock_changes.txt
+	tail -n 4 $(FLOW_DIR)/reports/kit_clock_changes.txt
+
 check-srams:
 	python3 tests/kit/check_srams.py $(FROZEN_DEF) $(ECO_DEF)
 
