@@ -232,7 +232,7 @@ The GDS and DEF are the flow's own. The netlist is written from the final
 database, so its bus ports match the abstract, the models and the
 parasitics. The kit's extraction rules hold one process corner, so the three
 SPEF files hold one extraction, with its date cleared. The abstract has VDD
-and VSS as pins on the M8 and M9 straps, and obstructions made of the block's
+and VSS as pins on the M9 straps, and obstructions made of the block's
 own shapes on each layer. Each SDC is written by the timer after the mode's
 constraints are read on the routed database with propagated clocks. Its port
 delays name the register whose clock arrival is nearest the mean at SS, TT

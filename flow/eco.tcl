@@ -147,6 +147,15 @@ proc electrical_misses {} {
     return $misses
 }
 
+# Every net is first estimated from placement, and the extraction then
+# replaces the estimate on the nets that it holds. A net that the repair
+# changes is estimated again, so it never keeps the extracted wire of the
+# loads that it lost: in runs P7 and P8 a register output split by the slew
+# repair kept 16.9 fF of wire to its moved loads, the hold repair saw a
+# 56 ps clock-to-output where routing gave 30 ps, and hold at FF read
+# +1.3 ps after the reroute against the repair's +12.0 ps. New nets were
+# timed without parasitics (EST-0027).
+estimate_parasitics -placement
 set parasitics [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : $start}]
 foreach corner {ss tt ff} {
     read_spef -corner $corner $out/$parasitics.spef

@@ -36,6 +36,9 @@ set block [ord::get_db_block]
 set ss [sta::find_scene ss]
 set tt [sta::find_scene tt]
 set ff [sta::find_scene ff]
+# Placement estimates first, so that a net that the repair changes is
+# estimated again rather than kept with its extracted wire (as in the ECO)
+estimate_parasitics -placement
 foreach corner {ss tt ff} {
     read_spef -corner $corner $out/$spef.spef
 }
