@@ -160,3 +160,25 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - 0 router markers
      - 13,691
      - p7_closure.rst
+   * - P8
+     - 5
+     - rebuild from an empty build folder to route (repeats P5), ECO with kept clock wires; fix stage failed with 229 router markers after a timing repair routed among the old wires
+     - 99,986
+     - +51.6
+     - 0
+     - +1.3
+     - 0
+     - 0 router markers after the ECO, 229 after the fix stage
+     - n/a
+     - p8_closure.rst
+   * - P9
+     - 5
+     - ECO of the P8 route with placement estimates under the extraction
+     - 99,975
+     - +49.9
+     - 0
+     - +8.3
+     - 0
+     - 0 router markers
+     - n/a
+     - p8_closure.rst

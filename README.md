@@ -43,7 +43,21 @@ Run P6 showed why P5's slew miss moved rather than closed: `repair_design`
 judges a net's load slews at SS alone and without its margin, and one
 112-load net read 317 ps at SS but 350 ps at FF after the reroute
 (runs/p7_closure.rst). Hold at FF came out at +0.9 ps in P7, under the +5 ps
-margin that the chip needs; the cause is open (see below).
+margin that the chip needs.
+
+Run P8 rebuilt the flow from an empty build folder (commit `dcc5e24`, 8
+threads): the stages from synthesis to route repeat P5 (the same router
+marker counts and routed timing). Its ECO kept the clock nets' wires through
+the reroute and still read +1.3 ps of hold at FF, and its fix stage's route
+among the old wires stopped with 229 router markers, so P8 has no final
+database. P8 found the cause of the hold loss: a register output that the
+slew repair split kept its extracted wire to the loads that it lost (16.9 fF
+instead of 1.7 fF), so the hold repair saw a slow launch on a scan link that
+routing made fast (runs/p8_closure.rst). Run P9 runs the ECO of commit
+`8fec1eb`, which estimates every net from placement before reading the
+extraction, on the P8 routed database. Its ECO stage reads setup +49.9 ps
+at SS, hold +8.3 ps at FF and +16.6 ps at TT, no electrical miss and no
+router marker on the flow's own extraction; its sign-off run is not yet in.
 
 ## Targets and measured results
 
@@ -100,16 +114,16 @@ Closed in runs P5 to P7, by the sign-off run of P7 and own checks:
   checks, ECO release stages and sign-off configuration.
 
 Open:
-- Hold margin at FF: +0.9 ps against the +5 ps that the chip's flat timing
-  needs (the ECO repaired to +12 ps before its reroute; P5 and P6 kept +8.4
-  to +8.6 ps). The cause is not yet confirmed. The worst path is a scan
-  link whose capture clock is 40 ps late, and the full reroute redraws the
-  clock nets after the hold repair; the repair's new nets were also timed
-  without wire parasitics (EST-0027). The database is therefore not frozen.
+- Hold margin at FF: +0.9 ps in P7 and +1.3 ps in P8 against the +5 ps
+  that the chip's flat timing needs. Cause found in P8 (stale extracted
+  wire on nets that the repair split; runs/p8_closure.rst); the fix is in
+  run P9, whose ECO stage reads +8.3 ps at FF; its sign-off run is not yet
+  in, and the database is not frozen until it passes.
 - Incremental routing: the fix stage's route among the old wires stopped
-  twice on scan-enable pins without access point (DRT-1231) and took as
-  long as a full reroute (runs/p7_closure.rst). The ECO keeps the full
-  reroute, 65 to 73 minutes a run.
+  twice on scan-enable pins without access point (DRT-1231) in P6, and in
+  P8 it ended with 229 router markers after 64 passes (runs/p8_closure.rst).
+  The ECO keeps the full reroute, 62 to 73 minutes a run, and the fix
+  stage's repair is not relied on.
 - The clean-clone rebuild of the whole flow is not done. (A second whole
   sign-off run of P7 passes, its record check with it: 22 of 22 figures
   within 2% of runs/signoff.csv; runs/reports/p7_signoff.txt.)
