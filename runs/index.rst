@@ -173,12 +173,23 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - p8_closure.rst
    * - P9
      - 5
-     - ECO of the P8 route with placement estimates under the extraction
+     - ECO of the P8 route with placement estimates under the extraction, fix stage (nothing to repair), final database, full sign-off run: SIGNOFF PASS; frozen
      - 99,975
      - +49.9
      - 0
      - +8.3
      - 0
      - 0 router markers
-     - n/a
+     - 13,700
      - p8_closure.rst
+   * - E1
+     - 5
+     - frozen P9 database timed on the updated kit
+     - 99,975
+     - +37.7
+     - 0
+     - +8.1
+     - n/a
+     - n/a
+     - 13,700
+     - e1_kit_timing.rst

@@ -139,9 +139,33 @@ Hold at FF fell from the repair's +12 ps aim to +8.3 ps through the
 reroute, as in P5 and P6 (3.4 to 3.6 ps), and both hold margins and the
 setup margin are met on the flow's extraction.
 
-P9_SIGNOFF
+The fix stage found no miss at the start (setup +49.9 ps at SS, hold
++8.3 ps at FF and +16.6 ps at TT, no electrical miss) and wrote its start
+unchanged; the final and GDS stages followed.
+
+The whole sign-off run of the P9 final database (``signoff run
+signoff/levuka_tue.toml --record``, 27 minutes at 8 threads, with the own
+checks in a parallel ``make -k own-checks``) ends in SIGNOFF PASS: 28 checks
+pass and none is pending. Setup +49.9 ps at SS; hold +8.3 ps at FF, +16.6 ps
+at TT and +29.4 ps at SS, the same in both modes; clock slew 40.0 ps; port
+skew 44.7 ps at SS; no slew or capacitance miss (worst slew 224 ps of
+320); drop 0.69% VDD and 0.73% VSS; 112.8 mW; 0 drc markers of non-stock
+rules in the 98 of 490 windows checked (the rest unchecked); 11 exceptions
+over 316 of 67,178 endpoints; 13,700 um2 of cells. The check lines and the
+own checks are in ``runs/reports/p9_signoff.txt``, the five worst paths of
+each mode and corner in ``runs/reports/p9_worst_paths.txt`` and the
+checksums of the final views in ``runs/reports/p9_checksums.txt``. The worst
+hold path at FF is now a scan link inside bank group 0,
+``reorder_buffer/head_item[75]`` to ``row_merge/age_queue/entry[48][4]``
+(SI).
+
+The P9 routed database is frozen (README, section Frozen routed database).
 
 5 Open
 ======
 
-OPEN_P9
+* Incremental routing among the old wires failed three times (P6 twice,
+  P8); the ECO keeps its full reroute, and the fix stage's timing repair is
+  not relied on.
+* The ECO to GDS of P9 ran once. A rebuild of the same commits from an empty
+  build folder, and its sign-off, was not compared with P9's figures.

@@ -9,16 +9,16 @@ memories, under per-table and global token budgets. A completion record goes
 back to the host for each batch. It is built as one flat block on the ASAP7
 kit at 850 MHz, with NUM_GROUPS = 5 bank groups and three SRAMs each.
 
-![Routed layout of levuka_tue, run P5](doc/images/routed.png)
+![Routed layout of levuka_tue, run P9](doc/images/routed.png)
 
-The picture shows the routed GDS of run P5, drawn by `make picture-routed`
+The picture shows the routed GDS of run P9, drawn by `make picture-routed`
 with M2 to M7 in colour (the dense vertical bands are the M5 and M7 supply
-straps) and the M8 and M9 supply straps in grey. Run P7 has the same
-placement, grid and SRAMs, with 211 more repair buffers. The 15 SRAMs
+straps) and the M8 and M9 supply straps in grey. P9 has the placement,
+grid and SRAMs of run P5, with 1,536 ECO buffers more. The 15 SRAMs
 stand flush with the north edge, one slice a group from west to east, and the
 hub lies between groups 1 and 2 above the south ingest pins.
-`doc/images/placement_units.png` colours the placement of run P5 by unit, and
-`doc/images/density.png` shows its cell density.
+`doc/images/placement_units.png` colours the placement of run P5 (the same
+as P8's) by unit, and `doc/images/density.png` shows its cell density.
 
 ## RTL freeze
 
@@ -29,70 +29,79 @@ P7 found no reason for one.
 
 ## Status
 
-Run P7 is the closing run of the original level. It starts from the routed
-database of run P5 (stages from synthesis to route of commit `117b1fa`),
-runs the ECO stage of commit `56b96e2`, whose repair aims at a design-wide
-slew limit 20% under the cells' 320 ps before its full reroute, then the
-fix stage (nothing to repair) and the final stages, at 8 threads. The
-figures below come from the P7 final database and the whole sign-off run of
-it at the commit that adds runs/signoff.csv (`make signoff-record`, runs/signoff.csv).
+Run P9 is the closing run of the original level, and its routed database is
+frozen. The stages from synthesis to route ran from an empty build folder
+at commit `dcc5e24` (run P8; they repeat run P5), and the ECO, fix, final
+and GDS stages at commit `8fec1eb`, all at 8 threads. No stage script that
+makes the frozen database changed after `8fec1eb`. The ECO repairs on
+placement estimates overlaid by the route's extraction, so that a net that
+the repair splits is timed with its new wire; P7 and P8 had timed such a
+net with the extracted wire of its moved loads and lost hold through the
+reroute (runs/p8_closure.rst). The fix stage found nothing to repair.
 
-The whole sign-off run of the P7 final database ends in SIGNOFF PASS of levuka_tue: 28 checks passed, none pending; frozen, antenna, rebuilt, levels, faults and record had nothing to judge (the record was written, not compared). The own checks pass too (runs/reports/p7_own_checks.txt).
+The whole sign-off run of the P9 final database (`signoff run
+signoff/levuka_tue.toml --record`, with the own checks in a parallel `make
+-k own-checks`) ends in SIGNOFF PASS of levuka_tue: 28 checks passed, none
+pending; frozen, antenna, rebuilt, levels, faults and record had nothing to
+judge (the record was written, not compared). runs/signoff.csv holds its
+figures. The own checks pass, each with its self-test
+(runs/reports/p9_signoff.txt).
 
-Run P6 showed why P5's slew miss moved rather than closed: `repair_design`
-judges a net's load slews at SS alone and without its margin, and one
-112-load net read 317 ps at SS but 350 ps at FF after the reroute
-(runs/p7_closure.rst). Hold at FF came out at +0.9 ps in P7, under the +5 ps
-margin that the chip needs.
+### Frozen routed database
 
-Run P8 rebuilt the flow from an empty build folder (commit `dcc5e24`, 8
-threads): the stages from synthesis to route repeat P5 (the same router
-marker counts and routed timing). Its ECO kept the clock nets' wires through
-the reroute and still read +1.3 ps of hold at FF, and its fix stage's route
-among the old wires stopped with 229 router markers, so P8 has no final
-database. P8 found the cause of the hold loss: a register output that the
-slew repair split kept its extracted wire to the loads that it lost (16.9 fF
-instead of 1.7 fF), so the hold repair saw a slow launch on a scan link that
-routing made fast (runs/p8_closure.rst). Run P9 runs the ECO of commit
-`8fec1eb`, which estimates every net from placement before reading the
-extraction, on the P8 routed database. Its ECO stage reads setup +49.9 ps
-at SS, hold +8.3 ps at FF and +16.6 ps at TT, no electrical miss and no
-router marker on the flow's own extraction; its sign-off run is not yet in.
+| Item | Value |
+|---|---|
+| Run | P9 |
+| Made by | `make gds` at 8 threads: synthesis to route at `dcc5e24`, ECO to GDS at `8fec1eb` (the stage scripts are the same at both for synthesis to route) |
+| Database | `build/flow/6_final.odb`, sha256 `ce905bd798df5804682ff9937da14fdd2270e98b9aec6e120964c246c321cdc1` |
+| GDS, DEF, netlist | checksums in runs/reports/p9_checksums.txt |
+| Sign-off | SIGNOFF PASS of levuka_tue, setup +49.9 ps at SS, hold +8.3 ps at FF, +16.6 ps at TT |
+| Cells | 99,975 placed standard cells without taps and fill, 13,700 um2 |
+
+The checksums are those of this build. A second build of the same commits
+was not compared with them; the stages from synthesis to route gave the
+same router marker counts and routed timing as P5 did at `117b1fa`.
+
+Earlier runs: P6 and P7 closed the slew miss of P5 (runs/p7_closure.rst);
+P7 passed sign-off with hold +0.9 ps at FF. P8 rebuilt the flow, kept the
+clock wires through the ECO's reroute (hold +1.3 ps at FF), and its fix
+stage's route among the old wires ended with 229 router markers, so P8 has
+no final database.
 
 ## Targets and measured results
 
 Each figure names the run that made it (runs/index.rst). Sign-off figures of
-run P7 come from its whole sign-off run.
+run P9 come from its whole sign-off run.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock clk_core | 850 MHz at SS, 0.63 V, 100 C | setup +48.5 ps at SS (func), +822.5 ps (shift), sign-off `slack` | P7 |
-| Setup margin | +20 ps at SS for the kit update | +48.5 ps | P7 |
-| Hold | no violation, +5 ps margin at FF and TT | +0.9 ps at FF, +6.3 ps at TT (func); +0.9 ps and +6.3 ps (shift): FF margin missed | P7 |
-| Port registers | within 5% of the period (59 ps) of the mean arrival | port skew 43.8 ps (sign-off `clocks`) | P7 |
-| Clock slew | 60 ps at clock pins, typical corner | 39.9 ps (sign-off `clocks`) | P7 |
-| Slew, capacitance | Liberty limits | no miss at SS, TT or FF in either mode (sign-off `electrical`) | P7 |
-| Static IR drop | 2% a rail | 0.69% VDD, 0.73% VSS (sign-off `ir`) | P7 |
-| Power | reported | 112.8 mW on the workload | P7 |
+| Clock clk_core | 850 MHz at SS, 0.63 V, 100 C | setup +49.9 ps at SS (func), +831.5 ps (shift), sign-off `slack` | P9 |
+| Setup margin | +20 ps at SS for the kit update | +49.9 ps | P9 |
+| Hold | no violation, +5 ps margin at FF and TT | +8.3 ps at FF, +16.6 ps at TT, +29.4 ps at SS, in both modes | P9 |
+| Port registers | within 5% of the period (59 ps) of the mean arrival | port skew 44.7 ps at SS, 37.1 ps at TT, 34.7 ps at FF (sign-off `clocks`) | P9 |
+| Clock slew | 60 ps at clock pins, typical corner | 40.0 ps (sign-off `clocks`) | P9 |
+| Slew, capacitance | Liberty limits | no miss at SS, TT or FF in either mode; worst slew 224 ps of 320 (sign-off `electrical`) | P9 |
+| Static IR drop | 2% a rail | 0.69% VDD, 0.73% VSS (sign-off `ir`) | P9 |
+| Power | reported | 112.8 mW on the workload | P9 |
 | Drain, batch spread evenly | at least 1.5 entries a cycle at G = 6 (250 per kcycle and group) | 333.2 per kcycle and group at G = 5 | bench `+test=workload` |
 | Notice to row write | at most 6 cycles | 3 cycles, fixed | bench, every run |
-| Placed cells | about 50,000 | 99,986 after routing at G = 5 (87,434 placed before the tree; specification, section 1.3) | P7 |
-| SRAMs | 3 a group | 15 at G = 5 | P7 |
-| Utilization | 52% | 52.45% placed before the tree, 55.22% after routing (own check) | P7 |
-| Die | fixed at RTL freeze | 486.00 x 97.20 um, 47,239 um2 | P7 |
-| SLVT share | at most 32% of cells | 13.81% of 99,986 (own check) | P7 |
-| Layers | signals M1 to M7, supply M8 and M9 | sign-off `routing` passes, 0 router markers; supply M5 to M9, pins on M9 | P7 |
-| DRC | no marker beyond a stock block's | 0 markers of rules that stock blocks do not break, in the 98 of 490 windows that sign-off checks (the others unchecked) | P7 |
-| LVS | every pin on its net | passes, SRAMs as black boxes | P7 |
-| Exceptions | each with its reason, none wider | 11 over 316 of 67,178 endpoints (sign-off `exceptions` passes) | P7 |
+| Placed cells | about 50,000 | 99,975 after routing at G = 5 (87,434 placed before the tree; specification, section 1.3) | P9 |
+| SRAMs | 3 a group | 15 at G = 5 | P9 |
+| Utilization | 52% | 52.45% placed before the tree, 55.25% after routing (own check) | P9 |
+| Die | fixed at RTL freeze | 486.00 x 97.20 um, 47,239 um2 | P9 |
+| SLVT share | at most 32% of cells | 13.78% of 99,975 (own check) | P9 |
+| Layers | signals M1 to M7, supply M8 and M9 | sign-off `routing` passes, 0 router markers; supply M5 to M9, pins on M9 | P9 |
+| DRC | no marker beyond a stock block's | 0 markers of rules that stock blocks do not break, in the 98 of 490 windows that sign-off checks (the others unchecked) | P9 |
+| LVS | every pin on its net | passes, SRAMs as black boxes | P9 |
+| Exceptions | each with its reason, none wider | 11 over 316 of 67,178 endpoints (sign-off `exceptions` passes) | P9 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches, no exclusion | sign-off `coverage` |
 | Mutants | sign-off bars | 27 of 30, 19 of 20 control | sign-off `mutants` |
-| Hand-off views | black box against flat timing | within 7.3 ps on every port group at SS (`make views-check`) | P7 |
-| Late kit update (ECO) | same targets, no banned cell | P5 database timed on the updated kit: setup +26.8 ps at SS, 13,769 banned instances; ECO not run | E0 |
+| Hand-off views | black box against flat timing | within 7.3 ps on every port group at SS on the P7 database (`make views-check`); not yet redone on P9 | P7 |
+| Late kit update (ECO) | same targets, no banned cell | frozen P9 database timed on the updated kit before the ECO: setup +37.7 ps at SS, hold +8.1 ps at FF, +16.3 ps at TT, no slew miss, 13,787 banned instances (runs/e1_kit_timing.rst); ECO not run | E1 |
 
 ## What is closed and what is open
 
-Closed in runs P5 to P7, by the sign-off run of P7 and own checks:
+Closed in runs P5 to P9, by the sign-off run of P9 and own checks:
 - Power grid: M7 straps carry the step from M6 to M8, M5 and M6 straps are
   denser, M8 and M9 straps sit at 10.8 um, and every M9 strap is a pin along
   its whole length (specification, section 12). The supply via stacks that
@@ -103,32 +112,33 @@ Closed in runs P5 to P7, by the sign-off run of P7 and own checks:
   `scan_out` bit known after reset, and the shift run passes all 16 chains.
 - Electrical: the ECO repairs against a design-wide slew limit 20% under the
   cells' own, and no slew or capacitance miss remains at any corner.
-- Setup margin +20 ps at SS, hold with no violation.
+- Margins: setup +49.9 ps at SS (+20 needed), hold +8.3 ps at FF and
+  +16.6 ps at TT (+5 needed), in both modes. The ECO times the nets that
+  its repair changes on placement estimates instead of a stale extraction
+  (runs/p8_closure.rst).
 - Exceptions: shift mode holds the reset pins high, and the reset
   exceptions no longer reach every reset register.
 - Mutants 102 and 106 of merge rule 5 are killed by the merge case
   `hold_race`.
-- Hand-off views of the original level under `views/levuka_tue/`, with the
-  black-box test within 7.3 ps of flat timing.
+- The routed database of P9 is frozen (section above).
 - Kit update script with its test and self-test, banned-cell and SRAM-place
   checks, ECO release stages and sign-off configuration.
 
 Open:
-- Hold margin at FF: +0.9 ps in P7 and +1.3 ps in P8 against the +5 ps
-  that the chip's flat timing needs. Cause found in P8 (stale extracted
-  wire on nets that the repair split; runs/p8_closure.rst); the fix is in
-  run P9, whose ECO stage reads +8.3 ps at FF; its sign-off run is not yet
-  in, and the database is not frozen until it passes.
 - Incremental routing: the fix stage's route among the old wires stopped
   twice on scan-enable pins without access point (DRT-1231) in P6, and in
   P8 it ended with 229 router markers after 64 passes (runs/p8_closure.rst).
   The ECO keeps the full reroute, 62 to 73 minutes a run, and the fix
-  stage's repair is not relied on.
-- The clean-clone rebuild of the whole flow is not done. (A second whole
-  sign-off run of P7 passes, its record check with it: 22 of 22 figures
-  within 2% of runs/signoff.csv; runs/reports/p7_signoff.txt.)
-- The ECO release on the updated kit, its sign-off, its views and release
-  1.0 are not done.
+  stage's timing repair is not relied on.
+- The clean-clone rebuild of the whole flow and sign-off from a fresh clone
+  is not done. P8 rebuilt synthesis to route from an empty build folder and
+  repeated P5; the ECO to GDS of P9 ran once.
+- Hand-off views of the frozen P9 database: the committed views under
+  `views/levuka_tue/` are still those of P7.
+- Surviving mutants 18, 19, 23 (all) and 94 (control), which sign-off lists
+  in its notes and which pass its bars, have no better test yet.
+- The ECO release on the updated kit (`make kit-gds`), its sign-off, its
+  views and release 1.0 are not done.
 
 ## Running it
 
