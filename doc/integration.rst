@@ -66,26 +66,26 @@ Liberty view gives that latency, so the chip clock tree balances it against
 the neighbours' registers.
 
 The insertion delay from each clock port to the register and SRAM clock
-pins of the routed block (run P7, func mode, ``make clock-report``) is listed
+pins of the routed block (run P9, func mode, ``make clock-report``) is listed
 below in ps, for each clock and each clock-gate branch. Min, mean and max are
 over the branch's sinks, and skew is max minus min.
 
 =======================  ======  ============================  ============================
 Clock or branch          Sinks   SS min / mean / max, skew     FF min / mean / max, skew
 =======================  ======  ============================  ============================
-clk_core, all sinks      15,397  405.4 / 460.2 / 512.5, 107.1  256.0 / 289.9 / 328.0, 72.0
-clk_core, ungated        6,577   445.9 / 462.8 / 505.9, 60.0   281.3 / 293.4 / 326.7, 45.4
-group 0 gate branch      1,764   455.8 / 481.9 / 512.5, 56.7   285.9 / 305.2 / 328.0, 42.0
-group 1 gate branch      1,764   422.3 / 440.9 / 459.0, 36.8   269.8 / 278.0 / 288.7, 19.0
-group 2 gate branch      1,764   430.5 / 461.3 / 468.1, 37.6   268.6 / 285.6 / 290.6, 22.0
-group 3 gate branch      1,764   405.4 / 433.7 / 450.3, 44.9   256.0 / 271.1 / 283.2, 27.2
-group 4 gate branch      1,764   441.8 / 473.6 / 492.9, 51.1   278.8 / 296.7 / 316.0, 37.1
-clk_reg                  82      66.3 / 67.4 / 68.6, 2.3       39.1 / 40.0 / 41.1, 1.9
+clk_core, all sinks      15,397  406.6 / 460.6 / 513.6, 107.0  257.3 / 290.2 / 328.7, 71.4
+clk_core, ungated        6,577   446.1 / 462.8 / 507.3, 61.2   281.0 / 293.4 / 326.5, 45.5
+group 0 gate branch      1,764   456.5 / 482.0 / 513.6, 57.1   286.2 / 305.1 / 328.7, 42.5
+group 1 gate branch      1,764   423.0 / 441.7 / 459.8, 36.8   269.8 / 278.7 / 289.4, 19.7
+group 2 gate branch      1,764   431.1 / 461.7 / 468.8, 37.7   269.1 / 285.9 / 291.1, 22.1
+group 3 gate branch      1,764   406.6 / 435.2 / 452.4, 45.8   257.3 / 272.6 / 284.7, 27.4
+group 4 gate branch      1,764   441.6 / 473.9 / 493.6, 52.0   278.7 / 296.9 / 316.5, 37.8
+clk_reg                  82      66.7 / 67.5 / 68.5, 1.7       39.3 / 40.2 / 41.2, 1.9
 =======================  ======  ============================  ============================
 
-The port registers of clk_core lie within 43.8 ps of their mean arrival
-(sign-off, run P7). The four copies of the block are balanced to these
-figures.
+The port registers of clk_core lie within 44.7 ps of their mean arrival at
+SS, 37.1 ps at TT and 34.7 ps at FF (sign-off, run P9). The four copies of
+the block are balanced to these figures.
 
 ==================
 4 Resets and test

@@ -79,6 +79,7 @@ run P9 come from its whole sign-off run.
 | Setup margin | +20 ps at SS for the kit update | +49.9 ps | P9 |
 | Hold | no violation, +5 ps margin at FF and TT | +8.3 ps at FF, +16.6 ps at TT, +29.4 ps at SS, in both modes | P9 |
 | Port registers | within 5% of the period (59 ps) of the mean arrival | port skew 44.7 ps at SS, 37.1 ps at TT, 34.7 ps at FF (sign-off `clocks`) | P9 |
+| Clock insertion and skew | reported for the chip's balancing | clk_core 406.6 / 460.6 / 513.6 ps (min / mean / max), skew 107.0 ps at SS; 257.3 / 290.2 / 328.7 ps, skew 71.4 ps at FF; clk_reg 66.7 / 67.5 / 68.5 ps at SS, 39.3 / 40.2 / 41.2 ps at FF; each clock-gate branch in the integration notes, section 3 (`make clock-report`, runs/reports/p9_clocks.txt) | P9 |
 | Clock slew | 60 ps at clock pins, typical corner | 40.0 ps (sign-off `clocks`) | P9 |
 | Slew, capacitance | Liberty limits | no miss at SS, TT or FF in either mode; worst slew 224 ps of 320 (sign-off `electrical`) | P9 |
 | Static IR drop | 2% a rail | 0.69% VDD, 0.73% VSS (sign-off `ir`) | P9 |
