@@ -259,25 +259,25 @@ ports and take no derate, so the slacks below are lower than sign-off slack
 on the outputs and higher on the inputs by the mean clock arrival. The
 resets are not compared, because their settling bound ignores the clock
 latency that the model's arcs include. Hold is not compared, nor are the TT
-and FF models. The results on the run P7 database are listed below, in ps,
+and FF models. The results on the run P9 database are listed below, in ps,
 with the difference taken as model minus flat.
 
 ==========  =====  =====  ======  ======  =====  ===================  ============
 Group       Ports  Timed  Flat    Model   Diff   Largest port diff    Derated diff
 ==========  =====  =====  ======  ======  =====  ===================  ============
-north_in    5      5      846.3   846.3   -0.0   -0.5 tm_bubble[1]    30.0
-north_out   1535   1535   21.5    16.7    -4.8   -5.1 tm_wr_row[5]    -5.0
-south_in    258    248    596.2   596.2   0.1    1.6 in_data[63]      35.0
-south_out   66     60     -85.7   -90.0   -4.2   -4.9 cpl_data[37]    -4.5
-reg_in      44     44     5918.5  5919.0  0.5    0.6 reg_addr[5]      7.6
-reg_out     33     33     5767.8  5760.5  -7.3   -7.3 reg_rdata[16]   -7.6
-scan_in     16     16     803.6   804.7   1.1    2.0 scan_in[7]       36.8
-scan_out    16     16     -219.5  -221.0  -1.5   -6.2 scan_out[15]    -1.6
+north_in    5      5      845.9   846.0   0.0    -0.5 tm_bubble[1]    30.1
+north_out   1535   1535   24.2    19.4    -4.8   -5.1 tm_wr_row[5]    -5.0
+south_in    258    248    602.8   603.0   0.2    1.6 in_data[63]      36.0
+south_out   66     60     -83.5   -87.8   -4.3   -4.8 cpl_data[37]    -4.5
+reg_in      44     44     5918.0  5918.5  0.5    0.6 reg_wdata[16]    7.6
+reg_out     33     33     5768.7  5761.5  -7.3   -7.3 reg_rdata[16]   -7.6
+scan_in     16     16     808.6   809.7   1.1    1.9 scan_in[15]      36.6
+scan_out    16     16     -222.1  -223.6  -1.5   -6.2 scan_out[15]    -1.6
 ==========  =====  =====  ======  ======  =====  ===================  ============
 
 The untimed ports are ten unused bits of ``in_data`` and six tied bits of
 ``cpl_data``. Note that the model's setup checks take no derate, so with the
-5% derates of the block SDC the input groups read up to 36.8 ps optimistic
+5% derates of the block SDC the input groups read up to 36.6 ps optimistic
 (derated diff). The chip must keep that margin on the block's inputs or time
 them flat. ``make views-check-selftest`` moves the setup arc of ``in_valid``
 in a copy of the model by 100 ps, and the check then fails on that port by

@@ -25,7 +25,7 @@ as P8's) by unit, and `doc/images/density.png` shows its cell density.
 The RTL is frozen at commit `4ddaf02`, the last commit that changed `rtl/`.
 From freeze on, `make test` runs the sign-off coverage check too, and any RTL
 change needs a reason from a report, a review or a failing test. Runs P4 to
-P7 found no reason for one.
+P9 found no reason for one.
 
 ## Status
 
@@ -97,7 +97,7 @@ run P9 come from its whole sign-off run.
 | Exceptions | each with its reason, none wider | 11 over 316 of 67,178 endpoints (sign-off `exceptions` passes) | P9 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches, no exclusion | sign-off `coverage` |
 | Mutants | sign-off bars | 27 of 30, 19 of 20 control | sign-off `mutants` |
-| Hand-off views | black box against flat timing | within 7.3 ps on every port group at SS on the P7 database (`make views-check`); not yet redone on P9 | P7 |
+| Hand-off views | black box against flat timing | within 7.3 ps on every port group at SS (`make views-check`, runs/reports/p9_views_check.txt) | P9 |
 | Late kit update (ECO) | same targets, no banned cell | frozen P9 database timed on the updated kit before the ECO: setup +37.7 ps at SS, hold +8.1 ps at FF, +16.3 ps at TT, no slew miss, 13,787 banned instances (runs/e1_kit_timing.rst); ECO not run | E1 |
 
 ## What is closed and what is open
@@ -121,7 +121,9 @@ Closed in runs P5 to P9, by the sign-off run of P9 and own checks:
   exceptions no longer reach every reset register.
 - Mutants 102 and 106 of merge rule 5 are killed by the merge case
   `hold_race`.
-- The routed database of P9 is frozen (section above).
+- The routed database of P9 is frozen (section above), and its hand-off
+  views are under `views/levuka_tue/`, the black-box test within 7.3 ps of
+  flat timing.
 - Kit update script with its test and self-test, banned-cell and SRAM-place
   checks, ECO release stages and sign-off configuration.
 
@@ -134,8 +136,6 @@ Open:
 - The clean-clone rebuild of the whole flow and sign-off from a fresh clone
   is not done. P8 rebuilt synthesis to route from an empty build folder and
   repeated P5; the ECO to GDS of P9 ran once.
-- Hand-off views of the frozen P9 database: the committed views under
-  `views/levuka_tue/` are still those of P7.
 - Surviving mutants 18, 19, 23 (all) and 94 (control), which sign-off lists
   in its notes and which pass its bars, have no better test yet.
 - The ECO release on the updated kit (`make kit-gds`), its sign-off, its

@@ -14,5 +14,5 @@ hand. The ECO release is written by `make views-eco`.
 | `<release>_north_pins.csv` | flow/pin_order.tcl |
 | `SHA256SUMS-large` | mk/views.mk: checksums of the GDS, DEF, netlist and SPEF, which are rebuilt by make and not committed |
 
-`views/levuka_tue/` holds the views of the run P7 final database. The
+`views/levuka_tue/` holds the views of the frozen run P9 final database. The
 integration notes (doc/integration.rst, section 9) describe each view.
