@@ -159,6 +159,10 @@ hold path at FF is now a scan link inside bank group 0,
 ``reorder_buffer/head_item[75]`` to ``row_merge/age_queue/entry[48][4]``
 (SI).
 
+A second whole sign-off run of the same database, in its own output folder
+and without ``--record``, ends in SIGNOFF PASS with 29 checks passed, the
+record check among them (22 of 22 figures within 2% of runs/signoff.csv).
+
 The P9 routed database is frozen (README, section Frozen routed database).
 
 5 Open

@@ -44,8 +44,10 @@ signoff/levuka_tue.toml --record`, with the own checks in a parallel `make
 -k own-checks`) ends in SIGNOFF PASS of levuka_tue: 28 checks passed, none
 pending; frozen, antenna, rebuilt, levels, faults and record had nothing to
 judge (the record was written, not compared). runs/signoff.csv holds its
-figures. The own checks pass, each with its self-test
-(runs/reports/p9_signoff.txt).
+figures. A second whole run of the same database (its own output folder)
+ends in SIGNOFF PASS with 29 checks passed, the record check among them (22
+of 22 figures within 2% of runs/signoff.csv). The own checks pass, each
+with its self-test (runs/reports/p9_signoff.txt).
 
 ### Frozen routed database
 
@@ -136,8 +138,12 @@ Open:
 - The clean-clone rebuild of the whole flow and sign-off from a fresh clone
   is not done. P8 rebuilt synthesis to route from an empty build folder and
   repeated P5; the ECO to GDS of P9 ran once.
-- Surviving mutants 18, 19, 23 (all) and 94 (control), which sign-off lists
-  in its notes and which pass its bars, have no better test yet.
+- Surviving mutants 18, 19, 23 (all) and 94 (control) pass the sign-off
+  bars and have no test that kills them: 19, 23 and 94 change no output in
+  any reachable state, and 18 (a clock-gate test enable) acts only in test
+  mode, which the RTL bench does not drive (verification record, section
+  3). A bench case with `test_mode` high and the functional enable low would
+  show mutant 18; it is not written yet.
 - The ECO release on the updated kit (`make kit-gds`), its sign-off, its
   views and release 1.0 are not done.
 
