@@ -163,3 +163,13 @@ if {$left} {
     utl::error FLW 132 "$left banned instances left after the swap"
 }
 utl::info FLW 133 "[llength $banned] banned instances replaced"
+
+# The swap edits the database outside the resizer, and the placement
+# estimates that the ECO read before it no longer match the netlist (the
+# first kit ECO of the frozen P9 database stopped with EST-0104 at the
+# repair). Every net is estimated again, and the start's extraction is read
+# again on top, as the ECO did before the swap.
+estimate_parasitics -placement
+foreach corner {ss tt ff} {
+    read_spef -corner $corner $out/$parasitics.spef
+}

@@ -49,7 +49,33 @@ the bank groups (920 to 1,214 each), the top level (2,035, port and repair
 buffers), binning (765), ingest (337), the register bank and port (291),
 the governor (195) and completion (70).
 
-3 Open
+3 First start of the ECO
+========================
+
+``make kit-gds`` was started on the frozen database at the end of the
+session, so that its first stage could be seen; it could not finish
+before the session's end, and its database is not kept.
+
+The first start stopped after the swap, at the repair, with EST-0104
+(inconsistent parasitics state): the ECO stage estimates every net from
+placement before reading the extraction (run P9), and the swap edits the
+database outside the resizer. ``flow/kit_swap.tcl`` now estimates every net
+again and reads the start's extraction again after its edits; it is read
+by the kit ECO alone, so the frozen database's stages are unchanged.
+
+The second start then replaced all 13,787 banned instances (12,973
+``BUFx2`` by ``BUFx3``, 4 SLVT ``BUFx2`` by ``BUFx3``, 32 ``BUFx4f`` by
+``BUFx6f``, 8 clock-tree ``CKINVDCx5p33`` by ``CKINVDCx6p67``, and 770 AOI
+and OAI cells by the AO or OA of the same structure and an ``INVx1``;
+``build/flow/reports/kit_swap.txt``). Its repair found 57 slew misses
+(92 buffers in 57 nets) and 429 hold endpoints under the 12 ps aim (129
+hold buffers), and the legalization among the locked cells moved the
+half-perimeter wire length from 520,167 to 535,085 um (+3%). The session
+ended during its net tear and reroute, so no routed, extracted or signed-off
+figure of the ECO exists yet.
+
+4 Open
 ======
 
-The ECO itself (``make kit-gds``) was not run in this session.
+The ECO release (``make kit-gds``), its sign-off
+(``signoff/levuka_tue_eco.toml``), its views and release 1.0.

@@ -100,7 +100,7 @@ run P9 come from its whole sign-off run.
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches, no exclusion | sign-off `coverage` |
 | Mutants | sign-off bars | 27 of 30, 19 of 20 control | sign-off `mutants` |
 | Hand-off views | black box against flat timing | within 7.3 ps on every port group at SS (`make views-check`, runs/reports/p9_views_check.txt) | P9 |
-| Late kit update (ECO) | same targets, no banned cell | frozen P9 database timed on the updated kit before the ECO: setup +37.7 ps at SS, hold +8.1 ps at FF, +16.3 ps at TT, no slew miss, 13,787 banned instances (runs/e1_kit_timing.rst); ECO not run | E1 |
+| Late kit update (ECO) | same targets, no banned cell | frozen P9 database timed on the updated kit before the ECO: setup +37.7 ps at SS, hold +8.1 ps at FF, +16.3 ps at TT, no slew miss, 13,787 banned instances (runs/e1_kit_timing.rst); the ECO's swap and repair ran once (all banned cells replaced, 92 slew and 129 hold buffers), its route not yet | E1 |
 
 ## What is closed and what is open
 
@@ -145,7 +145,11 @@ Open:
   3). A bench case with `test_mode` high and the functional enable low would
   show mutant 18; it is not written yet.
 - The ECO release on the updated kit (`make kit-gds`), its sign-off, its
-  views and release 1.0 are not done.
+  views, the integration notes' section on what changed, and release 1.0
+  are not done. A first start of the kit ECO on the frozen database stopped
+  at its repair with EST-0104; `flow/kit_swap.tcl` now estimates the nets
+  again after its edits, and the second start replaced every banned
+  instance and repaired before the session ended (runs/e1_kit_timing.rst).
 
 ## Running it
 
