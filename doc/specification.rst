@@ -1207,7 +1207,12 @@ clock arrivals that the hold repair timed are the arrivals after routing.
 Supply wiring, the SRAMs and the pins are not rerouted or moved, and
 ``check-srams`` holds the final DEF to the frozen one.
 
-Both ECOs repair against a design-wide slew limit of the cells' 320 ps less
+Both ECOs time their repair on placement estimates of every net with the
+start's extraction read on top, so that a net that the repair splits or
+creates is estimated again rather than kept with the extracted wire of the
+loads it lost (run P8). The kit swap edits the database outside the
+repair, so it estimates the nets again and rereads the extraction after its
+edits. Both ECOs repair against a design-wide slew limit of the cells' 320 ps less
 the ECO's 20% slew margin, because ``repair_design`` judges the slew at a
 net's loads at SS alone and without its own margin, while a wire-bound
 net's load slew reads up to 10% higher at FF and moves by several percent
