@@ -98,11 +98,14 @@ kit-fix:   $(FLOW_DIR)/7_fix.odb
 kit-final: $(FLOW_DIR)/7_final.odb
 kit-gds:   $(FLOW_DIR)/7_final.gds
 
+# A full build makes both releases.
+gds: kit-gds
+
 $(FLOW_DIR)/kit_eco.sum: $(FLOW_DIR)/6_final.odb $(KIT_DIR)/kit_update.tcl flow-always
 	$(call stamp,$< $(KIT_DIR)/kit_update.tcl flow/extract.tcl flow/eco.tcl flow/kit_swap.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(FLOW_DIR)/kit_fix.sum: $(FLOW_DIR)/7_eco.odb $(KIT_DIR)/kit_update.tcl flow-always
-	$(call stamp,$< $(KIT_DIR)/kit_update.tcl flow/extract.tcl flow/fix.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+	$(call stamp,$< $(KIT_DIR)/kit_update.tcl flow/extract.tcl flow/fix.tcl flow/kit_fix.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(FLOW_DIR)/kit_final.sum: $(FLOW_DIR)/7_fix.odb flow-always
 	$(call stamp,$< flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
@@ -124,7 +127,7 @@ $(FLOW_DIR)/7_fix.odb: $(FLOW_DIR)/kit_fix.sum
 	$(call stage,kit_fix,env $(KIT_ENV) EXTRACT_START=7_eco EXTRACT_NAME=7_fix_start \
 	    openroad -exit -no_init -threads $(THREADS) flow/extract.tcl)
 	@$(FLOW_ENV) $(KIT_ENV) FIX_START=7_eco FIX_NAME=7_fix FIX_LOG=$(FLOW_DIR)/logs/kit_fix.log \
-	    openroad -exit -no_init -threads $(THREADS) flow/fix.tcl >> $(FLOW_DIR)/logs/kit_fix.log 2>&1 || \
+	    openroad -exit -no_init -threads $(THREADS) flow/kit_fix.tcl >> $(FLOW_DIR)/logs/kit_fix.log 2>&1 || \
 	    { tail -n 20 $(FLOW_DIR)/logs/kit_fix.log; rm -f $@; exit 1; }
 
 $(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/kit_final.sum
