@@ -41,12 +41,12 @@ ci-flow: place signoff-early check-floorplan
 # Sign-off
 # ============================================================================
 
-.PHONY: signoff own-checks signoff-record
+.PHONY: signoff own-checks signoff-record signoff-original signoff-original-record
 
 # The project's own checks on the final layout and netlists, each with the
 # self-test that shows it failing on a damaged copy
 own-checks: scan-shift scan-shift-selftest four-state four-state-selftest \
-            check-layout check-layout-selftest
+            check-layout check-layout-selftest views-check views-check-selftest
 
 # Every check of the sign-off command on the routed design, in both modes,
 # after the own checks. An own check that fails does not stop the sign-off
@@ -54,17 +54,31 @@ own-checks: scan-shift scan-shift-selftest four-state four-state-selftest \
 # leave the verdict OPEN.
 SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/levuka_tue -j $(THREADS)
 
-signoff: $(BUILD)/flow/6_final.gds $(BUILD)/flow/1_synth_bus.v
+signoff-original: $(BUILD)/flow/6_final.gds $(BUILD)/flow/1_synth_bus.v views
 	@status=0; \
 	$(MAKE) --no-print-directory -k own-checks || { status=1; echo "own checks: FAILED"; }; \
 	$(SIGNOFF_RUN) || status=1; \
 	exit $$status
 
-# As signoff, and renews runs/signoff.csv
-signoff-record: $(BUILD)/flow/6_final.gds $(BUILD)/flow/1_synth_bus.v
+# As signoff-original, and renews the level's rows of runs/signoff.csv
+signoff-original-record: $(BUILD)/flow/6_final.gds $(BUILD)/flow/1_synth_bus.v views
 	@status=0; \
 	$(MAKE) --no-print-directory -k own-checks || { status=1; echo "own checks: FAILED"; }; \
 	$(SIGNOFF_RUN) --record || status=1; \
+	exit $$status
+
+# Both levels, the original release and the ECO release on the updated kit.
+# The second runs even when the first fails.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-original || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-record:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-original-record || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-record || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -83,23 +97,36 @@ own-checks-eco: check-kit check-kit-selftest check-banned check-banned-selftest 
 	$(MAKE) --no-print-directory check-layout FINAL_DB=$(BUILD)/flow/7_final.odb
 	$(MAKE) --no-print-directory four-state NETLIST=$(ECO_NETLIST)
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_NETLIST)
+	$(MAKE) --no-print-directory views-eco-check
 
 signoff-eco: $(BUILD)/flow/7_final.gds $(BUILD)/flow/1_synth_bus.v
 	@status=0; \
+	$(MAKE) --no-print-directory views-eco || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-eco || { status=1; echo "own checks: FAILED"; }; \
 	$(SIGNOFF_ECO_RUN) || status=1; \
 	exit $$status
 
 signoff-eco-record: $(BUILD)/flow/7_final.gds $(BUILD)/flow/1_synth_bus.v
 	@status=0; \
+	$(MAKE) --no-print-directory views-eco || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-eco || { status=1; echo "own checks: FAILED"; }; \
 	$(SIGNOFF_ECO_RUN) --record || status=1; \
 	exit $$status
 
 # Hand-off views of the ECO release, from its database and the updated kit
-views-eco: $(BUILD)/flow/7_final.gds
-	$(MAKE) --no-print-directory views VIEW_LEVEL=levuka_tue_eco VIEW_DB=$(BUILD)/flow/7_final.odb \
+.PHONY: views-eco-commit views-eco-check
+VIEW_ECO_VARS = VIEW_LEVEL=levuka_tue_eco VIEW_DB=$(BUILD)/flow/7_final.odb \
 	    VIEW_LIB_DIR=$(abspath $(BUILD))/kit/lib/NLDM VIEW_RCX_RULES=$(abspath $(BUILD))/kit/rcx_patterns.rules
+
+views-eco: $(BUILD)/flow/7_final.gds
+	$(MAKE) --no-print-directory views $(VIEW_ECO_VARS)
+
+views-eco-commit: $(BUILD)/flow/7_final.gds
+	$(MAKE) --no-print-directory views-commit $(VIEW_ECO_VARS)
+
+views-eco-check: $(BUILD)/flow/7_final.gds
+	$(MAKE) --no-print-directory views-check $(VIEW_ECO_VARS)
+	$(MAKE) --no-print-directory views-check-selftest $(VIEW_ECO_VARS)
 
 ci: signoff-function ci-flow
 

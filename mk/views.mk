@@ -43,7 +43,7 @@ VIEW_LARGE := $(VIEW_NAME).gds $(VIEW_NAME).def $(VIEW_NAME).v \
 VIEW_ENV = BUILD=$(BUILD) THREADS=$(THREADS) VIEW_LEVEL=$(VIEW_LEVEL) VIEW_OUT=$(VIEW_OUT) \
            VIEW_DB=$(VIEW_DB) VIEW_LIB_DIR=$(VIEW_LIB_DIR)
 
-.PHONY: views views-check views-check-selftest
+.PHONY: views views-commit views-check views-check-selftest
 
 # A failed session leaves no output behind.
 define view_session
@@ -121,11 +121,16 @@ $(VIEW_NAME)_%.lib: $(VIEW_WORK)/func_model.sdc $(VIEW_DB) $(VIEW_NAME)_%.spef f
 # Release
 # ============================================================================
 
-# Generates views/<level>/, whose files are committed
+# The views are built under build/views/<level>/. Sign-off's rebuilt check
+# holds the committed small views to them, so only views-commit writes
+# views/<level>/.
 views: $(VIEW_SMALL) $(VIEW_OUT)/SHA256SUMS-large
+	@echo "views: $(VIEW_LEVEL) in $(VIEW_OUT)"
+
+views-commit: views
 	@mkdir -p $(VIEW_REPO)
 	cp $(VIEW_SMALL) $(VIEW_OUT)/SHA256SUMS-large $(VIEW_REPO)/
-	@echo "views: $(VIEW_LEVEL) in $(VIEW_OUT), small views and checksums in $(VIEW_REPO)"
+	@echo "views: small views and checksums of $(VIEW_LEVEL) copied to $(VIEW_REPO)"
 
 # ============================================================================
 # Black-box timing check
