@@ -4,9 +4,6 @@
 
 source flow/common.tcl
 
-# The ECO release reads a patched copy of the kit's Liberty files.
-set lib_dir    $::env(VIEW_LIB_DIR)
-set macro_libs {}
-foreach master $sram_masters {
-    lappend macro_libs $lib_dir/$master.lib
-}
+# The ECO release reads a patched copy of the kit's cell Liberty. The SRAM
+# views are not part of the update and keep their installed paths.
+set lib_dir $::env(VIEW_LIB_DIR)
