@@ -19,3 +19,23 @@ levuka_tue,setup_slack_ns,0.049858
 levuka_tue,synth_cells,86753
 levuka_tue,timed_endpoints,67178
 levuka_tue,wire_length_um,607654
+levuka_tue_eco,bench_cycles,12084
+levuka_tue_eco,bench_drain_end_ns,10694
+levuka_tue_eco,bench_drain_entries_per_kcycle,1666
+levuka_tue_eco,bench_drain_start_ns,1282
+levuka_tue_eco,bench_groups,5
+levuka_tue_eco,cell_area_um2,13984.3
+levuka_tue_eco,core_area_um2,44738.4
+levuka_tue_eco,die_area_um2,47239.2
+levuka_tue_eco,die_aspect,5
+levuka_tue_eco,drain_per_group,333.2
+levuka_tue_eco,excepted_endpoints,316
+levuka_tue_eco,exceptions,11
+levuka_tue_eco,hold_slack_ns,0.00906
+levuka_tue_eco,max_delays_ns,1.1765
+levuka_tue_eco,period_ns,1.1765
+levuka_tue_eco,power_mw,113.864
+levuka_tue_eco,setup_slack_ns,0.029216
+levuka_tue_eco,synth_cells,86753
+levuka_tue_eco,timed_endpoints,67178
+levuka_tue_eco,wire_length_um,629612
