@@ -6,7 +6,8 @@
 # Usage: clock_changes.py START_DEF FINAL_DEF REPORT
 #
 # A clock-tree cell is one whose output (Y, or GCLK of a clock gate) drives a
-# net of USE CLOCK. The report lists every such cell of either layout that
+# net of USE CLOCK, or a dummy load of the tree builder (clkload*), whose
+# input is on a clock net and whose output is left open. The report lists every such cell of either layout that
 # was resized (same name, other master), moved, added or removed, and ends
 # with the counts. Exit 1 when a file has no COMPONENTS or NETS section, or
 # no clock net, since the listing would then be empty for the wrong reason.
@@ -47,16 +48,27 @@ def read_def(path):
         place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", stmt)
         cells[fields[1]] = (fields[2], place.groups() if place else None)
     tree = set()
+    clock_inputs = set()
+    connected = set()
     clock_nets = 0
     for stmt in statements(section(text, "NETS")):
+        terms = [term for term in re.findall(r"\( (\S+) (\S+) \)", stmt) if term[0] != "PIN"]
+        connected.update(terms)
         if "+ USE CLOCK" not in stmt:
             continue
         clock_nets += 1
-        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", stmt):
-            if inst != "PIN" and pin in OUTPUT_PINS:
+        for inst, pin in terms:
+            if pin in OUTPUT_PINS:
                 tree.add(inst)
+            else:
+                clock_inputs.add(inst)
     if clock_nets == 0:
         sys.exit("clock_changes: no net of USE CLOCK in %s" % path)
+
+    # Dummy loads
+    tree.update(inst for inst in clock_inputs
+                if inst not in tree and (inst, "Y") not in connected
+                and cells.get(inst, ("",))[0].startswith(("CKINV", "INV", "BUF")))
     return cells, tree
 
 

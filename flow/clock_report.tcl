@@ -4,6 +4,9 @@
 
 source flow/common.tcl
 
+if {[info exists ::env(KIT)] && $::env(KIT) ne ""} {
+    source $::env(KIT)/kit_update.tcl
+}
 set database $::env(REPORT_DB)
 set spef     $::env(REPORT_SPEF)
 set corner   [string toupper $::env(REPORT_CORNER)]

@@ -33,6 +33,13 @@ endef
 # The parasitics come with the database from the same stage.
 clock-report: $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.txt
 
+# The ECO release on the updated kit, with the parasitics of its views
+.PHONY: clock-report-eco
+clock-report-eco: $(BUILD)/views/levuka_tue_eco/work/extracted.spef
+	$(MAKE) --no-print-directory clock-report REPORT_DIR=$(BUILD)/flow/reports/eco \
+	    REPORT_DB=$(BUILD)/flow/7_final.odb REPORT_SPEF=$< \
+	    REPORT_ENV="BUILD=$(BUILD) THREADS=$(THREADS) KIT=$(abspath $(BUILD))/kit"
+
 $(REPORT_DIR)/clock_%.txt: $(REPORT_DB) flow/clock_report.tcl flow/settings.tcl flow/common.tcl \
                            $(FLOW_SDC) | $(REPORT_DIR) $(REPORT_LOGS)
 	$(call report_run,clock_$*,flow/clock_report.tcl,REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) \
