@@ -66,26 +66,30 @@ Liberty view gives that latency, so the chip clock tree balances it against
 the neighbours' registers.
 
 The insertion delay from each clock port to the register and SRAM clock
-pins of the routed block (run P9, func mode, ``make clock-report``) is listed
-below in ps, for each clock and each clock-gate branch. Min, mean and max are
-over the branch's sinks, and skew is max minus min.
+pins of release 1.0, the ECO release on the updated kit (run K1, func mode,
+``make clock-report-eco``), is listed below in ps, for each clock and each
+clock-gate branch. Min, mean and max are over the branch's sinks, and skew
+is max minus min.
 
 =======================  ======  ============================  ============================
 Clock or branch          Sinks   SS min / mean / max, skew     FF min / mean / max, skew
 =======================  ======  ============================  ============================
-clk_core, all sinks      15,397  406.6 / 460.6 / 513.6, 107.0  257.3 / 290.2 / 328.7, 71.4
-clk_core, ungated        6,577   446.1 / 462.8 / 507.3, 61.2   281.0 / 293.4 / 326.5, 45.5
-group 0 gate branch      1,764   456.5 / 482.0 / 513.6, 57.1   286.2 / 305.1 / 328.7, 42.5
-group 1 gate branch      1,764   423.0 / 441.7 / 459.8, 36.8   269.8 / 278.7 / 289.4, 19.7
-group 2 gate branch      1,764   431.1 / 461.7 / 468.8, 37.7   269.1 / 285.9 / 291.1, 22.1
-group 3 gate branch      1,764   406.6 / 435.2 / 452.4, 45.8   257.3 / 272.6 / 284.7, 27.4
-group 4 gate branch      1,764   441.6 / 473.9 / 493.6, 52.0   278.7 / 296.9 / 316.5, 37.8
-clk_reg                  82      66.7 / 67.5 / 68.5, 1.7       39.3 / 40.2 / 41.2, 1.9
+clk_core, all sinks      15,397  411.4 / 469.3 / 526.7, 115.3  259.5 / 295.5 / 337.0, 77.5
+clk_core, ungated        6,577   454.4 / 472.5 / 517.0, 62.6   286.3 / 299.4 / 335.4, 49.1
+group 0 gate branch      1,764   463.4 / 493.0 / 526.7, 63.3   291.7 / 312.2 / 337.0, 45.3
+group 1 gate branch      1,764   429.6 / 449.8 / 468.6, 38.9   274.8 / 283.7 / 294.9, 20.1
+group 2 gate branch      1,764   436.9 / 468.3 / 475.6, 38.7   272.5 / 289.7 / 295.1, 22.6
+group 3 gate branch      1,764   411.4 / 440.7 / 458.9, 47.5   259.5 / 275.2 / 287.9, 28.4
+group 4 gate branch      1,764   449.1 / 482.4 / 501.5, 52.4   283.2 / 302.0 / 318.2, 35.0
+clk_reg                  82      67.4 / 68.2 / 69.1, 1.7       39.7 / 40.6 / 41.5, 1.9
 =======================  ======  ============================  ============================
 
-The port registers of clk_core lie within 44.7 ps of their mean arrival at
-SS, 37.1 ps at TT and 34.7 ps at FF (sign-off, run P9). The four copies of
-the block are balanced to these figures.
+The updated kit's wire capacitance adds 8.7 ps to the mean clk_core
+insertion at SS and 5.3 ps at FF against the original release (run P9,
+runs/reports/p9_clocks.txt: 460.6 ps at SS, 290.2 ps at FF). The port
+registers of clk_core lie within 45.7 ps of their mean arrival at SS,
+40.9 ps at TT and 38.1 ps at FF (sign-off, run K1). The four
+copies of the block are balanced to these figures.
 
 ==================
 4 Resets and test
@@ -194,10 +198,19 @@ M7.
 
 The block holds its static drop within 2% per rail inside its own grid,
 measured from the M9 straps with the workload's power and the SRAM figures of
-the requirements. The sign-off drop of the routed block is given in the
-README with its run. The drop of the chip grid up to the straps adds to it
-and is budgeted at chip level. The power on the workload is given in the
-README with its run.
+the requirements. The sign-off figures of both releases, fed over every M9
+strap, are listed below. The drop of the chip grid up to the straps adds to
+them and is budgeted at chip level.
+
+===================  ===============  ===============  ==================
+Release              VDD drop         VSS drop         Power on workload
+===================  ===============  ===============  ==================
+1.0 (ECO, run K1)    0.71% (5.0 mV)   0.73% (5.1 mV)   113.9 mW at TT
+original (run P9)    0.69%            0.73%            112.8 mW at TT
+===================  ===============  ===============  ==================
+
+The SRAM power is taken from the requirements' figures, so both the power
+and the drop are estimates.
 
 ===================
 9 Hand-off views
@@ -282,3 +295,58 @@ The untimed ports are ten unused bits of ``in_data`` and six tied bits of
 them flat. ``make views-check-selftest`` moves the setup arc of ``in_valid``
 in a copy of the model by 100 ps, and the check then fails on that port by
 -98.8 ps.
+
+The same check on the views of release 1.0 (``make views-eco-check``, the
+run K1 database with the updated Liberty and extraction rules) is listed
+below in ps.
+
+==========  =====  =====  ======  ======  =====  ===================  ============
+Group       Ports  Timed  Flat    Model   Diff   Largest port diff    Derated diff
+==========  =====  =====  ======  ======  =====  ===================  ============
+north_in    5      5      859.1   858.7   -0.5   1.1 tm_bubble[0]     27.9
+north_out   1535   1535   -9.1    -10.0   -0.8   -1.6 tm_wr_be[144]   -0.9
+south_in    258    248    610.5   611.4   0.9    -4.1 in_data[173]    35.9
+south_out   66     60     -107.3  -108.3  -1.0   -1.3 cpl_data[44]    -1.0
+reg_in      44     44     5910.8  5910.8  0.0    0.7 reg_wdata[14]    7.6
+reg_out     33     33     5772.4  5768.5  -3.8   -3.8 reg_ack         -4.0
+scan_in     16     16     798.3   799.5   1.2    3.0 scan_in[9]       38.0
+scan_out    16     16     -229.7  -228.6  1.1    -2.9 scan_out[15]    1.2
+==========  =====  =====  ======  ======  =====  ===================  ============
+
+Its self-test fails on the moved ``in_valid`` arc by -99.3 ps.
+
+====================================
+10 Changes in the ECO release
+====================================
+
+Release 1.0 is the frozen routed database of the original release (run P9)
+changed by the ECO for the kit's late update (run K1). The outline, every
+pin and its place, the north pin order, the SRAMs' places and orientations,
+the supply grid and the scan chains are unchanged, so release 1.0 drops
+into the slot of the original release. The netlist keeps the original's
+logic. Sign-off's frozen check holds both releases to the same ports, pins,
+pin order, outline, logic and clock tree (no clock buffer, gate or sink
+added, removed or moved). The changes are listed below (sign-off ``frozen``,
+``make kit-clock-changes``, run K1).
+
+================================  ==============================================
+Change                            Count
+================================  ==============================================
+Cells added                       2,033 (770 AO and OA cells with 770
+                                  ``INVx1`` in place of the removed AOI and OAI
+                                  cells, 391 hold buffers, 102 slew buffers)
+Cells removed                     770 (AOI and OAI cells of four inputs or more)
+Cells resized                     13,017 (BUFx2 to BUFx3, BUFx4f to BUFx6f,
+                                  CKINVDCx5p33 to CKINVDCx6p67)
+Cells moved                       9,339, by legalization among the locked cells
+Nets rerouted                     69,690 (every signal net but 2,006 clock nets)
+Clock-tree cells                  8 dummy loads resized (CKINVDCx5p33 to
+                                  CKINVDCx6p67), 6 of them shifted by one site
+================================  ==============================================
+
+The timing views change with the kit. The clock insertion of section 3 is
+that of release 1.0, and its Liberty models, SDC and abstract are under
+``views/levuka_tue_eco/``. The abstract's pins and the scan chain and
+north pin views equal the original release's except for the release name.
+The abstract's obstructions follow the rerouted wires, so they differ from
+the original's in their detail.

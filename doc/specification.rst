@@ -1222,7 +1222,15 @@ session of its own, repairs any net still over a limit and, where setup or
 hold is under its sign-off margin at SS, TT or FF, the paths under it
 (aiming at the fix margins of ``flow/settings.tcl``, 4 ps above the
 sign-off margins). It routes only the changed nets, and it writes its start
-unchanged when nothing misses.
+unchanged when nothing misses. The kit fix stage runs ``flow/kit_fix.tcl``, which
+marks only the dont-use cells that the updated Liberty holds and then runs
+the same fix stage, because ``set_dont_use`` stops on a banned cell that
+the updated Liberty no longer has.
+
+The ECO release's sign-off reads the updated Liberty at each corner, with
+the banned cells' own Liberty as an extra library. The synthesized netlist,
+which the size and equivalence checks read, still holds banned cells. The
+final netlist holds none, which ``check-banned`` shows.
 
 ====================================
 16 Verification and sign-off names

@@ -74,8 +74,8 @@ half-perimeter wire length from 520,167 to 535,085 um (+3%). The session
 ended during its net tear and reroute, so no routed, extracted or signed-off
 figure of the ECO exists yet.
 
-4 Open
-======
+4 Outcome
+=========
 
-The ECO release (``make kit-gds``), its sign-off
-(``signoff/levuka_tue_eco.toml``), its views and release 1.0.
+Run K1 ran the ECO release to its end and signed it off on the updated kit
+(runs/k1_kit_eco.rst).

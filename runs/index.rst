@@ -193,3 +193,14 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - n/a
      - 13,700
      - e1_kit_timing.rst
+   * - K1
+     - 5
+     - kit update's ECO of the frozen P9 database (13,787 banned cells replaced, full reroute), kit fix stage (52 hold buffers routed among the old wires), final database, sign-off on the updated kit: SIGNOFF PASS of levuka_tue_eco; release 1.0
+     - 101,238
+     - +29.2
+     - 0
+     - +9.1
+     - 0
+     - 0 router markers
+     - 13,984
+     - k1_kit_eco.rst

@@ -1,0 +1,162 @@
+.. ----------------------------------------------------------------------------
+.. k1_kit_eco.rst: the kit update's ECO of the frozen P9 database (K1)
+.. ----------------------------------------------------------------------------
+
+#################################################################
+K1: the kit update's ECO of the frozen P9 database, release 1.0
+#################################################################
+
+1 Purpose
+=========
+
+Run K1 makes release 1.0, the ECO design on the updated kit of the
+specification's section 15. It starts from the frozen routed database of run
+P9 (``build/flow/6_final.odb``, sha256 ``ce905bd7...cdc1``, checked before the
+run) and runs ``make kit-gds THREADS=8``: the kit ECO stage (extraction with
+the updated rules, replacement, repair, legalization among locked cells,
+reroute), the kit fix stage, the final stage and the GDS. The updated kit is
+``make kit`` of the installed kit. The build folder held the P9 stages from
+the session before, so no frozen stage ran again (their content stamps were
+unchanged).
+
+2 Kit ECO stage
+===============
+
+The start timed as run E1 found it (setup +37.7 ps at SS, hold +8.1 ps at FF
+and +16.3 ps at TT, on the P9 extraction with the updated Liberty). The swap
+replaced all 13,787 banned instances as the table below lists
+(``build/flow/reports/kit_swap.txt``).
+
+=========================  ==========================  ===========  ======
+Banned                     Replacement                 Inverter     Count
+=========================  ==========================  ===========  ======
+``BUFx2`` (LVT)            ``BUFx3``                   none         12,973
+``BUFx2`` (SLVT)           ``BUFx3``                   none         4
+``BUFx4f``                 ``BUFx6f``                  none         32
+``CKINVDCx5p33``           ``CKINVDCx6p67``            none         8
+``OAI22x1``                ``OA22x2``                  ``INVx1``    457
+``AOI22x1``                ``AO22x1``                  ``INVx1``    155
+``AOI211x1``               ``AO211x2``                 ``INVx1``    102
+``AOI221x1``               ``AO221x1``                 ``INVx1``    56
+=========================  ==========================  ===========  ======
+
+The repair then inserted 92 buffers in 57 nets for slew and 129 hold buffers
+for 429 endpoints under the ECO's hold aim of 12 ps, and the legalization
+raised the half-perimeter wire length from 520,167 to 535,085 um (+3%).
+25,230 nets changed and lost their wires, and every signal net but 2,006
+clock nets was routed again from the guides: 31,598 router markers after
+the first pass, then 4,106, 2,650, 105, 3, 3 and 0, in 75 minutes at a peak
+of 41.5 GB. The stage took 102 minutes.
+
+The reroute cost more hold than in run P9, as the stage's own extraction
+shows below (``7_eco_summary.txt``).
+
+=============================  ==========  ==========
+Figure (flow's extraction)     Start       After ECO
+=============================  ==========  ==========
+Setup WNS at SS (ps)           +37.7       +29.2
+Hold WNS at FF (ps)            +8.1        -5.0
+Hold WNS at TT (ps)            +16.3       +2.9
+Electrical misses              0           0
+Router markers                 n/a         0
+=============================  ==========  ==========
+
+In P9 the reroute took 3.7 ps of hold from a repair of 1,536 cells. Here
+13,787 cells were replaced and 9,339 moved by legalization after the hold
+repair had timed them in their old places, so the repair's view of the
+short paths was further from the routed result. The hold loss was not traced
+to single paths in this run.
+
+3 Kit fix stage
+===============
+
+The first start of the kit fix stage stopped at once with STA-122:
+``set_dont_use`` named ``A2O1A1Ixp33_ASAP7_75t_L``, a banned cell that the
+updated Liberty no longer holds. The ECO stage had not met this because it
+reads the banned cells' own Liberty for the start's instances. The kit fix
+stage now runs ``flow/kit_fix.tcl``, which marks only the dont-use cells
+found in the loaded Liberty (125 are not) and then runs the fix stage as it
+is, so the frozen stages' scripts are unchanged.
+
+The second start read the ECO's result on its own extraction (hold -5.0 ps
+at FF, +2.9 ps at TT), inserted 10 slew buffers in 9 nets and 52 hold
+buffers for 58 endpoints under its 9 ps aim, and routed the 122 changed
+nets among the old wires: 485 router markers after the first pass, then 58,
+55, 6, 2, 2 and 0, in 38 minutes. It is the first route among old wires on
+this design that ended clean (runs P6 and P8 did not). The stage took 51
+minutes, and the final and GDS stages two.
+
+4 Sign-off
+==========
+
+``signoff run signoff/levuka_tue_eco.toml --record`` on the final database
+gave the verdict and figures below (``runs/reports/k1_signoff.txt``). The
+own checks of the ECO release ran beside it (``make check-kit check-banned
+check-srams`` with their self-tests, ``check-layout``, ``four-state`` and
+``scan-shift`` on the ECO netlist, and ``make views-eco-check``).
+
+The run ended in SIGNOFF PASS of levuka_tue_eco with 29 checks passed and
+none pending (antenna, rebuilt, levels, faults and record had nothing to
+judge; the record was written). Its figures are listed below against the
+original level's sign-off of run P9.
+
+=============================  ===============  ===============
+Figure                         P9 (installed)   K1 (updated)
+=============================  ===============  ===============
+Setup WNS at SS, func (ps)     +49.9            +29.2
+Hold WNS at FF (ps)            +8.3             +9.1
+Hold WNS at TT (ps)            +16.6            +16.8
+Hold WNS at SS (ps)            +29.4            +27.7
+Port skew SS / TT / FF (ps)    44.7/37.1/34.7   45.7/40.9/38.1
+Clock slew at TT (ps)          40.0             44.1
+Worst slew (ps, limit 320)     224              218
+IR drop VDD / VSS              0.69% / 0.73%    0.71% / 0.73%
+Power on the workload (mW)     112.8            113.9
+Cell area (um2)                13,700           13,984
+Wire length (um)               607,654          629,612
+=============================  ===============  ===============
+
+The worst setup path at SS runs from the register bank's rate registers
+into the governor's token buckets, and the worst hold path at FF is a scan
+link in the ingest FIFO (``runs/reports/k1_worst_paths.txt``). The frozen
+check counts 2,033 cells added, 770 removed, 13,017 resized and 9,339
+moved, and 69,690 nets rerouted. ``make kit-clock-changes`` finds the 8
+resized clock-tree dummy loads and no other change to the clock tree, 6 of
+the 8 shifted by one site when legalized
+(``runs/reports/k1_clock_changes.txt``).
+
+The first start of this sign-off run failed size and equiv: the synthesized
+netlist, which both read, holds cells that the update bans, and the
+updated Liberty lacks them. ``signoff/levuka_tue_eco.toml`` now gives each
+corner the banned cells' own Liberty (``build/kit/banned``) as an extra
+library. The final netlist holds none of them (``check-banned``: 0 of
+101,253 instances).
+
+A trial of the frozen check with every keep item showed that ports, pins,
+pin order, outline, logic and clock tree hold, and netlist and placement do
+not (18,274 netlist changes, 10,109 placement changes). The configuration
+keeps the six that hold.
+
+5 Failures in this run
+======================
+
+* The first start of the kit ECO in this session was killed by the kernel's
+  out-of-memory handler 30 minutes in, during its reroute at 31.5 GB. A dry
+  run of ``make signoff`` (``make -n``) had run its recursive make lines,
+  which started a whole sign-off run of the original release beside the
+  router. The run was restarted with nothing else heavy beside it.
+* The kit fix stage's STA-122 and the sign-off's size and equiv errors
+  (sections 3 and 4).
+* ``make views-eco`` stopped at its first timing model: the view sessions
+  read the SRAM Liberty from the updated kit's folder, which holds only the
+  cell libraries. ``flow/views_common.tcl`` now keeps the SRAM views'
+  installed paths.
+
+6 Not done
+==========
+
+A clean-clone ``make gds`` and ``make signoff`` of the release commit was
+not run. The ECO's hold loss through the reroute was measured but not
+traced path by path. The kit ECO's route is a full reroute of the signal
+nets, not an incremental route of the changed nets alone (section 2 and the
+specification, section 15.6).
