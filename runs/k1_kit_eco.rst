@@ -137,6 +137,14 @@ pin order, outline, logic and clock tree hold, and netlist and placement do
 not (18,274 netlist changes, 10,109 placement changes). The configuration
 keeps the six that hold.
 
+The release run (``signoff run signoff/levuka_tue_eco.toml --release``,
+after the views were committed and listed for the rebuilt check) ended in
+SIGNOFF PASS of levuka_tue_eco with 31 checks passed: the rebuilt check
+found the committed views equal to the built ones, the frozen check passed
+its six items, and the record check found 22 of 22 figures within 2%
+(``runs/reports/release_levuka_tue_eco.txt``). The original level's release
+run passed too, with 30 checks (``runs/reports/release_levuka_tue.txt``).
+
 5 Failures in this run
 ======================
 
