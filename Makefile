@@ -46,7 +46,8 @@ ci-flow: place signoff-early check-floorplan
 # The project's own checks on the final layout and netlists, each with the
 # self-test that shows it failing on a damaged copy
 own-checks: scan-shift scan-shift-selftest four-state four-state-selftest \
-            check-layout check-layout-selftest views-check views-check-selftest
+            check-layout check-layout-selftest views-check views-check-selftest \
+            gate-idle gate-idle-selftest
 
 # Every check of the sign-off command on the routed design, in both modes,
 # after the own checks. An own check that fails does not stop the sign-off
