@@ -9,14 +9,15 @@ memories, under per-table and global token budgets. A completion record goes
 back to the host for each batch. It is built as one flat block on the ASAP7
 kit at 850 MHz, with NUM_GROUPS = 5 bank groups and three SRAMs each.
 
-![Routed layout of levuka_tue, run P9](doc/images/routed.png)
+![Routed layout of release 1.0, run K1](doc/images/routed_eco.png)
 
-The picture shows the routed GDS of run P9, drawn by `make picture-routed`
-with M2 to M7 in colour (the dense vertical bands are the M5 and M7 supply
-straps) and the M8 and M9 supply straps in grey. P9 has the placement,
-grid and SRAMs of run P5, with 1,536 ECO buffers more. The 15 SRAMs
-stand flush with the north edge, one slice a group from west to east, and the
-hub lies between groups 1 and 2 above the south ingest pins.
+The picture shows the routed GDS of release 1.0 (run K1, the ECO release on
+the updated kit), drawn by `make picture-routed-eco` with M2 to M7 in colour
+(the dense vertical bands are the M5 and M7 supply straps) and the M8 and M9
+supply straps in grey. `doc/images/routed.png` shows the original release
+(run P9) in the same way. Both have the placement, grid and SRAMs of run P5.
+The 15 SRAMs stand flush with the north edge, one slice a group from west to
+east, and the hub lies between groups 1 and 2 above the south ingest pins.
 `doc/images/placement_units.png` colours the placement of run P5 (the same
 as P8's) by unit, and `doc/images/density.png` shows its cell density.
 
@@ -27,27 +28,49 @@ From freeze on, `make test` runs the sign-off coverage check too, and any RTL
 change needs a reason from a report, a review or a failing test. Runs P4 to
 P9 found no reason for one.
 
+## Release 1.0
+
+Release 1.0 is the ECO design on the updated kit: the frozen routed
+database of the original release (run P9) with every banned cell replaced,
+repaired, rerouted and signed off on the updated Liberty and extraction
+rules (run K1, runs/k1_kit_eco.rst). Its files are those of commit
+`12993e6`; the commits after it change only the README and the documents.
+The figures below come from the builds and sign-off runs named with them,
+and no stage script that makes either database changed after them.
+
+| Level | Database | Made by | Sign-off |
+|---|---|---|---|
+| `levuka_tue` (original, frozen) | `build/flow/6_final.odb` | run P9: `make gds`, synthesis to route at `dcc5e24`, ECO to GDS at `8fec1eb` | `signoff run signoff/levuka_tue.toml --release`: SIGNOFF PASS, 30 passed (runs/reports/release_levuka_tue.txt) |
+| `levuka_tue_eco` (release 1.0) | `build/flow/7_final.odb`, sha256 `4ed67d89...3ab5` (runs/reports/k1_checksums.txt) | run K1: `make kit-gds` at `7545d54` on the P9 database | `signoff run signoff/levuka_tue_eco.toml --record`: SIGNOFF PASS, 29 passed (runs/reports/k1_signoff.txt); `--release`: SIGNOFF PASS, 31 passed, record 22 of 22 within 2% (runs/reports/release_levuka_tue_eco.txt) |
+
+Both levels meet the same locked limits (`signoff/levuka_tue.limits.toml`).
+The ECO level's own checks pass: no banned instance among 101,253 in the
+final netlist, every SRAM and pin where the frozen DEF has it, the updated
+kit against the installed one (70 checks), the layout checks, the
+four-state and scan shift simulations of the ECO netlist, and the black-box
+timing test of its views. Each check has a self-test on a damaged copy; the
+self-tests of the simulations and the layout checks damage the P9 views and
+were not run again on K1's.
+
+Sign-off's frozen check holds release 1.0 to the frozen database in ports,
+pins, pin order, outline, logic and clock tree, and counts what changed:
+
+| Figure (sign-off `frozen`, run K1) | Value |
+|---|---|
+| Cells added | 2,033 (770 AO or OA cells with 770 `INVx1` for the removed AOI and OAI cells, 391 hold buffers, 102 slew buffers) |
+| Cells removed | 770 (AOI and OAI cells of four inputs or more) |
+| Cells resized | 13,017 (to the next drive up, 8 of them clock-tree dummy loads) |
+| Cells moved | 9,339 (legalization among locked cells; no SRAM, pin, clock buffer or clock gate, and 6 resized clock-tree dummy loads by one site) |
+| Nets rerouted | 69,690 (every signal net but 2,006 clock nets) |
+
 ## Status
 
-Run P9 is the closing run of the original level, and its routed database is
-frozen. The stages from synthesis to route ran from an empty build folder
-at commit `dcc5e24` (run P8; they repeat run P5), and the ECO, fix, final
-and GDS stages at commit `8fec1eb`, all at 8 threads. No stage script that
-makes the frozen database changed after `8fec1eb`. The ECO repairs on
-placement estimates overlaid by the route's extraction, so that a net that
-the repair splits is timed with its new wire; P7 and P8 had timed such a
-net with the extracted wire of its moved loads and lost hold through the
-reroute (runs/p8_closure.rst). The fix stage found nothing to repair.
-
-The whole sign-off run of the P9 final database (`signoff run
-signoff/levuka_tue.toml --record`, with the own checks in a parallel `make
--k own-checks`) ends in SIGNOFF PASS of levuka_tue: 28 checks passed, none
-pending; frozen, antenna, rebuilt, levels, faults and record had nothing to
-judge (the record was written, not compared). runs/signoff.csv holds its
-figures. A second whole run of the same database (its own output folder)
-ends in SIGNOFF PASS with 29 checks passed, the record check among them (22
-of 22 figures within 2% of runs/signoff.csv). The own checks pass, each
-with its self-test (runs/reports/p9_signoff.txt).
+Both levels are signed off. The original level's routed database (run P9)
+is frozen, and release 1.0 is its ECO for the kit's late update. The
+ECO's reroute took more hold than run P9's had (hold -5.0 ps at FF on the
+flow's extraction after the reroute), and the kit fix stage repaired it
+with 52 hold buffers routed among the old wires, the first such route on
+this design that ended with no router marker (runs/k1_kit_eco.rst).
 
 ### Frozen routed database
 
@@ -72,84 +95,86 @@ no final database.
 
 ## Targets and measured results
 
-Each figure names the run that made it (runs/index.rst). Sign-off figures of
-run P9 come from its whole sign-off run.
+Each figure names the run that made it (runs/index.rst). The original level
+is run P9 on the installed kit, release 1.0 is run K1 on the updated kit.
+Sign-off figures come from each level's whole sign-off run.
 
-| Target (requirements) | Limit | Measured | Run |
+| Target (requirements) | Limit | Original, run P9 | Release 1.0, run K1 |
 |---|---|---|---|
-| Clock clk_core | 850 MHz at SS, 0.63 V, 100 C | setup +49.9 ps at SS (func), +831.5 ps (shift), sign-off `slack` | P9 |
-| Setup margin | +20 ps at SS for the kit update | +49.9 ps | P9 |
-| Hold | no violation, +5 ps margin at FF and TT | +8.3 ps at FF, +16.6 ps at TT, +29.4 ps at SS, in both modes | P9 |
-| Port registers | within 5% of the period (59 ps) of the mean arrival | port skew 44.7 ps at SS, 37.1 ps at TT, 34.7 ps at FF (sign-off `clocks`) | P9 |
-| Clock insertion and skew | reported for the chip's balancing | clk_core 406.6 / 460.6 / 513.6 ps (min / mean / max), skew 107.0 ps at SS; 257.3 / 290.2 / 328.7 ps, skew 71.4 ps at FF; clk_reg 66.7 / 67.5 / 68.5 ps at SS, 39.3 / 40.2 / 41.2 ps at FF; each clock-gate branch in the integration notes, section 3 (`make clock-report`, runs/reports/p9_clocks.txt) | P9 |
-| Clock slew | 60 ps at clock pins, typical corner | 40.0 ps (sign-off `clocks`) | P9 |
-| Slew, capacitance | Liberty limits | no miss at SS, TT or FF in either mode; worst slew 224 ps of 320 (sign-off `electrical`) | P9 |
-| Static IR drop | 2% a rail | 0.69% VDD, 0.73% VSS (sign-off `ir`) | P9 |
-| Power | reported | 112.8 mW on the workload | P9 |
-| Drain, batch spread evenly | at least 1.5 entries a cycle at G = 6 (250 per kcycle and group) | 333.2 per kcycle and group at G = 5 | bench `+test=workload` |
-| Notice to row write | at most 6 cycles | 3 cycles, fixed | bench, every run |
-| Placed cells | about 50,000 | 99,975 after routing at G = 5 (87,434 placed before the tree; specification, section 1.3) | P9 |
-| SRAMs | 3 a group | 15 at G = 5 | P9 |
-| Utilization | 52% | 52.45% placed before the tree, 55.25% after routing (own check) | P9 |
-| Die | fixed at RTL freeze | 486.00 x 97.20 um, 47,239 um2 | P9 |
-| SLVT share | at most 32% of cells | 13.78% of 99,975 (own check) | P9 |
-| Layers | signals M1 to M7, supply M8 and M9 | sign-off `routing` passes, 0 router markers; supply M5 to M9, pins on M9 | P9 |
-| DRC | no marker beyond a stock block's | 0 markers of rules that stock blocks do not break, in the 98 of 490 windows that sign-off checks (the others unchecked) | P9 |
-| LVS | every pin on its net | passes, SRAMs as black boxes | P9 |
-| Exceptions | each with its reason, none wider | 11 over 316 of 67,178 endpoints (sign-off `exceptions` passes) | P9 |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches, no exclusion | sign-off `coverage` |
-| Mutants | sign-off bars | 27 of 30, 19 of 20 control | sign-off `mutants` |
-| Hand-off views | black box against flat timing | within 7.3 ps on every port group at SS (`make views-check`, runs/reports/p9_views_check.txt) | P9 |
-| Late kit update (ECO) | same targets, no banned cell | frozen P9 database timed on the updated kit before the ECO: setup +37.7 ps at SS, hold +8.1 ps at FF, +16.3 ps at TT, no slew miss, 13,787 banned instances (runs/e1_kit_timing.rst); the ECO's swap and repair ran once (all banned cells replaced, 92 slew and 129 hold buffers), its route not yet | E1 |
+| Clock clk_core | 850 MHz at SS, 0.63 V, 100 C | setup +49.9 ps at SS (func), +831.5 ps (shift) | setup +29.2 ps at SS (func), +827.8 ps (shift) |
+| Setup margin | +20 ps at SS for the kit update | +49.9 ps | +29.2 ps |
+| Hold | no violation, +5 ps margin at FF and TT | +8.3 ps at FF, +16.6 ps at TT, +29.4 ps at SS, in both modes | +9.1 ps at FF, +16.8 ps at TT, +27.7 ps at SS, in both modes |
+| Port registers | within 5% of the period (59 ps) of the mean arrival | port skew 44.7 / 37.1 / 34.7 ps at SS / TT / FF | port skew 45.7 / 40.9 / 38.1 ps at SS / TT / FF |
+| Clock insertion and skew | reported for the chip's balancing | clk_core 406.6 / 460.6 / 513.6 ps (min / mean / max), skew 107.0 ps at SS; 257.3 / 290.2 / 328.7 ps, skew 71.4 ps at FF (runs/reports/p9_clocks.txt) | clk_core 411.4 / 469.3 / 526.7 ps, skew 115.3 ps at SS; 259.5 / 295.5 / 337.0 ps, skew 77.5 ps at FF; clk_reg 67.4 / 68.2 / 69.1 ps at SS; each branch in the integration notes, section 3 (runs/reports/k1_clocks.txt) |
+| Clock slew | 60 ps at clock pins, typical corner | 40.0 ps | 44.1 ps |
+| Slew, capacitance | Liberty limits | no miss at any corner or mode; worst slew 224 ps of 320 | no miss at any corner or mode; worst slew 218 ps of 320 |
+| Static IR drop | 2% a rail | 0.69% VDD, 0.73% VSS | 0.71% VDD, 0.73% VSS |
+| Power | reported | 112.8 mW on the workload | 113.9 mW on the workload |
+| Drain, batch spread evenly | at least 1.5 entries a cycle at G = 6 (250 per kcycle and group) | 333.2 per kcycle and group at G = 5 (bench `+test=workload`) | the same RTL and bench |
+| Notice to row write | at most 6 cycles | 3 cycles, fixed (bench, every run) | the same RTL and bench |
+| Placed cells | about 50,000 | 99,975 after routing at G = 5 (87,434 placed before the tree; specification, section 1.3) | 101,238 |
+| Cell area | reported | 13,700 um2 | 13,984 um2 |
+| SRAMs | 3 a group | 15 at G = 5 | 15, each at its frozen place (`check-srams`) |
+| Utilization | 52% | 52.45% placed before the tree, 55.25% after routing (own check) | 55.88% after routing (own check) |
+| Die | fixed at RTL freeze | 486.00 x 97.20 um, 47,239 um2 | the same (sign-off `frozen`) |
+| SLVT share | at most 32% of cells | 13.78% (own check) | 13.64% (own check) |
+| Banned cells of the kit update | none | 13,787 (the original kit allows them) | none among 101,253 instances (`check-banned`) |
+| Layers | signals M1 to M7, supply M8 and M9 | sign-off `routing` passes, 0 router markers; supply M5 to M9, pins on M9 | the same |
+| DRC | no marker beyond a stock block's | 0 markers of non-stock rules in the 98 of 490 windows that sign-off checks (the others unchecked) | the same, in the same 98 windows |
+| LVS | every pin on its net | passes, SRAMs as black boxes | passes, SRAMs as black boxes |
+| Exceptions | each with its reason, none wider | 11 over 316 of 67,178 endpoints | the same |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches, no exclusion | the same RTL and bench |
+| Mutants | sign-off bars | 27 of 30, 19 of 20 control | 27 of 30, 19 of 20 control |
+| Hand-off views | black box against flat timing | within 7.3 ps on every port group at SS (runs/reports/p9_views_check.txt) | within 4.1 ps (runs/reports/k1_views_check.txt) |
 
 ## What is closed and what is open
 
-Closed in runs P5 to P9, by the sign-off run of P9 and own checks:
+Closed, by the sign-off runs of P9 and K1 and the own checks:
 - Power grid: M7 straps carry the step from M6 to M8, M5 and M6 straps are
   denser, M8 and M9 straps sit at 10.8 um, and every M9 strap is a pin along
-  its whole length (specification, section 12). The supply via stacks that
-  broke M6 maximum width and V7 enclosure in P4 no longer exist. Sign-off
-  drc checks 98 of the die's 490 windows; the others were not checked.
+  its whole length (specification, section 12). Sign-off drc checks 98 of
+  the die's 490 windows; the others were not checked.
 - Scan: every chain ends on the plain-reset register nearest its port,
-  chosen at stitching. The four-state run of the final netlist finds every
+  chosen at stitching. The four-state run of each final netlist finds every
   `scan_out` bit known after reset, and the shift run passes all 16 chains.
-- Electrical: the ECO repairs against a design-wide slew limit 20% under the
-  cells' own, and no slew or capacitance miss remains at any corner.
-- Margins: setup +49.9 ps at SS (+20 needed), hold +8.3 ps at FF and
-  +16.6 ps at TT (+5 needed), in both modes. The ECO times the nets that
-  its repair changes on placement estimates instead of a stale extraction
-  (runs/p8_closure.rst).
-- Exceptions: shift mode holds the reset pins high, and the reset
-  exceptions no longer reach every reset register.
-- Mutants 102 and 106 of merge rule 5 are killed by the merge case
-  `hold_race`.
-- The routed database of P9 is frozen (section above), and its hand-off
-  views are under `views/levuka_tue/`, the black-box test within 7.3 ps of
-  flat timing.
-- Kit update script with its test and self-test, banned-cell and SRAM-place
-  checks, ECO release stages and sign-off configuration.
+- Electrical: the ECOs repair against a design-wide slew limit 20% under
+  the cells' own, and no slew or capacitance miss remains at any corner of
+  either level.
+- Margins: setup +49.9 ps (P9) and +29.2 ps (K1) at SS (+20 needed), hold
+  +8.3 ps and +9.1 ps at FF, +16.6 ps and +16.8 ps at TT (+5 needed), in
+  both modes.
+- Kit update: the updated kit is made by `make kit` from the installed kit
+  and tested against it (70 checks, self-test on a damaged copy). Release
+  1.0 holds no banned cell, keeps every SRAM and pin in place, and changes
+  the clock tree only by resizing 8 dummy loads, 6 of which the
+  legalization shifted by one site (runs/reports/k1_clock_changes.txt).
+- Both levels' hand-off views are made by `make views` and `make views-eco`
+  from their databases, and sign-off's rebuilt check holds the committed
+  text views to a fresh build. The black-box tests pass within 7.3 ps (P9)
+  and 4.1 ps (K1) of flat timing.
+- The original level's routed database (P9) is frozen, and `signoff run
+  signoff/levuka_tue.toml --release` passes on it.
 
 Open:
-- Incremental routing: the fix stage's route among the old wires stopped
-  twice on scan-enable pins without access point (DRT-1231) in P6, and in
-  P8 it ended with 229 router markers after 64 passes (runs/p8_closure.rst).
-  The ECO keeps the full reroute, 62 to 73 minutes a run, and the fix
-  stage's timing repair is not relied on.
-- The clean-clone rebuild of the whole flow and sign-off from a fresh clone
-  is not done. P8 rebuilt synthesis to route from an empty build folder and
-  repeated P5; the ECO to GDS of P9 ran once.
-- Surviving mutants 18, 19, 23 (all) and 94 (control) pass the sign-off
-  bars and have no test that kills them: 19, 23 and 94 change no output in
-  any reachable state, and 18 (a clock-gate test enable) acts only in test
-  mode, which the RTL bench does not drive (verification record, section
-  3). A bench case with `test_mode` high and the functional enable low would
-  show mutant 18; it is not written yet.
-- The ECO release on the updated kit (`make kit-gds`), its sign-off, its
-  views, the integration notes' section on what changed, and release 1.0
-  are not done. A first start of the kit ECO on the frozen database stopped
-  at its repair with EST-0104; `flow/kit_swap.tcl` now estimates the nets
-  again after its edits, and the second start replaced every banned
-  instance and repaired before the session ended (runs/e1_kit_timing.rst).
+- A clean-clone `make gds` and `make signoff` of the release commit was not
+  run. P8 rebuilt synthesis to route from an empty build folder and repeated
+  P5; the ECO to GDS of P9 and the kit ECO of K1 each ran once, and K1 ran
+  on the P9 database kept in the build cache, not on a rebuilt one. Whether
+  a rebuild gives the same checksums is not known.
+- The kit ECO reroutes every signal net but the clock nets from the
+  guides, since routing only the changed nets among the old wires failed in
+  runs P5, P6 and P8. The kit fix stage's route of 122 changed nets among
+  the old wires did end clean in K1. The ECO's reroute lost 13 ps of hold
+  at FF against its repair, and the cause was not traced path by path
+  (runs/k1_kit_eco.rst).
+- Mutants: 18, 19 and 23 (all) survive the sign-off mutant check and have
+  no killing test, because they change no output. `make gate-idle` proves
+  that a bank group's clock gate closes only on cycles that change no
+  register read later, which makes all three equivalent, on the assumption
+  that the governor grants a permit only to a group with a request
+  outstanding; that assumption was read from the RTL and not proved.
+  Mutant 94 (control) is equivalent by the reasoning in the verification
+  record, section 3, with no proof or test behind it.
 
 ## Running it
 
@@ -163,29 +188,35 @@ model`, Debian's rumur. The ASAP7 kit is read from
 | `make test` | the CI test: sign-off function checks with coverage, flow through placement, early sign-off, floorplan check |
 | `make sim` | testbench runs on the RTL (`make sim-long` adds the count saturation run) |
 | `make model` | Rumur protocol models (outside CI, about 8 minutes) |
-| `make gds` | synthesis to the routed, filled GDS under build/flow (about 4 hours at 8 threads) |
-| `make signoff` | the project's own checks, then every sign-off check on the routed design |
-| `make signoff-record` | as `make signoff`, and renews runs/signoff.csv |
+| `make gds` | both releases from synthesis: the original level's routed, filled GDS (`build/flow/6_final.gds`, about 3.5 hours at 8 threads) and the ECO release on the updated kit (`build/flow/7_final.gds`, about 2.5 hours more) |
+| `make signoff` | for each level, its views, its own checks and every sign-off check on its routed design (`signoff-original`, `signoff-eco` for one level) |
+| `make signoff-record` | as `make signoff`, and renews both levels' rows of runs/signoff.csv |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make pin-order` | writes the north-edge pin-order file doc/north_pins.csv |
 | `make picture-routed` | draws doc/images/routed.png from the GDS |
 | `make ir` | the flow's own static drop analysis on the placed design (`IR_POWER` may name a sign-off power table) |
 | `make reports` | clock insertion and skew by branch, exceptions, cells by unit, unit and density pictures |
 | `make worst-paths WORST_RUN=P6` | the five worst setup and hold paths of a sign-off run's timing reports into runs/reports |
-| `make views`, `make views-check` | hand-off views of the original release and the black-box timing test |
+| `make views`, `make views-check` | hand-off views of the original release under build/views and the black-box timing test (`make views-commit` copies the text views to views/) |
 | `make kit`, `make check-kit` | the updated kit under build/kit and its test against the installed kit |
 | `make kit-sta-all` | timing of a routed database on the updated kit at SS, TT and FF |
 | `make kit-gds` | the ECO release from the frozen routed database: banned cells replaced, repair, route, fill, GDS |
-| `make signoff-eco` | the ECO release's own checks and its sign-off (`signoff/levuka_tue_eco.toml`) |
-| `make views-eco` | hand-off views of the ECO release |
+| `make signoff-eco` | the ECO release's views, own checks and sign-off (`signoff/levuka_tue_eco.toml`) |
+| `make views-eco`, `make views-eco-check` | hand-off views of the ECO release and their black-box test (`make views-eco-commit` copies the text views) |
+| `make gate-idle` | the proof that each bank group's clock gate closes only on idle cycles (about 7 minutes), `gate-idle-selftest` its self-test |
+| `make kit-clock-changes`, `make clock-report-eco`, `make picture-routed-eco` | the ECO's clock-tree changes, the ECO release's clock insertion at SS and FF, its layout picture |
 
-`make signoff` runs these own checks first: the scan shift simulation
-through all 16 chains and the four-state reset simulation on the final
-netlist (Icarus), the layout checks (utilization as the plan defines it, die
-aspect, SLVT share, pin sides, north-edge bank order and the committed pin
-order), and each check's self-test on a damaged copy. The SDC sets no
-clock-path slew limit, so no own clock-slew script is run; the sign-off
-`clocks` check judges the kit's 60 ps.
+`make signoff` runs these own checks on the original level: the scan shift
+simulation through all 16 chains and the four-state reset simulation on the
+final netlist (Icarus), the layout checks (utilization as the plan defines
+it, die aspect, SLVT share, pin sides, north-edge bank order and the
+committed pin order), the black-box timing test of the views and the
+idle-gating proof of the bank groups, each with its self-test on a damaged
+copy. On the ECO release it runs the kit update
+test, the banned-cell and SRAM-place checks with their self-tests, the
+layout checks, the two simulations on the ECO netlist and the views' test.
+The SDC sets no clock-path slew limit, so no own clock-slew script is run;
+the sign-off `clocks` check judges the kit's 60 ps.
 
 `build/` may be a link to a cache folder. Every stage reruns when the content
 of its inputs changes, and an edit of `flow/settings.tcl` reruns them all.
