@@ -159,8 +159,10 @@ Open:
 - A clean-clone `make gds` and `make signoff` of the release commit was not
   run. P8 rebuilt synthesis to route from an empty build folder and repeated
   P5; the ECO to GDS of P9 and the kit ECO of K1 each ran once, and K1 ran
-  on the P9 database kept in the build cache, not on a rebuilt one. Whether
-  a rebuild gives the same checksums is not known.
+  on the P9 database kept in the build cache, not on a rebuilt one. The CI
+  run of a fresh clone of `d00f599` (`.ci/run` with an empty HOME, 8
+  threads) rebuilt `1_synth.v` and `3_place.odb` with the same sha256 as
+  the cache's; whether the later stages repeat their checksums is not known.
 - The kit ECO reroutes every signal net but the clock nets from the
   guides, since routing only the changed nets among the old wires failed in
   runs P5, P6 and P8. The kit fix stage's route of 122 changed nets among
