@@ -2,7 +2,7 @@
 # gds.py: final DEF merged with the cell GDS, by KLayout
 # ----------------------------------------------------------------------------
 
-# klayout -zz -r flow/gds.py -rd def_file=DEF -rd out=GDS -rd top=NAME
+# klayout -zz -r flow/gds.py -rd def_file=DEF -rd out=GDS -rd top=NAME [-rd timestamps=1]
 
 import subprocess
 import sys
@@ -61,5 +61,11 @@ empty = [cell.name for cell in final.each_cell()
 if empty:
     sys.exit(f"gds: {len(empty)} cells without shapes: {' '.join(sorted(empty)[:10])}")
 
-final.write(out)
+# The library and structure headers get zero dates, so that one database
+# always streams to the same bytes. timestamps=1 writes the time instead, as
+# streams before release 1.0.1 did, for a comparison of their shapes.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = globals().get("timestamps", "0") == "1"
+final.write(out, save)
 print(f"gds: wrote {out}, black boxes {' '.join(sorted(set(black_boxes)))}")

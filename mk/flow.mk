@@ -138,6 +138,49 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.sum
 	    -rd out=$@ -rd top=levuka_tue)
 
 # ============================================================================
+# Stream comparison
+# ============================================================================
+
+.PHONY: gds-compare gds-compare-selftest
+
+GDS_COMPARE := $(BUILD)/gds_compare
+GDS_LEVELS  ?= 6_final 7_final
+GDS_STREAM   = klayout -zz -r flow/gds.py -rd top=levuka_tue
+
+# Each GDS against a stream of its DEF with time stamps, as up to release
+# 1.0, and against a second stream without them, which must repeat its bytes
+gds-compare:
+	@mkdir -p $(GDS_COMPARE)
+	@status=0; \
+	for level in $(GDS_LEVELS); do \
+	    gds=$(FLOW_DIR)/$$level.gds; def=$(FLOW_DIR)/$$level.def; out=$(GDS_COMPARE)/$$level; \
+	    $(GDS_STREAM) -rd def_file=$$def -rd out=$${out}_stamped.gds -rd timestamps=1 > $$out.log 2>&1 \
+	        && $(GDS_STREAM) -rd def_file=$$def -rd out=$${out}_again.gds >> $$out.log 2>&1 \
+	        || { echo "gds-compare: FAIL, $$level could not be streamed"; tail -n 5 $$out.log; status=1; continue; }; \
+	    if strmcmp $$gds $${out}_stamped.gds > $${out}_strmcmp.txt 2>&1; then shapes=equal; else shapes=differ; status=1; fi; \
+	    if cmp -s $$gds $${out}_again.gds; then bytes=repeat; else bytes=differ; status=1; fi; \
+	    if cmp -s $$gds $${out}_stamped.gds; then stamps=none; else stamps=headers; fi; \
+	    echo "gds-compare: $$level shapes $$shapes against the stamped stream, whose bytes differ in $$stamps," \
+	        "second stream bytes $$bytes, sha256 $$(sha256sum < $$gds | cut -c1-64)"; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "gds-compare: PASS"; else echo "gds-compare: FAIL"; fi; \
+	exit $$status
+
+# strmcmp must find the one shape that a damaged copy lacks.
+gds-compare-selftest:
+	@mkdir -p $(GDS_COMPARE)
+	@level=$(firstword $(GDS_LEVELS)); out=$(GDS_COMPARE)/selftest_$$level; \
+	klayout -zz -r tests/gds/damage_gds.py -rd gds_in=$(FLOW_DIR)/$$level.gds -rd gds_out=$$out.gds > $$out.log 2>&1 \
+	    || { echo "gds-compare-selftest: FAIL, no damaged copy"; tail -n 5 $$out.log; exit 1; }; \
+	if strmcmp $(FLOW_DIR)/$$level.gds $$out.gds > $${out}_strmcmp.txt 2>&1; then \
+	    echo "gds-compare-selftest: FAIL, strmcmp found the damaged copy equal"; exit 1; \
+	elif grep -q 'Layouts differ' $${out}_strmcmp.txt; then \
+	    echo "gds-compare-selftest: PASS, strmcmp finds the copy that lacks $$(tail -n 1 $$out.log | cut -d' ' -f3-)"; \
+	else \
+	    echo "gds-compare-selftest: FAIL, strmcmp stopped without a verdict"; tail -n 5 $${out}_strmcmp.txt; exit 1; \
+	fi
+
+# ============================================================================
 # Drop analysis
 # ============================================================================
 
