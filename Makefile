@@ -45,7 +45,7 @@ ci-flow: place signoff-early check-floorplan
 
 # The project's own checks on the final layout and netlists, each with the
 # self-test that shows it failing on a damaged copy
-own-checks: scan-shift scan-shift-selftest four-state four-state-selftest \
+own-checks: scan-shift scan-shift-selftest scan-shift-test-enable four-state four-state-selftest \
             check-layout check-layout-selftest views-check views-check-selftest \
             gate-idle gate-idle-selftest
 

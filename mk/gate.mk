@@ -13,7 +13,7 @@ GATE_BREAK := python3 tests/gate/break_netlist.py
 GATE_BROKEN_CHAIN ?= 5
 GATE_BROKEN_PORT  ?= in_ready
 
-.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest gate
+.PHONY: scan-shift scan-shift-selftest scan-shift-test-enable four-state four-state-selftest gate
 
 # Inputs that make can bring up to date first
 GATE_INPUTS = $(filter $(GATE_DIR)/% $(BUILD)/flow/%,$(NETLIST))
@@ -64,4 +64,13 @@ four-state-selftest: $(GATE_INPUTS)
 	    --out $(GATE_DIR)/selftest/four_state_$(GATE_NAME) \
 	    --expect-failure "$$(cat $(GATE_DIR)/selftest/$(GATE_NAME)_no_reset.expect)"
 
-gate: scan-shift four-state scan-shift-selftest four-state-selftest
+# Group 0's clock gate loses its test enable, as mutant 18 of the sign-off
+# draw does in the RTL, so its chains shift only in cycles with work
+scan-shift-test-enable: $(GATE_INPUTS) $(GATE_LISTING)
+	$(GATE_BREAK) test-enable --netlist $(NETLIST) --chains $(CHAINS) --group 0 \
+	    --out $(GATE_DIR)/selftest/$(GATE_NAME)_no_test_enable.v
+	$(GATE_SIM) scan-shift --netlist $(GATE_DIR)/selftest/$(GATE_NAME)_no_test_enable.v --chains $(CHAINS) \
+	    --out $(GATE_DIR)/selftest/scan_shift_test_enable_$(GATE_NAME) \
+	    --expect-failure "$$(cat $(GATE_DIR)/selftest/$(GATE_NAME)_no_test_enable.expect)"
+
+gate: scan-shift four-state scan-shift-selftest four-state-selftest scan-shift-test-enable

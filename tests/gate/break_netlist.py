@@ -132,6 +132,37 @@ def break_reset(arguments):
           (arguments.port, "/".join(path + [register.name])))
 
 
+# ============================================================================
+# Test enable: one bank group's clock gate tied off
+# ============================================================================
+
+def break_test_enable(arguments):
+    modules, text = netlist.read(arguments.netlist)
+    design = netlist.top(modules)
+    prefix = "group[%d]." % arguments.group
+    gates = [instance for instance in design.instances
+             if instance.cell.startswith("ICG") and instance.name.replace("\\", "").startswith(prefix)]
+    if len(gates) != 1:
+        sys.exit("group %d has %d clock gates in the netlist, not one" % (arguments.group, len(gates)))
+    # The group's gated chains hold its registers alone. Chains on the free
+    # clock also pass through the group's notice and grant registers.
+    inside = {}
+    with open(arguments.chains) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 3:
+                chain = int(fields[0])
+                inside[chain] = inside.get(chain, True) and fields[2].replace("\\", "").startswith(prefix)
+    chains = {chain for chain, alone in inside.items() if alone}
+    if not chains:
+        sys.exit("no chain runs through group %d alone" % arguments.group)
+    gate = gates[0]
+    rewrite(text, [(gate, replace_pin(text, gate, "SE", "1'b0"))], arguments.out,
+            "chain %d:" % min(chains))
+    print("group %d: SE of %s tied to 0, so its gated clock follows the functional enable in shift;"
+          " chains %s run on it" % (arguments.group, gate.name, " ".join(str(chain) for chain in sorted(chains))))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="fault", required=True)
@@ -140,7 +171,10 @@ def main():
     chain.add_argument("--chain", type=int, default=5)
     reset = commands.add_parser("reset", help="take the reset off the register behind a port")
     reset.add_argument("--port", default="in_ready")
-    for command in (chain, reset):
+    test_enable = commands.add_parser("test-enable", help="tie off the test enable of one group's clock gate")
+    test_enable.add_argument("--chains", required=True, help="chain listing")
+    test_enable.add_argument("--group", type=int, default=0)
+    for command in (chain, reset, test_enable):
         command.add_argument("--netlist", required=True)
         command.add_argument("--out", required=True, help="broken copy")
     arguments = parser.parse_args()
@@ -149,6 +183,8 @@ def main():
             sys.exit("%s does not exist" % path)
     if arguments.fault == "chain":
         break_chain(arguments)
+    elif arguments.fault == "test-enable":
+        break_test_enable(arguments)
     else:
         break_reset(arguments)
 
