@@ -260,8 +260,10 @@ constraints without their input driving cells, because the chip's own
 drivers take their place. The SRAMs have a typical view only, read at every
 corner, so the models' figures are estimates. A model has setup and hold
 checks at the inputs, clock-to-output arcs as tables of load, and the clock
-tree latency of each clock (353 to 470 ps for ``clk_core`` at SS). Its VDD and
-VSS appear as input pins without arcs.
+tree latency of each clock. The rising edge of ``clk_core`` at SS reaches its
+sinks 360.1 to 473.1 ps after the port in the original release's model and
+364.5 to 485.3 ps in that of release 1.0. Its VDD and VSS appear as input
+pins without arcs.
 
 ``make views-check`` reads the committed abstract and SS model, places the
 block as a black box in a wrapper and times it with the func constraints at
@@ -291,7 +293,7 @@ scan_out    16     16     -222.1  -223.6  -1.5   -6.2 scan_out[15]    -1.6
 The untimed ports are ten unused bits of ``in_data`` and six tied bits of
 ``cpl_data``. Note that the model's setup checks take no derate, so with the
 5% derates of the block SDC the input groups read up to 36.6 ps optimistic
-(derated diff). The chip must keep that margin on the block's inputs or time
+(derated diff) in the original release, and up to 38.0 ps in release 1.0. The chip must keep that margin on the block's inputs or time
 them flat. ``make views-check-selftest`` moves the setup arc of ``in_valid``
 in a copy of the model by 100 ps, and the check then fails on that port by
 -98.8 ps.
@@ -341,7 +343,9 @@ Cells resized                     13,017 (BUFx2 to BUFx3, BUFx4f to BUFx6f,
 Cells moved                       9,339, by legalization among the locked cells
 Nets rerouted                     69,690 (every signal net but 2,006 clock nets)
 Clock-tree cells                  8 dummy loads resized (CKINVDCx5p33 to
-                                  CKINVDCx6p67), 6 of them shifted by one site
+                                  CKINVDCx6p67); legalization moved four of
+                                  them 0.108 um (two sites) in x, one 1.89 um
+                                  (seven rows) north, and flipped one in place
 ================================  ==============================================
 
 The timing views change with the kit. The clock insertion of section 3 is

@@ -37,8 +37,8 @@ bits. No RTL or script assumes a particular G.
 
 Synthesis keeps the module hierarchy, so registers of different groups are
 never merged and names stay readable. Placement, clock tree and routing are
-flat. At about 50,000 cells this needs no abstract views and no budgets
-between levels.
+flat. The routed block holds about 100,000 standard cells (section 1.3), and
+as one flat block it needs no abstract views and no budgets between levels.
 
 1.2 Units
 ---------
@@ -698,19 +698,22 @@ outline is sized from the synthesized cell area times the growth to placement
 measured in that trial (1.14), and the height is rounded to a multiple of
 2.16 um, where the row height and the SRAM pin pitch line up.
 
-The figures that depend on synthesis and placement are listed below.
+The figures that depend on synthesis and placement are listed below for the
+trial that sized the outline (run P2) and for the two released databases
+(runs P9 and K1). P9 keeps the placement of run P5.
 
-=========================================  ===========================================
-Figure                                     Value
-=========================================  ===========================================
-NUM_GROUPS (G)                             5
-placed cells (without taps)                87,336
-standard-cell area (without taps)          12,434 um^2
-core                                       481.68 x 92.88 um
-die                                        486.00 x 97.20 um
-utilization after placement                52.41 %
-utilization after routing                  not routed yet
-=========================================  ===========================================
+===============================  ================  ================  ================
+Figure                           P2 (trial)        P9 (original)     K1 (release 1.0)
+===============================  ================  ================  ================
+NUM_GROUPS (G)                   5                 5                 5
+placed cells before the tree     87,336            87,434            n/a (ECO)
+cells after routing              not routed        99,975            101,238
+standard-cell area               12,434 um^2       13,700 um^2       13,984 um^2
+core                             481.68 x 92.88    481.68 x 92.88    481.68 x 92.88
+die                              486.00 x 97.20    486.00 x 97.20    486.00 x 97.20
+utilization after placement      52.41 %           52.45 %           n/a (ECO)
+utilization after routing        not routed        55.25 %           55.88 %
+===============================  ================  ================  ================
 
 11.2 Group slices
 -----------------
@@ -736,7 +739,12 @@ Cg its column.
     R | W0 L0 C0 | W1 L1 C1 | W2 L2 C2 | hub | C3 L3 W3 | C4 L4 W4 | C5 L5 W5
 
 At G = 6 a slice is about 71 um wide, which leaves about 37 um between the
-wall and the column.
+wall and the column. The block is built at G = 5, with the hub between
+groups 1 and 2:
+
+::
+
+    R | W0 L0 C0 | W1 L1 C1 | hub | C2 L2 W2 | C3 L3 W3 | C4 L4 W4
 
 11.3 Hub and west strip
 -----------------------
@@ -980,8 +988,8 @@ placement room for upsizing.
 
 The ECO applies the update by script to a copy of the kit in the build folder
 and starts from the frozen routed database. It swaps or decomposes each banned
-instance, repairs timing with the allowed cells only, and routes
-incrementally. It leaves no banned instance and moves no SRAM or pin. The RTL
+instance, repairs timing with the allowed cells only, and routes every
+signal net but the clock nets again from the guides (section 15.6). It leaves no banned instance and moves no SRAM or pin. The RTL
 and scripts of the frozen design stay as they are, and the ECO release,
 ``levuka_tue_eco``, meets the same targets.
 

@@ -204,12 +204,7 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 # Layout picture
 # ============================================================================
 
-.PHONY: picture picture-routed picture-routed-eco
-
-# Generates doc/images/placement.png, which is committed
-picture: $(FLOW_DIR)/3_place.odb
-	echo "read_db $(FLOW_DIR)/3_place.odb; write_def $(FLOW_DIR)/3_place.def" | openroad -no_init -exit > $(FLOW_DIR)/logs/picture.log 2>&1
-	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=doc/images/placement.png klayout -zz -r flow/picture.py
+.PHONY: picture-routed picture-routed-eco
 
 # Generates doc/images/routed.png and routed_eco.png, which are committed
 picture-routed: $(FLOW_DIR)/6_final.gds

@@ -121,8 +121,9 @@ into the governor's token buckets, and the worst hold path at FF is a scan
 link in the ingest FIFO (``runs/reports/k1_worst_paths.txt``). The frozen
 check counts 2,033 cells added, 770 removed, 13,017 resized and 9,339
 moved, and 69,690 nets rerouted. ``make kit-clock-changes`` finds the 8
-resized clock-tree dummy loads and no other change to the clock tree, 6 of
-the 8 shifted by one site when legalized
+resized clock-tree dummy loads and no other change to the clock tree. When
+legalized, four of them moved 0.108 um (two sites) in x, one moved 1.89 um
+(seven rows) north and one was flipped in place
 (``runs/reports/k1_clock_changes.txt``).
 
 The first start of this sign-off run failed size and equiv: the synthesized
