@@ -95,3 +95,28 @@ WORST_RUN ?= run
 WORST_OUT ?= $(BUILD)/signoff/levuka_tue
 worst-paths:
 	python3 flow/worst_paths.py $(WORST_OUT) $(WORST_RUN) runs/reports/$(shell echo $(WORST_RUN) | tr A-Z a-z)_worst_paths.txt
+
+# ============================================================================
+# Hold through the kit ECO's reroute
+# ============================================================================
+
+.PHONY: hold-trace
+
+# The 50 worst hold endpoints at FF after the kit ECO's reroute, each timed
+# again on the parasitics that its repair read, into
+# runs/reports/<run>_hold_trace.txt, which is committed
+TRACE_RUN   ?= run
+TRACE_DIR   := $(BUILD)/flow/reports/hold_trace
+TRACE_ENV    = BUILD=$(BUILD) THREADS=$(THREADS) KIT=$(abspath $(BUILD)/kit) TRACE_DB=$(BUILD)/flow/7_eco.odb \
+               TRACE_START_SPEF=$(BUILD)/flow/7_eco_start.spef TRACE_ROUTED_SPEF=$(BUILD)/flow/7_fix_start.spef
+hold-trace:
+	@mkdir -p $(TRACE_DIR)
+	$(TRACE_ENV) TRACE_VIEW=routed TRACE_FILE=$(TRACE_DIR)/routed.tsv \
+	    openroad -exit -no_init -threads $(THREADS) flow/hold_trace.tcl > $(TRACE_DIR)/routed.log 2>&1 \
+	    || { tail -n 20 $(TRACE_DIR)/routed.log; exit 1; }
+	$(TRACE_ENV) TRACE_VIEW=repair TRACE_FILE=$(TRACE_DIR)/repair.tsv TRACE_ENDPOINTS=$(TRACE_DIR)/routed.tsv \
+	    openroad -exit -no_init -threads $(THREADS) flow/hold_trace.tcl > $(TRACE_DIR)/repair.log 2>&1 \
+	    || { tail -n 20 $(TRACE_DIR)/repair.log; exit 1; }
+	python3 flow/hold_trace.py --routed $(TRACE_DIR)/routed.tsv --repair $(TRACE_DIR)/repair.tsv \
+	    --frozen-def $(BUILD)/flow/6_final.def \
+	    --report runs/reports/$(shell echo $(TRACE_RUN) | tr A-Z a-z)_hold_trace.txt
