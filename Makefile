@@ -47,7 +47,8 @@ ci-flow: place signoff-early check-floorplan
 # self-test that shows it failing on a damaged copy
 own-checks: scan-shift scan-shift-selftest scan-shift-test-enable four-state four-state-selftest \
             check-layout check-layout-selftest views-check views-check-selftest \
-            gate-idle gate-idle-selftest
+            gate-idle gate-idle-selftest governor-grant governor-grant-selftest \
+            mutant-94 mutant-94-selftest test-enable test-enable-selftest
 
 # Every check of the sign-off command on the routed design, in both modes,
 # after the own checks. An own check that fails does not stop the sign-off
