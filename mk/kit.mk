@@ -79,6 +79,11 @@ kit-clock-changes:
 	python3 flow/clock_changes.py $(FROZEN_DEF) $(ECO_DEF) $(FLOW_DIR)/reports/kit_clock_changes.txt
 	tail -n 4 $(FLOW_DIR)/reports/kit_clock_changes.txt
 
+# Cells added, removed and resized by the ECO, counted by master
+.PHONY: kit-cell-changes
+kit-cell-changes:
+	python3 flow/cell_changes.py $(FROZEN_DEF) $(ECO_DEF) $(FLOW_DIR)/reports/kit_cell_changes.txt
+
 check-srams:
 	python3 tests/kit/check_srams.py $(FROZEN_DEF) $(ECO_DEF)
 
