@@ -159,8 +159,10 @@ gds-compare:
 	        || { echo "gds-compare: FAIL, $$level could not be streamed"; tail -n 5 $$out.log; status=1; continue; }; \
 	    if strmcmp $$gds $${out}_stamped.gds > $${out}_strmcmp.txt 2>&1; then shapes=equal; else shapes=differ; status=1; fi; \
 	    if cmp -s $$gds $${out}_again.gds; then bytes=repeat; else bytes=differ; status=1; fi; \
-	    if cmp -s $$gds $${out}_stamped.gds; then stamps=none; else stamps=headers; fi; \
-	    echo "gds-compare: $$level shapes $$shapes against the stamped stream, whose bytes differ in $$stamps," \
+	    stamps=$$(cmp -l $$gds $${out}_stamped.gds 2>/dev/null | wc -l); \
+	    sizes=$$(stat -c %s $$gds $${out}_stamped.gds | uniq | wc -l); \
+	    echo "gds-compare: $$level shapes $$shapes against the stamped stream, $$stamps bytes differ" \
+	        "$$([ $$sizes -eq 1 ] && echo 'at equal size' || echo 'and the sizes differ')," \
 	        "second stream bytes $$bytes, sha256 $$(sha256sum < $$gds | cut -c1-64)"; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "gds-compare: PASS"; else echo "gds-compare: FAIL"; fi; \
