@@ -84,9 +84,13 @@ group 4 gate branch      1,764   449.1 / 482.4 / 501.5, 52.4   283.2 / 302.0 / 3
 clk_reg                  82      67.4 / 68.2 / 69.1, 1.7       39.7 / 40.6 / 41.5, 1.9
 =======================  ======  ============================  ============================
 
-The updated kit's wire capacitance adds 8.7 ps to the mean clk_core
-insertion at SS and 5.3 ps at FF against the original release (run P9,
-runs/reports/p9_clocks.txt: 460.6 ps at SS, 290.2 ps at FF). The port
+The mean clk_core insertion of release 1.0 is 8.7 ps later at SS and
+5.3 ps later at FF than that of the original release (run P9,
+runs/reports/p9_clocks.txt: 460.6 ps at SS, 290.2 ps at FF). The two
+tables were timed on different databases and extractions (P9 on the fix
+stage's database and its own extraction, K1 on the final database and the
+views' extraction), so the difference is not all the kit's wire
+capacitance. The port
 registers of clk_core lie within 45.7 ps of their mean arrival at SS,
 40.9 ps at TT and 38.1 ps at FF (sign-off, run K1). The four
 copies of the block are balanced to these figures.

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. p7_closure.rst: slew after the ECO's reroute (P6, P7), sign-off and freeze
+.. p7_closure.rst: slew after the ECO's reroute (P6, P7) and sign-off
 .. ----------------------------------------------------------------------------
 
-#####################################################################
-P6 and P7: slew after the ECO's reroute, sign-off and freeze
-#####################################################################
+#####################################################
+P6 and P7: slew after the ECO's reroute and sign-off
+#####################################################
 
 1 Purpose
 =========
