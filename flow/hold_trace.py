@@ -17,14 +17,15 @@ def read_paths(path):
     rows = {}
     with open(path) as table:
         header = table.readline().rstrip("\n").split("\t")
-        if header[:7] != ["endpoint", "startpoint", "slack", "launch", "arrival", "required", "points"]:
+        if header[:9] != ["endpoint", "startpoint", "slack", "launch", "arrival", "required", "capture", "margin",
+                          "points"]:
             fail(f"{path} has no path table header")
         for number, line in enumerate(table, 2):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != len(header):
                 fail(f"{path} line {number} has {len(fields)} fields, not {len(header)}")
             row = dict(zip(header, fields))
-            for key in ("slack", "launch", "arrival", "required"):
+            for key in ("slack", "launch", "arrival", "required", "capture", "margin"):
                 row[key] = float(row[key])
             row["points"] = [(pin, float(time)) for pin, time in
                              (point.rsplit("=", 1) for point in row["points"].split())]
@@ -86,18 +87,20 @@ def main():
         fail(f"{len(missing)} endpoints lack a repair-view path, first {missing[0]}")
 
     lines = []
-    deltas = {"slack": [], "launch": [], "data": [], "required": []}
+    deltas = {"slack": [], "launch": [], "data": [], "required": [], "capture": [], "margin": []}
     moved_paths = 0
     same_paths = 0
     groups = {"moved": [], "kept": []}
     lines.append(f"{'endpoint':<60} {'routed':>8} {'repair':>8} {'change':>8} "
-                 f"{'start':>8} {'data':>8} {'req':>8} {'moved':>5} {'new':>4}  largest stage change")
+                 f"{'start':>8} {'data':>8} {'req':>8} {'clock':>8} {'hold':>8} {'moved':>5} {'new':>4}  largest stage change")
     for name, after in sorted(routed.items(), key=lambda item: item[1]["slack"]):
         before = repair[name]
         change = after["slack"] - before["slack"]
         launch = after["launch"] - before["launch"]
         data = (after["arrival"] - after["launch"]) - (before["arrival"] - before["launch"])
         required = after["required"] - before["required"]
+        capture = after["capture"] - before["capture"]
+        margin = after["margin"] - before["margin"]
         cells = after["cells"]
         moved = sum(1 for cell, place in cells.items() if cell in places and places[cell] != place)
         new = sum(1 for cell in cells if cell not in places)
@@ -108,20 +111,25 @@ def main():
         deltas["launch"].append(launch)
         deltas["data"].append(data)
         deltas["required"].append(required)
+        deltas["capture"].append(capture)
+        deltas["margin"].append(margin)
         groups["moved" if moved or new else "kept"].append(change)
         moved_paths += 1 if moved or new else 0
         stage_text = f"{stage[0]} {stage[1]:+.1f}" if stage else "the views take other paths"
         lines.append(f"{name:<60} {after['slack']:8.1f} {before['slack']:8.1f} {change:+8.1f} "
-                     f"{launch:+8.1f} {data:+8.1f} {required:+8.1f} {moved:5d} {new:4d}  {stage_text}")
+                     f"{launch:+8.1f} {data:+8.1f} {required:+8.1f} {capture:+8.1f} {margin:+8.1f} "
+                     f"{moved:5d} {new:4d}  {stage_text}")
 
     count = len(routed)
     summary = [
         f"hold_trace: {count} worst hold endpoints at FF, routed extraction against the repair's view",
         "hold_trace: start is the arrival at the startpoint (launch clock and clock-to-output), data the path "
-        "after it, req the required time (capture clock and hold), all as routed minus repair view in ps",
+        "after it, req the required time, clock the capture clock delay and hold the hold time within it, "
+        "all as routed minus repair view in ps",
         f"hold_trace: mean change of slack {statistics.mean(deltas['slack']):+.2f} ps, "
         f"startpoint arrival {statistics.mean(deltas['launch']):+.2f} ps, data path {statistics.mean(deltas['data']):+.2f} ps, "
-        f"required time {statistics.mean(deltas['required']):+.2f} ps",
+        f"required time {statistics.mean(deltas['required']):+.2f} ps (capture clock "
+        f"{statistics.mean(deltas['capture']):+.2f} ps, hold time {statistics.mean(deltas['margin']):+.2f} ps)",
         f"hold_trace: {moved_paths} paths hold a cell that moved or is new since the frozen database, "
         f"{same_paths} paths are the same in both views",
     ]

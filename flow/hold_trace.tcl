@@ -43,10 +43,10 @@ switch $view {
 # ============================================================================
 
 # One row a path: slack, launch clock at the startpoint, data arrival and
-# required time at the endpoint, in ps, then each point's pin and arrival
-# and the place of each cell on the path
+# required time at the endpoint, capture clock delay and hold time, in ps,
+# then each point's pin and arrival and the place of each cell on the path
 set rows [open $table w]
-puts $rows "endpoint\tstartpoint\tslack\tlaunch\tarrival\trequired\tpoints\tcells"
+puts $rows "endpoint\tstartpoint\tslack\tlaunch\tarrival\trequired\tcapture\tmargin\tpoints\tcells"
 proc write_row {rows path_end} {
     set points  [get_property $path_end points]
     set slack   [get_property $path_end slack]
@@ -67,7 +67,9 @@ proc write_row {rows path_end} {
     puts $rows [join [list [get_full_name [get_property $path_end endpoint]] \
                            [get_full_name [get_property $path_end startpoint]] \
                            [format %.2f $slack] [format %.2f $launch] [format %.2f $arrival] \
-                           [format %.2f [expr {$arrival - $slack}]] [join $trail " "] \
+                           [format %.2f [expr {$arrival - $slack}]] \
+                           [format %.2f [sta::time_sta_ui [$path_end target_clk_delay]]] \
+                           [format %.2f [sta::time_sta_ui [$path_end margin]]] [join $trail " "] \
                            [join [lsort -unique $cells] " "]] "\t"]
 }
 

@@ -104,8 +104,11 @@ worst-paths:
 
 # The 50 worst hold endpoints at FF after the kit ECO's reroute, each timed
 # again on the parasitics that its repair read, into
-# runs/reports/<run>_hold_trace.txt, which is committed
+# runs/reports/<run>_hold_trace.txt, and the clock nets that the reroute
+# redrew into <run>_clock_redraw.txt, both committed
 TRACE_RUN   ?= run
+# Clock-tree cells that the kit ECO resizes (make kit-clock-changes)
+TRACE_RESIZED ?= clkload1004 clkload223 clkload237 clkload416 clkload454 clkload474 clkload497 clkload535
 TRACE_DIR   := $(BUILD)/flow/reports/hold_trace
 TRACE_ENV    = BUILD=$(BUILD) THREADS=$(THREADS) KIT=$(abspath $(BUILD)/kit) TRACE_DB=$(BUILD)/flow/7_eco.odb \
                TRACE_START_SPEF=$(BUILD)/flow/7_eco_start.spef TRACE_ROUTED_SPEF=$(BUILD)/flow/7_fix_start.spef
@@ -120,3 +123,7 @@ hold-trace:
 	python3 flow/hold_trace.py --routed $(TRACE_DIR)/routed.tsv --repair $(TRACE_DIR)/repair.tsv \
 	    --frozen-def $(BUILD)/flow/6_final.def \
 	    --report runs/reports/$(shell echo $(TRACE_RUN) | tr A-Z a-z)_hold_trace.txt
+	python3 flow/clock_redraw.py --start-spef $(BUILD)/flow/7_eco_start.spef --routed-spef $(BUILD)/flow/7_fix_start.spef \
+	    --frozen-def $(BUILD)/flow/6_final.def --routed $(TRACE_DIR)/routed.tsv --repair $(TRACE_DIR)/repair.tsv \
+	    --resized $(TRACE_RESIZED) \
+	    --report runs/reports/$(shell echo $(TRACE_RUN) | tr A-Z a-z)_clock_redraw.txt

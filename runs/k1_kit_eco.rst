@@ -161,11 +161,65 @@ run passed too, with 30 checks (``runs/reports/release_levuka_tue.txt``).
   cell libraries. ``flow/views_common.tcl`` now keeps the SRAM views'
   installed paths.
 
-6 Not done
+6 Hold through the reroute
+==========================
+
+Run C2 repeated K1's kit ECO byte for byte (runs/c1_rebuild.rst), so its
+intermediate files are K1's. ``make hold-trace TRACE_RUN=C2`` took the 50
+worst hold endpoints at FF of the rerouted database (``7_eco.odb`` with the
+kit fix stage's extraction) and timed each again on the parasitics that the
+ECO's repair read: placement estimates under the start's extraction, on the
+same cells and places (runs/reports/c2_hold_trace.txt). The trace loads the
+FF corner alone and reads -1.9 ps at its worst endpoint, where the kit fix
+stage's session with all three corners read -5.0 ps on the same
+extraction. That difference was not traced, so the figures below are
+differences between two views of one session type, not sign-off slacks.
+
+=====================================  ==========
+Change, routed minus repair (ps)       Mean of 50
+=====================================  ==========
+Hold slack                             -9.89
+Arrival at the startpoint              +0.82
+Data path after the startpoint         -0.43
+Required time                          +10.28
+Capture clock delay within it          +10.05
+Hold time within it                    +0.23
+=====================================  ==========
+
+Every one of the 50 takes the same path in both views, and 42 hold no cell
+that legalization moved or that the ECO added. Most are scan links from a
+``QN`` pin straight into an ``SI`` pin in the ingest FIFO and the
+completion tables, whose data paths the reroute left as they were. The loss
+is in the capture clock, which arrives about 10 ps later, while the launch
+clock moves by under 1 ps. Legalization moves and wire detours of the data
+paths are therefore not the cause.
+
+The ECO kept the wires of every clock net whose pins it did not change, but
+the extractions show that 62 of the 1,967 clock nets carry other wires
+after the reroute (``make hold-trace`` writes
+runs/reports/c2_clock_redraw.txt). Eight of them hold a dummy load that the
+swap resized, so the ECO tore and rerouted them. The other 54 kept their
+pins, so only the detailed router can have redrawn them, in the repair
+passes in which it rips up existing wires to clear its markers. The redrawn nets gained 4.6% of
+capacitance and 4.8% of resistance on average, and the nets whose wires
+stayed gained 0.5% from the rerouted signal wires beside them. Of the 50
+endpoints, 45 have a redrawn clock net on the part of their capture clock
+path that the launch clock does not share, and their capture clocks arrive
+10.6 ps later on average. The other 5 arrive 4.8 ps later, through the
+redrawn nets that both clocks share and through coupling.
+
+The change that this points to is a hold repair that sees the clock wires
+as they are after the reroute. The kit fix stage already is one: it read
+the rerouted database's extraction (hold -5.0 ps at FF), added 52 hold
+buffers and routed the 122 changed nets among the old wires without moving
+a clock wire, and sign-off then read +9.1 ps. Keeping the clock wires
+fixed during the reroute was not tried, because fixed wires stall this
+router. No change is made to the kit ECO stage, since the next release
+would meet the hold margin through the fix stage as K1 did.
+
+7 Not done
 ==========
 
-A clean-clone ``make gds`` and ``make signoff`` of the release commit was
-not run. The ECO's hold loss through the reroute was measured but not
-traced path by path. The kit ECO's route is a full reroute of the signal
-nets, not an incremental route of the changed nets alone (section 2 and the
+The kit ECO's route is a full reroute of the signal nets, not an
+incremental route of the changed nets alone (section 2 and the
 specification, section 15.6).
