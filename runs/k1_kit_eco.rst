@@ -164,8 +164,10 @@ run passed too, with 30 checks (``runs/reports/release_levuka_tue.txt``).
 6 Hold through the reroute
 ==========================
 
-Run C2 repeated K1's kit ECO byte for byte (runs/c1_rebuild.rst), so its
-intermediate files are K1's. ``make hold-trace TRACE_RUN=C2`` took the 50
+The ECO's hold repair ended at +12.0 ps at FF, its aim (``repair_timing``
+in the stage log), and the fix stage read -5.0 ps after the reroute, a loss
+of 17 ps. Run C2 repeated K1's kit ECO byte for byte (runs/c1_rebuild.rst),
+so its intermediate files are K1's. ``make hold-trace TRACE_RUN=C2`` took the 50
 worst hold endpoints at FF of the rerouted database (``7_eco.odb`` with the
 kit fix stage's extraction) and timed each again on the parasitics that the
 ECO's repair read: placement estimates under the start's extraction, on the
