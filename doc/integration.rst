@@ -340,7 +340,8 @@ Change                            Count
 ================================  ==============================================
 Cells added                       2,033 (770 AO and OA cells with 770
                                   ``INVx1`` in place of the removed AOI and OAI
-                                  cells, 391 hold buffers, 102 slew buffers)
+                                  cells, 391 ``BUFx4`` and 102 buffers of
+                                  other sizes from the repairs)
 Cells removed                     770 (AOI and OAI cells of four inputs or more)
 Cells resized                     13,017 (BUFx2 to BUFx3, BUFx4f to BUFx6f,
                                   CKINVDCx5p33 to CKINVDCx6p67)
