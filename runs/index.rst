@@ -204,3 +204,25 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - 0 router markers
      - 13,984
      - k1_kit_eco.rst
+   * - C1
+     - 5
+     - clean-clone rebuild of both levels (make gds, make signoff): databases, DEF and netlists equal P9's and K1's, GDS differ in their header dates; SIGNOFF PASS of both levels
+     - 99,975 and 101,238
+     - +49.9 and +29.2
+     - 0
+     - +8.3 and +9.1
+     - 0
+     - 0 router markers
+     - 13,700 and 13,984
+     - c1_rebuild.rst
+   * - C2
+     - 5
+     - rebuild of both levels from an empty build folder (make gds): databases, DEF and netlists equal P9's and K1's, GDS without header dates; own checks, views, drc draws and release runs (runs/c1_rebuild.rst)
+     - 99,975 and 101,238
+     - +49.9 and +29.2
+     - 0
+     - +8.3 and +9.1
+     - 0
+     - 0 router markers
+     - 13,700 and 13,984
+     - c1_rebuild.rst
