@@ -26,7 +26,7 @@ as P8's) by unit, and `doc/images/density.png` shows its cell density.
 The RTL is frozen at commit `4ddaf02`, the last commit that changed `rtl/`.
 From freeze on, `make test` runs the sign-off coverage check too, and any RTL
 change needs a reason from a report, a review or a failing test. Runs P4 to
-P9 found no reason for one.
+P9, K1 and the rebuilds C1 and C2 found no reason for one.
 
 ## Release 1.0
 
@@ -57,38 +57,58 @@ pins, pin order, outline, logic and clock tree, and counts what changed:
 
 | Figure (sign-off `frozen`, run K1) | Value |
 |---|---|
-| Cells added | 2,033 (770 AO or OA cells with 770 `INVx1` for the removed AOI and OAI cells, 391 hold buffers, 102 slew buffers) |
+| Cells added | 2,033: 770 AO or OA cells with 770 `INVx1` for the removed AOI and OAI cells, 391 `BUFx4` and 102 buffers of other sizes (`make kit-cell-changes`, runs/reports/c2_kit_cell_changes.txt). The stage logs report 181 hold-buffer insertions and 102 slew buffers; how the 391 `BUFx4` split among them was not traced |
 | Cells removed | 770 (AOI and OAI cells of four inputs or more) |
 | Cells resized | 13,017 (to the next drive up, 8 of them clock-tree dummy loads) |
-| Cells moved | 9,339 (legalization among locked cells; no SRAM, pin, clock buffer or clock gate, and 6 resized clock-tree dummy loads by one site) |
+| Cells moved | 9,339 (legalization among locked cells; no SRAM, pin, clock buffer or clock gate; of the 8 resized clock-tree dummy loads, four moved 0.108 um, one 1.89 um, and one was flipped) |
 | Nets rerouted | 69,690 (every signal net but 2,006 clock nets) |
+
+## Release 1.0.1
+
+Release 1.0.1 is release 1.0 with the GDS of both levels streamed without
+header dates, so that a rebuild repeats its checksum. Its databases, DEF,
+netlists, SPEF and text views are those of release 1.0 byte for byte (run
+C2), and `make gds-compare` finds the shapes of each GDS equal to a
+time-stamped stream of the same DEF. The release's files are those of
+commit RELEASE_101_COMMIT.
+
+| Level | GDS sha256 (run C2) | Release sign-off |
+|---|---|---|
+| `levuka_tue` | `8c5c8b68...3fd1` | not run |
+| `levuka_tue_eco` | ECO_GDS_SHA | not run |
+
+The drc and lvs checks read the GDS, so release 1.0.1 is not signed off
+until both levels' `--release` runs pass on it. Its shapes are those that
+release 1.0's runs passed.
 
 ## Status
 
 Both levels are signed off. The original level's routed database (run P9)
-is frozen, and release 1.0 is its ECO for the kit's late update. The
-ECO's reroute took more hold than run P9's had (hold -5.0 ps at FF on the
-flow's extraction after the reroute), and the kit fix stage repaired it
-with 52 hold buffers routed among the old wires, the first such route on
-this design that ended with no router marker (runs/k1_kit_eco.rst).
+is frozen, and release 1.0 is its ECO for the kit's late update. A
+clean-clone rebuild of both levels (run C1: `make gds`, then `make
+signoff`, at 8 threads) repeated the databases, DEF and netlists of P9 and
+K1 byte for byte, and gave SIGNOFF PASS at both levels with every own
+check passing. Run C2 rebuilt them again from an empty build folder on a
+new machine (runs/c1_rebuild.rst).
+
+The streamed GDS held the time of its writing in its headers, so no
+rebuild could repeat its checksum. `flow/gds.py` now writes zero dates, and
+release 1.0.1 is release 1.0 with both levels' GDS streamed so. Its
+databases and every other view are those of release 1.0 byte for byte.
 
 ### Frozen routed database
 
 | Item | Value |
 |---|---|
-| Run | P9 |
+| Run | P9, repeated by C1 and C2 |
 | Made by | `make gds` at 8 threads: synthesis to route at `dcc5e24`, ECO to GDS at `8fec1eb` (the stage scripts are the same at both for synthesis to route) |
 | Database | `build/flow/6_final.odb`, sha256 `ce905bd798df5804682ff9937da14fdd2270e98b9aec6e120964c246c321cdc1` |
-| GDS, DEF, netlist | checksums in runs/reports/p9_checksums.txt |
+| GDS, DEF, netlist | checksums in runs/reports/p9_checksums.txt; the GDS of release 1.0.1 in runs/reports/c2_checksums.txt |
 | Sign-off | SIGNOFF PASS of levuka_tue, setup +49.9 ps at SS, hold +8.3 ps at FF, +16.6 ps at TT |
 | Cells | 99,975 placed standard cells without taps and fill, 13,700 um2 |
 
-The checksums are those of this build. A second build of the same commits
-was not compared with them; the stages from synthesis to route gave the
-same router marker counts and routed timing as P5 did at `117b1fa`.
-
-Earlier runs: P6 and P7 closed the slew miss of P5 (runs/p7_closure.rst);
-P7 passed sign-off with hold +0.9 ps at FF. P8 rebuilt the flow, kept the
+Earlier runs: P6 moved the slew miss of P5 to another net, and P7 closed it
+(runs/p7_closure.rst); P7 passed sign-off with hold +0.9 ps at FF. P8 rebuilt the flow, kept the
 clock wires through the ECO's reroute (hold +1.3 ps at FF), and its fix
 stage's route among the old wires ended with 229 router markers, so P8 has
 no final database.
@@ -112,7 +132,7 @@ Sign-off figures come from each level's whole sign-off run.
 | Power | reported | 112.8 mW on the workload | 113.9 mW on the workload |
 | Drain, batch spread evenly | at least 1.5 entries a cycle at G = 6 (250 per kcycle and group) | 333.2 per kcycle and group at G = 5 (bench `+test=workload`) | the same RTL and bench |
 | Notice to row write | at most 6 cycles | 3 cycles, fixed (bench, every run) | the same RTL and bench |
-| Placed cells | about 50,000 | 99,975 after routing at G = 5 (87,434 placed before the tree; specification, section 1.3) | 101,238 |
+| Placed cells | about 50,000 (an estimate; the specification's size bar is 100,000) | 99,975 after routing at G = 5 (87,434 placed before the tree; specification, section 1.3) | 101,238 |
 | Cell area | reported | 13,700 um2 | 13,984 um2 |
 | SRAMs | 3 a group | 15 at G = 5 | 15, each at its frozen place (`check-srams`) |
 | Utilization | 52% | 52.45% placed before the tree, 55.25% after routing (own check) | 55.88% after routing (own check) |
@@ -120,7 +140,7 @@ Sign-off figures come from each level's whole sign-off run.
 | SLVT share | at most 32% of cells | 13.78% (own check) | 13.64% (own check) |
 | Banned cells of the kit update | none | 13,787 (the original kit allows them) | none among 101,253 instances (`check-banned`) |
 | Layers | signals M1 to M7, supply M8 and M9 | sign-off `routing` passes, 0 router markers; supply M5 to M9, pins on M9 | the same |
-| DRC | no marker beyond a stock block's | 0 markers of non-stock rules in the 98 of 490 windows that sign-off checks (the others unchecked) | the same, in the same 98 windows |
+| DRC | no marker beyond a stock block's | DRC_ORIG_CELL | DRC_ECO_CELL |
 | LVS | every pin on its net | passes, SRAMs as black boxes | passes, SRAMs as black boxes |
 | Exceptions | each with its reason, none wider | 11 over 316 of 67,178 endpoints | the same |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches, no exclusion | the same RTL and bench |
@@ -129,11 +149,19 @@ Sign-off figures come from each level's whole sign-off run.
 
 ## What is closed and what is open
 
-Closed, by the sign-off runs of P9 and K1 and the own checks:
+Closed, by the sign-off runs of P9, K1 and C1 and the own checks:
+- Rebuild: run C1 rebuilt both levels from a clean clone with `make gds`
+  and `make signoff`, repeated the databases, DEF and netlists of P9 and K1
+  byte for byte, and passed sign-off at both levels with every own check
+  passing. Run C2 repeated the same files from an empty build folder
+  (runs/c1_rebuild.rst).
+- GDS checksums: the GDS is streamed with zero header dates, so a rebuild
+  repeats its bytes. `make gds-compare` finds the shapes of each level's
+  GDS equal to a time-stamped stream of the same DEF (strmcmp) and a second
+  stream equal byte for byte (runs/reports/c2_gds_compare.txt).
 - Power grid: M7 straps carry the step from M6 to M8, M5 and M6 straps are
   denser, M8 and M9 straps sit at 10.8 um, and every M9 strap is a pin along
-  its whole length (specification, section 12). Sign-off drc checks 98 of
-  the die's 490 windows; the others were not checked.
+  its whole length (specification, section 12).
 - Scan: every chain ends on the plain-reset register nearest its port,
   chosen at stitching. The four-state run of each final netlist finds every
   `scan_out` bit known after reset, and the shift run passes all 16 chains.
@@ -146,37 +174,48 @@ Closed, by the sign-off runs of P9 and K1 and the own checks:
 - Kit update: the updated kit is made by `make kit` from the installed kit
   and tested against it (70 checks, self-test on a damaged copy). Release
   1.0 holds no banned cell, keeps every SRAM and pin in place, and changes
-  the clock tree only by resizing 8 dummy loads, 6 of which the
-  legalization shifted by one site (runs/reports/k1_clock_changes.txt).
+  the clock tree only by resizing 8 dummy loads. Legalization moved four of
+  them 0.108 um in x and one 1.89 um north, and flipped one in place
+  (runs/reports/k1_clock_changes.txt).
 - Both levels' hand-off views are made by `make views` and `make views-eco`
   from their databases, and sign-off's rebuilt check holds the committed
   text views to a fresh build. The black-box tests pass within 7.3 ps (P9)
   and 4.1 ps (K1) of flat timing.
-- The original level's routed database (P9) is frozen, and `signoff run
-  signoff/levuka_tue.toml --release` passes on it.
+- Hold through the kit ECO's reroute: the repair ended at +12.0 ps at FF
+  and the reroute left -5.0 ps. On the 50 worst endpoints the data paths
+  stayed as they were and the capture clocks arrived 10 ps later, because
+  the router redrew 62 of the 1,967 clock nets (8 torn for a resized dummy
+  load, 54 with their pins unchanged) and coupling from the rerouted
+  signal wires added 0.5% to the others (`make hold-trace`, K1 record,
+  section 6). The kit fix stage repairs hold on the rerouted clock wires,
+  so the kit ECO stage is not changed.
+- Governor grants: `make governor-grant` proves, with every governor input
+  free, that a group is granted only while a request of it is owed, which
+  the idle-gating proof assumes. Mutant 94 is proved equivalent by `make
+  mutant-94`, under the limit of two open requests a group, which is proved
+  on the row issue (verification record, section 3).
 
 Open:
-- A clean-clone `make gds` and `make signoff` of the release commit was not
-  run. P8 rebuilt synthesis to route from an empty build folder and repeated
-  P5; the ECO to GDS of P9 and the kit ECO of K1 each ran once, and K1 ran
-  on the P9 database kept in the build cache, not on a rebuilt one. The CI
-  run of a fresh clone of `d00f599` (`.ci/run` with an empty HOME, 8
-  threads) rebuilt `1_synth.v` and `3_place.odb` with the same sha256 as
-  the cache's; whether the later stages repeat their checksums is not known.
-- The kit ECO reroutes every signal net but the clock nets from the
-  guides, since routing only the changed nets among the old wires failed in
-  runs P5, P6 and P8. The kit fix stage's route of 122 changed nets among
-  the old wires did end clean in K1. The ECO's reroute lost 13 ps of hold
-  at FF against its repair, and the cause was not traced path by path
-  (runs/k1_kit_eco.rst).
-- Mutants: 18, 19 and 23 (all) survive the sign-off mutant check and have
-  no killing test, because they change no output. `make gate-idle` proves
-  that a bank group's clock gate closes only on cycles that change no
-  register read later, which makes all three equivalent, on the assumption
-  that the governor grants a permit only to a group with a request
-  outstanding; that assumption was read from the RTL and not proved.
-  Mutant 94 (control) is equivalent by the reasoning in the verification
-  record, section 3, with no proof or test behind it.
+- Release 1.0.1 has not had its release sign-off runs. Its databases and
+  text views are those of release 1.0, but the GDS that drc and lvs read
+  changed in its bytes.
+- DRC_OPEN_ITEM
+- Mutants 18, 19 and 23 (all) survive the sign-off mutant check. 19 and 23
+  change no output (`make gate-idle`). Mutant 18 cannot be killed by the
+  bench, because it shows only through the scan chains, which the RTL does
+  not hold, and the bench may use only the ports. `make test-enable` shows
+  it on the RTL (group 0's SE pin stays low in test mode) and `make
+  scan-shift-test-enable` on the netlist (group 0's chains fail to shift),
+  but neither counts in the sign-off mutant check.
+- Some figures of the targets table were read from the sign-off runs'
+  reports of P9 and K1, which were not kept, and no committed excerpt holds
+  them: the port skew, clock slew, worst slew, IR drop and coverage figures
+  of both levels. The K1 figures of its own checks are held by run C2's
+  excerpt (runs/reports/c2_own_checks_eco.txt).
+- The kit ECO reroutes every signal net but the clock nets from the guides,
+  since routing only the changed nets among the old wires failed in runs
+  P5, P6 and P8, and the router still redraws some clock nets in its repair
+  passes.
 
 ## Running it
 
@@ -206,15 +245,20 @@ model`, Debian's rumur. The ASAP7 kit is read from
 | `make signoff-eco` | the ECO release's views, own checks and sign-off (`signoff/levuka_tue_eco.toml`) |
 | `make views-eco`, `make views-eco-check` | hand-off views of the ECO release and their black-box test (`make views-eco-commit` copies the text views) |
 | `make gate-idle` | the proof that each bank group's clock gate closes only on idle cycles (about 7 minutes), `gate-idle-selftest` its self-test |
+| `make governor-grant`, `make mutant-94`, `make test-enable` | the proofs that the governor grants only owed requests, that mutant 94 changes no grant, and that every group's clock-gate test enable follows `scan_en` and `test_mode` (each with `-selftest`) |
+| `make scan-shift-test-enable` | the scan shift run on a netlist whose group 0 clock gate lost its test enable, which must fail on that group's chains |
+| `make gds-compare` | each release's GDS against a time-stamped stream of its DEF (strmcmp) and against a second stream (bytes), `gds-compare-selftest` its self-test |
+| `make hold-trace TRACE_RUN=C2` | the 50 worst hold endpoints at FF after the kit ECO's reroute, timed again on the parasitics that its repair read |
 | `make kit-clock-changes`, `make clock-report-eco`, `make picture-routed-eco` | the ECO's clock-tree changes, the ECO release's clock insertion at SS and FF, its layout picture |
 
 `make signoff` runs these own checks on the original level: the scan shift
 simulation through all 16 chains and the four-state reset simulation on the
 final netlist (Icarus), the layout checks (utilization as the plan defines
 it, die aspect, SLVT share, pin sides, north-edge bank order and the
-committed pin order), the black-box timing test of the views and the
-idle-gating proof of the bank groups, each with its self-test on a damaged
-copy. On the ECO release it runs the kit update
+committed pin order), the black-box timing test of the views, the
+idle-gating, governor-grant, mutant 94 and test-enable proofs, each with its
+self-test on a damaged copy, and the shift run without group 0's test
+enable, which must fail. On the ECO release it runs the kit update
 test, the banned-cell and SRAM-place checks with their self-tests, the
 layout checks, the two simulations on the ECO netlist and the views' test.
 The SDC sets no clock-path slew limit, so no own clock-slew script is run;
@@ -222,3 +266,10 @@ the sign-off `clocks` check judges the kit's 60 ps.
 
 `build/` may be a link to a cache folder. Every stage reruns when the content
 of its inputs changes, and an edit of `flow/settings.tcl` reruns them all.
+
+The detailed routes of the route, ECO, kit ECO and kit fix stages each take
+up to about 42 GB (run C2's peaks are in runs/c1_rebuild.rst). On a machine
+of 47 GB no routing stage may run beside a sign-off run or another routing
+stage, or the kernel stops one of them for lack of memory (run C1 lost its
+kit fix stage so). `make signoff` runs the levels one after the other and
+starts no layout stage.
