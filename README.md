@@ -70,16 +70,19 @@ header dates, so that a rebuild repeats its checksum. Its databases, DEF,
 netlists, SPEF and text views are those of release 1.0 byte for byte (run
 C2), and `make gds-compare` finds the shapes of each GDS equal to a
 time-stamped stream of the same DEF. The release's files are those of
-commit RELEASE_101_COMMIT.
+commit `36446dd`; the commits after it change only the README, the
+documents and the run reports.
 
 | Level | GDS sha256 (run C2) | Release sign-off |
 |---|---|---|
-| `levuka_tue` | `8c5c8b68...3fd1` | not run |
-| `levuka_tue_eco` | ECO_GDS_SHA | not run |
+| `levuka_tue` | `8c5c8b68...3fd1` | `signoff run signoff/levuka_tue.toml --release`: SIGNOFF PASS, 30 passed, lock and rebuilt included, record 22 of 22 (runs/reports/release_101_levuka_tue.txt) |
+| `levuka_tue_eco` | `454a84b6...a2a5` | `signoff run signoff/levuka_tue_eco.toml --release`: SIGNOFF PASS, 31 passed, frozen 6 of 6, record 22 of 22 (runs/reports/release_101_levuka_tue_eco.txt) |
 
-The drc and lvs checks read the GDS, so release 1.0.1 is not signed off
-until both levels' `--release` runs pass on it. Its shapes are those that
-release 1.0's runs passed.
+Both release runs ran on run C2's databases in this repository's
+checkout, with the lock beside it, so the lock check passed too. The own
+checks of both levels passed on the same databases
+(runs/reports/c2_own_checks.txt, c2_own_checks_eco.txt). These parts of
+`make signoff` were run one by one, not as one `make signoff`.
 
 ## Status
 
@@ -140,7 +143,7 @@ Sign-off figures come from each level's whole sign-off run.
 | SLVT share | at most 32% of cells | 13.78% (own check) | 13.64% (own check) |
 | Banned cells of the kit update | none | 13,787 (the original kit allows them) | none among 101,253 instances (`check-banned`) |
 | Layers | signals M1 to M7, supply M8 and M9 | sign-off `routing` passes, 0 router markers; supply M5 to M9, pins on M9 | the same |
-| DRC | no marker beyond a stock block's | DRC_ORIG_CELL | DRC_ECO_CELL |
+| DRC | no marker beyond a stock block's | 0 markers of non-stock rules in each of 8 draws of 98 windows (the default and seeds 1 to 7, run C2), an estimated 287 of 490 windows; the others unchecked | 0 markers of non-stock rules in the release run's draw and seeds 1 and 2 (run C2), an estimated DRC_ECO_UNION of 490 windows; the others unchecked |
 | LVS | every pin on its net | passes, SRAMs as black boxes | passes, SRAMs as black boxes |
 | Exceptions | each with its reason, none wider | 11 over 316 of 67,178 endpoints | the same |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches, no exclusion | the same RTL and bench |
@@ -196,10 +199,15 @@ Closed, by the sign-off runs of P9, K1 and C1 and the own checks:
   on the row issue (verification record, section 3).
 
 Open:
-- Release 1.0.1 has not had its release sign-off runs. Its databases and
-  text views are those of release 1.0, but the GDS that drc and lvs read
-  changed in its bytes.
-- DRC_OPEN_ITEM
+- DRC over the whole die: the sign-off command's reports do not name the
+  windows that it draws. Eight draws on the original level (the default and
+  seeds 1 to 7, run C2) found no marker of a rule that stock blocks do not
+  break, and the clips they leave place them on an estimated 287 of the 490
+  windows. The draws seldom reach the windows under the SRAMs (15 of 120)
+  or the ends of the die, and each adds fewer new windows, so every window
+  cannot be shown checked (runs/c1_rebuild.rst, section 4). On release 1.0
+  three draws (the release run's and seeds 1 and 2) found none either, on an
+  estimated DRC_ECO_UNION windows.
 - Mutants 18, 19 and 23 (all) survive the sign-off mutant check. 19 and 23
   change no output (`make gate-idle`). Mutant 18 cannot be killed by the
   bench, because it shows only through the scan chains, which the RTL does
@@ -208,10 +216,14 @@ Open:
   scan-shift-test-enable` on the netlist (group 0's chains fail to shift),
   but neither counts in the sign-off mutant check.
 - Some figures of the targets table were read from the sign-off runs'
-  reports of P9 and K1, which were not kept, and no committed excerpt holds
-  them: the port skew, clock slew, worst slew, IR drop and coverage figures
-  of both levels. The K1 figures of its own checks are held by run C2's
-  excerpt (runs/reports/c2_own_checks_eco.txt).
+  reports of P9 and K1, which were not kept. Run C2's release runs repeat
+  the port skew at SS (44.7 and 45.7 ps), the clock slew (40.0 and
+  44.1 ps), the larger rail's drop (0.73% at both levels) and the coverage
+  (100% of lines, 99.7% of branches) in an excerpt of their reports
+  (runs/reports/c2_signoff_figures.txt, made by `flow/signoff_figures.py`).
+  The port skew at TT and FF, the drop of each rail and the worst slew are
+  held by no committed excerpt. The K1 figures of its own checks are held by
+  run C2's excerpt (runs/reports/c2_own_checks_eco.txt).
 - The kit ECO reroutes every signal net but the clock nets from the guides,
   since routing only the changed nets among the old wires failed in runs
   P5, P6 and P8, and the router still redraws some clock nets in its repair
