@@ -72,8 +72,10 @@ run beside a sign-off run on this machine.
 
 Run C2 rebuilt both levels with ``make gds`` at 8 threads in this
 repository's checkout, from an empty build folder on a new machine, with
-the stage scripts of release 1.0 (``flow/gds.py`` aside, section 3). Its
-figures come from the stage logs and the files named below.
+the stage scripts of release 1.0 (``flow/gds.py`` aside, section 3), and
+then ran the views, the own checks and the release runs of both levels
+(section 5). Its figures come from the stage logs and the files named
+below.
 
 The stages and their router markers are listed below, with the peak
 memory that the router printed and the end time of each stage.
@@ -139,3 +141,83 @@ of the original level's GDS, and strmcmp found the difference. The views
 of both levels were built again from C2's databases. Every text view is
 equal to the committed one, and the DEF, netlist and SPEF checksums are
 unchanged, so only the GDS line of each ``SHA256SUMS-large`` changed.
+
+4 DRC draws
+===========
+
+Sign-off drc runs the kit's deck on 98 of the die's 490 windows, and
+``--seed N`` draws others. C2 ran ``signoff run signoff/levuka_tue.toml
+--only drc --seed N`` on the original level's GDS, each with its own
+``--out`` under ``build/signoff/drc``, for the default draw and for the
+seeds listed below. The command's reports do not name the windows that it
+drew. Each run leaves a clip of the GDS for every window, and ``make
+drc-windows`` places each clip on the 49 x 10 grid of the die as the square
+that holds most of its small shapes (runs/reports/c2_drc_windows_levuka_tue.txt).
+That placing is an estimate, so no coverage is claimed from it.
+
+The runs on the original level are listed below in the order of the
+report, with the windows that each added to the union by that placing.
+
+=========  =====================  ===========  =============  ================
+Draw       Judged markers         New windows  Union of 490   Stock markers
+=========  =====================  ===========  =============  ================
+seed 1     0 (drc pass)           98           98             200,850
+seed 2     0 (drc pass)           66           164            203,220
+seed 3     0 (drc pass)           38           202            203,816
+seed 4     0 (drc pass)           24           226            202,624
+seed 5     0 (drc pass)           25           251            202,310
+seed 6     0 (drc pass)           21           272            204,810
+seed 7     0 (drc pass)           8            280            203,229
+default    0 (drc pass)           7            287            203,099
+=========  =====================  ===========  =============  ================
+
+The estimated union is 287 of the 490 windows. The SRAMs cover half or
+more of 120 windows, of which 15 were drawn, and 105 of the 203 windows
+left out lie under SRAMs. Two clips of the default draw could not be
+placed by the rule of ``make drc-windows`` and count for no window.
+
+On release 1.0, seeds 1 and 2 ran the same way on the ECO level
+(``signoff/levuka_tue_eco.toml``), and the drc folder of its release run of
+section 5 was linked under ``build/signoff/drc`` as its default draw
+(runs/reports/c2_drc_windows_levuka_tue_eco.txt).
+
+=========  =====================  ===========  =============  ================
+Draw       Judged markers         New windows  Union of 490   Stock markers
+=========  =====================  ===========  =============  ================
+seed 1     0 (drc pass)           98           98             202,731
+seed 2     0 (drc pass)           67           165            204,896
+release    0 (drc pass)           37           202            205,901
+=========  =====================  ===========  =============  ================
+
+No run found a marker of a rule that stock blocks do not break. Each run
+found about 200,000 markers of the 17 rules that stock blocks break too,
+which the command does not judge. The union grows by fewer windows with
+each draw, and the draws seldom reach the windows that the SRAMs cover or
+the ends of the die. Every window therefore cannot be shown drawn within
+the draws that were run, and the windows left out are listed in the
+report.
+
+5 Own checks and release runs
+=============================
+
+The own checks of both levels passed on C2's databases, and every
+self-test failed as it must (runs/reports/c2_own_checks.txt and
+c2_own_checks_eco.txt). The release runs of release 1.0.1 then gave the
+verdicts below (runs/reports/release_101_levuka_tue.txt and
+release_101_levuka_tue_eco.txt, figures in c2_signoff_figures.txt).
+
+=====================  ============  ======  =========  =========  =========
+Level                  Verdict       Passed  Setup SS   Hold FF    Power
+=====================  ============  ======  =========  =========  =========
+``levuka_tue``         SIGNOFF PASS  30      +49.858    +8.316     112.81 mW
+``levuka_tue_eco``     SIGNOFF PASS  31      +29.216    +9.06      113.86 mW
+=====================  ============  ======  =========  =========  =========
+
+Both record checks found 22 of 22 figures within 2%, the lock and rebuilt
+checks passed, and the ECO level's frozen check passed its six items.
+The first start of the original level's release run stopped at once with
+an error of the size check: ``build/flow/1_synth_bus.v``, which ``make
+signoff-original`` builds and ``make gds`` does not, was missing. It was
+built with ``make build/flow/1_synth_bus.v`` and the run started again. The
+two release runs ran side by side at 5 threads each, beside the ECO
+level's views, own checks and drc draws, at up to 44 GB in all, close to the machine's 47 GB.

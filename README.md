@@ -143,7 +143,7 @@ Sign-off figures come from each level's whole sign-off run.
 | SLVT share | at most 32% of cells | 13.78% (own check) | 13.64% (own check) |
 | Banned cells of the kit update | none | 13,787 (the original kit allows them) | none among 101,253 instances (`check-banned`) |
 | Layers | signals M1 to M7, supply M8 and M9 | sign-off `routing` passes, 0 router markers; supply M5 to M9, pins on M9 | the same |
-| DRC | no marker beyond a stock block's | 0 markers of non-stock rules in each of 8 draws of 98 windows (the default and seeds 1 to 7, run C2), an estimated 287 of 490 windows; the others unchecked | 0 markers of non-stock rules in the release run's draw and seeds 1 and 2 (run C2), an estimated DRC_ECO_UNION of 490 windows; the others unchecked |
+| DRC | no marker beyond a stock block's | 0 markers of non-stock rules in each of 8 draws of 98 windows (the default and seeds 1 to 7, run C2), an estimated 287 of 490 windows; the others unchecked | 0 markers of non-stock rules in the release run's draw and seeds 1 and 2 (run C2), an estimated 202 of 490 windows; the others unchecked |
 | LVS | every pin on its net | passes, SRAMs as black boxes | passes, SRAMs as black boxes |
 | Exceptions | each with its reason, none wider | 11 over 316 of 67,178 endpoints | the same |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches, no exclusion | the same RTL and bench |
@@ -207,7 +207,7 @@ Open:
   or the ends of the die, and each adds fewer new windows, so every window
   cannot be shown checked (runs/c1_rebuild.rst, section 4). On release 1.0
   three draws (the release run's and seeds 1 and 2) found none either, on an
-  estimated DRC_ECO_UNION windows.
+  estimated 202 windows.
 - Mutants 18, 19 and 23 (all) survive the sign-off mutant check. 19 and 23
   change no output (`make gate-idle`). Mutant 18 cannot be killed by the
   bench, because it shows only through the scan chains, which the RTL does
@@ -241,7 +241,7 @@ model`, Debian's rumur. The ASAP7 kit is read from
 | `make test` | the CI test: sign-off function checks with coverage, flow through placement, early sign-off, floorplan check |
 | `make sim` | testbench runs on the RTL (`make sim-long` adds the count saturation run) |
 | `make model` | Rumur protocol models (outside CI, about 8 minutes) |
-| `make gds` | both releases from synthesis: the original level's routed, filled GDS (`build/flow/6_final.gds`, about 3.5 hours at 8 threads) and the ECO release on the updated kit (`build/flow/7_final.gds`, about 2.5 hours more) |
+| `make gds` | both releases from synthesis: the original level's routed, filled GDS (`build/flow/6_final.gds`, 2.5 to 3.5 hours at 8 threads) and the ECO release on the updated kit (`build/flow/7_final.gds`, about 2 hours more) |
 | `make signoff` | for each level, its views, its own checks and every sign-off check on its routed design (`signoff-original`, `signoff-eco` for one level) |
 | `make signoff-record` | as `make signoff`, and renews both levels' rows of runs/signoff.csv |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
@@ -260,7 +260,9 @@ model`, Debian's rumur. The ASAP7 kit is read from
 | `make governor-grant`, `make mutant-94`, `make test-enable` | the proofs that the governor grants only owed requests, that mutant 94 changes no grant, and that every group's clock-gate test enable follows `scan_en` and `test_mode` (each with `-selftest`) |
 | `make scan-shift-test-enable` | the scan shift run on a netlist whose group 0 clock gate lost its test enable, which must fail on that group's chains |
 | `make gds-compare` | each release's GDS against a time-stamped stream of its DEF (strmcmp) and against a second stream (bytes), `gds-compare-selftest` its self-test |
-| `make hold-trace TRACE_RUN=C2` | the 50 worst hold endpoints at FF after the kit ECO's reroute, timed again on the parasitics that its repair read |
+| `make hold-trace TRACE_RUN=C2` | the 50 worst hold endpoints at FF after the kit ECO's reroute, timed again on the parasitics that its repair read, and the clock nets that the reroute redrew |
+| `make drc-windows DRC_RUN=C2` | the windows of the sign-off drc draws in `build/signoff/drc/<level>_seed<N>`, placed on the die from their clips (an estimate) |
+| `make kit-cell-changes` | the cells that the kit ECO added, removed and resized, by master |
 | `make kit-clock-changes`, `make clock-report-eco`, `make picture-routed-eco` | the ECO's clock-tree changes, the ECO release's clock insertion at SS and FF, its layout picture |
 
 `make signoff` runs these own checks on the original level: the scan shift
@@ -284,4 +286,5 @@ up to about 42 GB (run C2's peaks are in runs/c1_rebuild.rst). On a machine
 of 47 GB no routing stage may run beside a sign-off run or another routing
 stage, or the kernel stops one of them for lack of memory (run C1 lost its
 kit fix stage so). `make signoff` runs the levels one after the other and
-starts no layout stage.
+starts no layout stage. Two release runs side by side with the views and
+drc draws of run C2 reached 44 GB.
