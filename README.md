@@ -34,9 +34,9 @@ Release 1.0 is the ECO design on the updated kit: the frozen routed
 database of the original release (run P9) with every banned cell replaced,
 repaired, rerouted and signed off on the updated Liberty and extraction
 rules (run K1, runs/k1_kit_eco.rst). Its files are those of commit
-`12993e6`; the commits after it change only the README and the documents.
-The figures below come from the builds and sign-off runs named with them,
-and no stage script that makes either database changed after them.
+`12993e6`. The figures below come from the builds and sign-off runs named
+with them, and no stage script that makes either database changed after
+them; release 1.0.1 changed only the GDS stream.
 
 | Level | Database | Made by | Sign-off |
 |---|---|---|---|
@@ -120,7 +120,10 @@ no final database.
 
 Each figure names the run that made it (runs/index.rst). The original level
 is run P9 on the installed kit, release 1.0 is run K1 on the updated kit.
-Sign-off figures come from each level's whole sign-off run.
+Sign-off figures come from each level's whole sign-off run. Run C2 rebuilt
+both databases byte for byte, and its release runs of release 1.0.1 gave
+the same setup, hold, power, port skew, clock slew and coverage figures
+(runs/reports/c2_signoff_figures.txt).
 
 | Target (requirements) | Limit | Original, run P9 | Release 1.0, run K1 |
 |---|---|---|---|
