@@ -18,7 +18,7 @@ LP_ENV    := BUILD=$(LP_BUILD) THREADS=$(THREADS) RTL_FILES="$(LP_RTL)" \
 LP_COMMON := $(FLOW_COMMON) flow/lp/settings.tcl flow/lp/stage.tcl $(KIT_DIR)/kit_update.tcl
 LP_TCL    := openroad -exit -no_init -threads $(THREADS) flow/lp/stage.tcl
 
-.PHONY: lp lp-synth lp-floorplan lp-pdn lp-place lp-cts lp-groute lp-route lp-eco lp-fix lp-hold lp-final lp-gds
+.PHONY: lp lp-synth lp-floorplan lp-pdn lp-place lp-cts lp-groute lp-route lp-fix lp-hold lp-final lp-gds
 
 lp:           lp-gds
 lp-synth:     $(LP_DIR)/1_synth.v
@@ -28,7 +28,6 @@ lp-place:     $(LP_DIR)/3_place.odb
 lp-cts:       $(LP_DIR)/4_cts.odb
 lp-groute:    $(LP_DIR)/5_groute.odb
 lp-route:     $(LP_DIR)/6_route.odb
-lp-eco:       $(LP_DIR)/6_eco.odb
 lp-fix:       $(LP_DIR)/6_fix.odb
 lp-hold:      $(LP_DIR)/6_hold.odb
 lp-final:     $(LP_DIR)/6_final.odb
@@ -60,16 +59,15 @@ $(LP_DIR)/cts.sum: $(LP_DIR)/3_place.odb flow-always
 	$(call stamp,$< flow/lp/cts.tcl flow/clock_slew.tcl $(LP_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(LP_DIR)/groute.sum: $(LP_DIR)/4_cts.odb flow-always
-	$(call stamp,$< flow/groute.tcl $(LP_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+	$(call stamp,$< flow/lp/groute.tcl $(LP_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(LP_DIR)/route.sum: $(LP_DIR)/5_groute.odb flow-always
 	$(call stamp,$< flow/route.tcl $(LP_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
-$(LP_DIR)/eco.sum: $(LP_DIR)/6_route.odb flow-always
-	$(call stamp,$< flow/extract.tcl flow/eco.tcl $(LP_COMMON) $(FLOW_SDC),$(FLOW_HOME))
-
-$(LP_DIR)/fix.sum: $(LP_DIR)/6_eco.odb flow-always
-	$(call stamp,$< flow/extract.tcl flow/fix.tcl $(LP_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+# The level has one repair after routing (flow/lp/fix.tcl), in place of
+# the released ECO and fix stages: see that script's head.
+$(LP_DIR)/fix.sum: $(LP_DIR)/6_route.odb flow-always
+	$(call stamp,$< flow/extract.tcl flow/lp/fix.tcl $(LP_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(LP_DIR)/hold.sum: $(LP_DIR)/6_fix.odb flow-always
 	$(call stamp,$< flow/extract.tcl flow/lp/hold.tcl $(LP_COMMON) $(FLOW_SDC),$(FLOW_HOME))
@@ -116,18 +114,14 @@ $(LP_DIR)/4_cts.odb: $(LP_DIR)/cts.sum
 	$(call lp_stage,cts,env LP_STAGE=flow/lp/cts.tcl $(LP_TCL))
 
 $(LP_DIR)/5_groute.odb: $(LP_DIR)/groute.sum
-	$(call lp_stage,groute,env LP_STAGE=flow/groute.tcl $(LP_TCL))
+	$(call lp_stage,groute,env LP_STAGE=flow/lp/groute.tcl $(LP_TCL))
 
 $(LP_DIR)/6_route.odb: $(LP_DIR)/route.sum
 	$(call lp_stage,route,env LP_STAGE=flow/route.tcl $(LP_TCL))
 
-$(LP_DIR)/6_eco.odb: $(LP_DIR)/eco.sum
-	$(call lp_stage,eco,env LP_STAGE=flow/extract.tcl EXTRACT_START=6_route $(LP_TCL))
-	$(call lp_more,env LP_STAGE=flow/eco.tcl $(LP_TCL),eco)
-
 $(LP_DIR)/6_fix.odb: $(LP_DIR)/fix.sum
-	$(call lp_stage,fix,env LP_STAGE=flow/extract.tcl EXTRACT_START=6_eco EXTRACT_NAME=6_fix_start $(LP_TCL))
-	$(call lp_more,env LP_STAGE=flow/fix.tcl FIX_LOG=$(LP_DIR)/logs/fix.log $(LP_TCL),fix)
+	$(call lp_stage,fix,env LP_STAGE=flow/extract.tcl EXTRACT_START=6_route EXTRACT_NAME=6_fix_start $(LP_TCL))
+	$(call lp_more,env LP_STAGE=flow/lp/fix.tcl FIX_LOG=$(LP_DIR)/logs/fix.log $(LP_TCL),fix)
 
 $(LP_DIR)/6_hold.odb: $(LP_DIR)/hold.sum
 	$(call lp_stage,hold,env LP_STAGE=flow/extract.tcl EXTRACT_START=6_fix EXTRACT_NAME=6_hold_start $(LP_TCL))

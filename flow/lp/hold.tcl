@@ -97,6 +97,9 @@ proc count_markers {file} {
 # The ECO and fix stages judge hold at TT and FF only. The sign-off run of
 # run L1 found a scan input port path 6.7 ps under at SS, where the port
 # registers' clock arrives latest, so this stage repairs hold on all three.
+# Like the ECO and fix stages, it repairs only when a corner is under the
+# sign-off margin, and then aims above it, since each of its routes takes
+# about an hour.
 lassign [hold_slacks] hold_ss hold_tt hold_ff
 utl::info FLW 130 [format "start: hold %.1f ps at SS, %.1f ps at TT, %.1f ps at FF" $hold_ss $hold_tt $hold_ff]
 report_checks -path_delay min -corner ss -format full_clock_expanded -group_path_count 5 \
@@ -104,7 +107,7 @@ report_checks -path_delay min -corner ss -format full_clock_expanded -group_path
 
 set torn {}
 set markers 0
-if {min($hold_ss, $hold_tt, $hold_ff) < $fix_hold_margin} {
+if {min($hold_ss, $hold_tt, $hold_ff) < $signoff_hold_margin} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]

@@ -1,0 +1,283 @@
+# ----------------------------------------------------------------------------
+# lp/fix.tcl: the one repair of the low-power level on its routed wires
+# ----------------------------------------------------------------------------
+#
+# Release 1.0's flow repairs the routed design twice: the ECO stage repairs
+# and then routes every signal net again from the guides, and the fix stage
+# repairs what that reroute left and routes only the nets that changed. On
+# this level (run L1) the ECO's reroute took 2 h 21 min, the fix stage's
+# route 1 h 02 min and the hold stage's about an hour, over four of the
+# flow's seven hours from synthesis to GDS. This stage takes the
+# place of both on the level: it repairs at the ECO's aims on the routed
+# wires, and routes only the nets whose pins changed or moved among the old
+# wires, as the fix stage does.
+#
+# It differs from flow/fix.tcl in three points:
+# - it starts from the routed database,
+# - it reads the SDC after the extracted wires, so that the port budgets
+#   count from the register that sign-off counts from (run L1 read a scan
+#   input's hold at SS 22 ps better with the SDC read first),
+# - it judges hold at SS, TT and FF, and aims at the ECO's margins.
+# A stage with nothing to repair writes its start unchanged.
+
+source flow/common.tcl
+
+if {[info exists ::env(KIT)] && $::env(KIT) ne ""} {
+    source $::env(KIT)/kit_update.tcl
+}
+set start [expr {[info exists ::env(FIX_START)] ? $::env(FIX_START) : "6_route"}]
+set stage [expr {[info exists ::env(FIX_NAME)]  ? $::env(FIX_NAME)  : "6_fix"}]
+set spef  [expr {[info exists ::env(FIX_SPEF)]  ? $::env(FIX_SPEF)  : "${stage}_start"}]
+
+read_libraries {SS TT FF}
+read_db $out/$start.odb
+remove_fillers
+set ::clock_tree_built 1
+
+source $rc_script
+set_routing_layers -signal $min_signal-$max_signal -clock $min_clock-$max_clock
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set ss [sta::find_scene ss]
+set tt [sta::find_scene tt]
+set ff [sta::find_scene ff]
+# Placement estimates first, so that a net that the repair changes is
+# estimated again rather than kept with its extracted wire (as in the ECO)
+estimate_parasitics -placement
+foreach corner {ss tt ff} {
+    read_spef -corner $corner $out/$spef.spef
+}
+# The port budgets' reference register is chosen when the SDC is read, so
+# the SDC comes after the extracted wires.
+read_constraints
+set_propagated_clock [all_clocks]
+
+proc slacks {} {
+    global ss tt ff
+    return [list [sta::time_sta_ui [sta::worst_slack_scene $ss max]] \
+                 [sta::time_sta_ui [sta::worst_slack_scene $ff min]] \
+                 [sta::time_sta_ui [sta::worst_slack_scene $tt min]] \
+                 [sta::time_sta_ui [sta::worst_slack_scene $ss min]]]
+}
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Pins, masters and places of a net's cells, to find the wires that must go
+proc net_shape {net} {
+    set shape {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        lappend shape [$term getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+    }
+    foreach term [$net getBTerms] {
+        lappend shape [$term getName]
+    }
+    return $shape
+}
+
+proc net_shapes {} {
+    set shapes [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set shapes [$net getName] [net_shape $net]
+    }
+    return $shapes
+}
+
+# Wires of nets whose pins changed or moved
+proc tear {shapes} {
+    set torn {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $shapes $name] && [dict get $shapes $name] eq [net_shape $net]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend torn $name
+    }
+    return $torn
+}
+
+proc count_markers {file} {
+    set markers 0
+    set drc [open $file r]
+    while {[gets $drc line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        }
+    }
+    close $drc
+    return $markers
+}
+
+# The tightest slew limit among the pins that miss theirs, from a
+# report_check_types listing; empty when no slew is missed
+proc tightest_slew_limit {file} {
+    set limit ""
+    set section ""
+    set report [open $file r]
+    while {[gets $report line] >= 0} {
+        if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+        if {$section eq "slew" && [regexp {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_limit]} {
+            if {$limit eq "" || $pin_limit < $limit} {
+                set limit $pin_limit
+            }
+        }
+    }
+    close $report
+    return $limit
+}
+
+lassign [slacks] setup_before hold_before hold_before_tt hold_before_ss
+set misses_before [electrical_misses]
+utl::info FLW 110 [format "start: setup %.1f ps at SS, hold %.1f ps at FF, %.1f ps at TT, %.1f ps at SS, %d electrical misses" \
+    $setup_before $hold_before $hold_before_tt $hold_before_ss $misses_before]
+report_checks -path_delay min -corner ss -format full_clock_expanded -group_path_count 5 \
+    > $reports/${stage}_hold_ss_before.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 > $reports/${stage}_hold_ff_before.rpt
+report_checks -path_delay max -corner ss -group_path_count 5 > $reports/${stage}_setup_ss_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical_before.txt
+
+set torn {}
+set markers 0
+set retries 0
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set timing_missed [expr {$setup_before < $signoff_setup_margin
+                         || min($hold_before, $hold_before_tt, $hold_before_ss) < $signoff_hold_margin}]
+if {$misses_before > 0 || $timing_missed} {
+    set shapes [net_shapes]
+    global_route -start_incremental
+
+    # repair_design judges the slew at a net's loads at the slow corner
+    # alone and without its margin: in run P6 one net read 317 ps at SS and
+    # 350 ps at FF against the 320 ps limit, and was left as it was. So the
+    # repair aims at a design-wide limit below the tightest limit missed,
+    # by the ECO's slew margin, which catches such nets at SS too.
+    set slew_limit [tightest_slew_limit $reports/${stage}_electrical_before.txt]
+    if {$slew_limit eq ""} {
+        set slew_limit $kit_max_slew
+    }
+    set slew_target [expr {$slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
+    utl::info FLW 116 [format "repair aims at %.1f ps of slew (limit %.1f ps)" $slew_target $slew_limit]
+    set_max_transition $slew_target [current_design]
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+    # Paths under a sign-off margin after routing, repaired on the
+    # extracted parasitics at SS, TT and FF, at the ECO's aims
+    if {$timing_missed} {
+        utl::info FLW 118 [format "margins missed: repair aims at %.1f ps of setup and %.1f ps of hold" \
+            $eco_setup_margin $eco_hold_margin]
+        repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
+        repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    }
+    set_max_transition $kit_max_slew [current_design]
+
+    # Cells that existed keep their places; new cells in the clk_reg strip
+    # join its fence.
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach fence [$block getRegions] {
+        set box   [lindex [$fence getBoundaries] 0]
+        set group [lindex [$fence getGroups] 0]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [$inst getPlacementStatus] eq "LOCKED"} continue
+            lassign [$inst getLocation] x y
+            if {$x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+            }
+        }
+    }
+    set legal [expr {![catch {detailed_placement -max_displacement {1500 300}}]}]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    if {!$legal} {
+        utl::warn FLW 119 "new cells not legal among locked neighbours, placing again with all cells free"
+        detailed_placement -max_displacement {1500 300}
+    }
+    global_connect
+    check_supply_pins
+
+    set torn [tear $shapes]
+    global_route -end_incremental
+    utl::info FLW 111 "[llength $torn] nets changed and lost their wires: [lrange $torn 0 19]"
+
+    # The router may stop on a pin without access point next to a new cell,
+    # on a net that was not torn. That net loses its wires too, and the
+    # router runs again.
+    while {1} {
+        set failed [catch {
+            detailed_route \
+                -output_drc      $reports/${stage}_drc.rpt \
+                -droute_end_iter $route_end_iteration \
+                -or_seed 1 \
+                -verbose 1
+        } message]
+        if {!$failed} break
+        # The error names only its code, so the pin is read from the
+        # stage's log, the last one that the router named.
+        set pin_name ""
+        if {$message eq "DRT-1231" && [info exists ::env(FIX_LOG)] && [file exists $::env(FIX_LOG)]} {
+            set log [open $::env(FIX_LOG) r]
+            foreach line [split [read $log] "\n"] {
+                regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+            }
+            close $log
+        }
+        if {$retries >= 3 || $pin_name eq ""} {
+            utl::error FLW 112 "detailed route failed: $message"
+        }
+        # The router prints the database's own names, brackets escaped.
+        set slash [string last "/" $pin_name]
+        set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 117 "no instance for pin $pin_name"
+        }
+        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        utl::warn FLW 113 "no access point on $pin_name, its net [$net getName] is routed again"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend torn [$net getName]
+        incr retries
+    }
+    set markers [count_markers $reports/${stage}_drc.rpt]
+    if {$markers > 0} {
+        utl::error FLW 114 "$markers router markers left after the repair's route"
+    }
+    if {![design_is_routed]} {
+        utl::error FLW 115 "nets left unrouted after the repair"
+    }
+}
+
+check_antennas -report_file $reports/${stage}_antennas.txt
+
+write_db $out/$stage.odb
+
+set figures [open $reports/${stage}_summary.txt w]
+puts $figures [format "setup_start_ss_ps        %10.1f" $setup_before]
+puts $figures [format "hold_start_ff_ps         %10.1f" $hold_before]
+puts $figures [format "hold_start_tt_ps         %10.1f" $hold_before_tt]
+puts $figures [format "hold_start_ss_ps         %10.1f" $hold_before_ss]
+puts $figures [format "electrical_misses_start  %10d" $misses_before]
+puts $figures [format "torn_nets                %10d" [llength $torn]]
+puts $figures [format "access_retries           %10d" $retries]
+puts $figures [format "cells_before             %10d" [dict size $before]]
+puts $figures [format "cells_after              %10d" [llength [$block getInsts]]]
+puts $figures [format "router_markers           %10d" $markers]
+close $figures
