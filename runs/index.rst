@@ -237,3 +237,14 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - 0 router markers
      - 14,037
      - l1_low_power.rst
+   * - L2
+     - 5
+     - low-power level rebuilt from an empty build folder with its own global-route stage (SDC after the route's parasitics, aims 18/12 ps, slew 30% under the limit) and one repair after routing; detailed route to 0 markers in 1 h 27 min, routed setup +25.3 ps and hold -9.3/-2.5/-2.5 ps at SS/TT/FF with no slew miss; repair: 621 hold buffers, 1,215 nets torn, route running at the time of the record (runs/l2_low_power.rst)
+     - 104,036 (global route)
+     - +25.3 (routed)
+     - 0
+     - -2.5 (routed)
+     - 0
+     - 0 router markers (route)
+     - n/a
+     - l2_low_power.rst

@@ -235,3 +235,7 @@ self-test, the views' black-box test and its self-test, the level's four
 proofs, mutants 29 and 94, and the kit check (runs/reports/l1_own_checks.txt).
 Of the 15,444 scan links, 127 join registers behind different clock gates
 (runs/reports/l1_chain_links.txt).
+
+The hold stage's route did not finish, and the build folder of this run was
+not kept. Run L2 (runs/l2_low_power.rst) rebuilt the level from an empty
+build folder with stages of its own after the clock tree.

@@ -99,24 +99,32 @@ synthesis on the updated kit with 99 new clock gates (specification, section
 Its goals are at most 96.0 mW of workload power and 36.6 mW of standard-cell
 power (`signoff/levuka_tue_lp.limits.toml`). Both are met: 91.12 mW and
 31.53 mW by the sign-off power check on run L1's final database. The level
-is not signed off. Its whole sign-off run (`signoff run
+is not signed off. L1's whole sign-off run (`signoff run
 signoff/levuka_tue_lp.toml --record`, runs/reports/l1_signoff_record.txt)
 passed 28 checks and failed `slack` on one path, a scan input's hold at SS
-(-6.7 ps, from `scan_in[7]`), which stands in signoff/pending. The ECO and
-fix stages of release 1.0's flow judge hold at TT and FF only, and read the
-SDC before the wires, which picks an earlier reference register for the port
-budgets. The level therefore has a hold stage of its own between the fix
-and final stages (`make lp-hold`, `flow/lp/hold.tcl`), which reads the
-sign-off miss within 2 ps and repairs all three corners. Its route, the
-final stage, the views and the release run are still to run (runs/l1_low_power.rst,
-section 8).
+(-6.7 ps, from `scan_in[7]`), which stands in signoff/pending. Release
+1.0's ECO and fix stages judge hold at TT and FF only, and read the SDC
+before the wires, which picks an earlier reference register for the port
+budgets. L1 spent over four of its seven hours in the routes of its ECO,
+fix and hold stages (runs/l1_low_power.rst).
 
-Run L1's databases up to the fix stage come from the RTL, design file and
-stage scripts of commit `d8ff931`. The final database, GDS and views that
-the sign-off run judged come from the fix stage's database and the final
-stage of the same commit. Commit `d4edab0` added the hold stage ahead of
-the final stage, so `make lp-gds` now rebuilds the hold, final and GDS
-stages from `build/lp/flow/6_fix.odb`.
+Run L2 (runs/l2_low_power.rst) rebuilds the level from an empty build
+folder with a flow of its own after the clock tree (commit `4077fd3`):
+- `flow/lp/groute.tcl` reads the SDC after the global route's parasitics,
+  loads TT beside SS and FF, and repairs to 18 ps of setup, 12 ps of hold
+  and a slew 30% under the limit.
+- `flow/lp/fix.tcl` is the one repair after routing, in place of the ECO
+  and fix stages. It reads the SDC after the extracted wires, judges hold
+  at SS, TT and FF, and routes only the nets that changed.
+- The hold stage (`flow/lp/hold.tcl`) then repairs only where a corner is
+  under 5 ps.
+
+After L2's detailed route (1 h 27 min), setup at SS was +25.3 ps and no pin
+missed its slew or capacitance limit, against L1's +19.7 ps and 233 misses.
+Hold read -9.3 ps at SS on L1's failing path, -2.5 ps at TT and -2.5 ps at
+FF. The repair stage added 621 hold buffers and tore 1,215 nets. Its route
+had not finished when these figures were written (L2 record, section 5).
+The targets table and power table below still give run L1's figures.
 
 The level's RTL is `designs/levuka_tue_lp.json`. The twelve changed units
 sit in `rtl_lp/`, and the other nine come from the frozen `rtl/`. They live
@@ -317,17 +325,22 @@ Open:
   database (fix stage) fails `slack` on one path: hold -6.7 ps at SS from
   `scan_in[7]` to an age-queue entry's scan input in group 1, in both
   modes (signoff/pending). Hold at TT (+0.4 ps) and FF (+1.6 ps) passes
-  sign-off but misses the project's +5 ps margin. The hold stage
-  (`make lp-hold`) reads -4.9, +1.2 and +1.6 ps on that database, adds 4
-  hold buffers and routes 8 nets; its route, the final stage, the GDS,
-  the views, the own checks on the new netlist, and `signoff run
-  signoff/levuka_tue_lp.toml` with `--record` and `--release` are still to
-  run. `make signoff` as one command was not run on the level.
+  sign-off but misses the project's +5 ps margin. Run L2 rebuilds the
+  level with its own global-route and repair stages; its repair's route,
+  the hold, final and GDS stages, the views, the own checks on its netlist,
+  and `signoff run signoff/levuka_tue_lp.toml` with `--record` and
+  `--release` are still to run. `make signoff` as one command was not run
+  on the level.
+- Time of the level's flow at 8 threads: L2's stages from synthesis to the
+  end of detailed routing took 2 h 03 min (1 h 27 min of it in the route);
+  the repair's route, the hold, final and GDS stages had not ended when
+  this was written. L1 took about seven hours to GDS.
 - The ECO and fix stages of release 1.0's flow judge hold at TT and FF only
   and choose the port budgets' reference register before reading the
   wires. Release 1.0 passes sign-off at SS (+27.7 ps hold), so its stage
   scripts stay as they are, but a new level built with them alone can miss
-  hold at SS.
+  hold at SS. The low-power level uses its own global-route and repair
+  stages, which do both (run L2).
 - The mutant draw on release 1.1's RTL leaves five survivors, and the bars
   are met with none to spare (26 of 30). The locked bench cannot be changed,
   so each has an own check or a reason instead:
