@@ -1433,28 +1433,30 @@ damaged copy.
 -------------------
 
 The power of each group on the workload is given below for release 1.0 (run
-C2's release run of ``levuka_tue_eco``) and for three stages of run L1. Tree
-4 was estimated before routing, with the workload activity of that stage's
-netlist and wires from placement (the same estimate on release 1.0's
-original tree stage read 0.8 mW under its sign-off power). The routed
-database before its ECO and the final database of the fix stage were
-measured by the sign-off power check.
+C2's release run of ``levuka_tue_eco``), for three stages of run L1 and for
+the final database of run L2. Tree 4 was estimated before routing, with the
+workload activity of that stage's netlist and wires from placement (the
+same estimate on release 1.0's original tree stage read 0.8 mW under its
+sign-off power). The routed database before its ECO, L1's final database of
+the fix stage and L2's final database were measured by the sign-off power
+check.
 
-=====================  ============  ==========  ==========  ==========  ==========
-Group (mW)             Release 1.0   L1, tree 4  L1, routed  L1, final   Saving
-=====================  ============  ==========  ==========  ==========  ==========
-macro                  70.81         59.31       59.59       59.59       11.22
-clock                  16.35         10.67       10.66       10.66       5.69
-sequential             16.65         10.36       10.37       10.33       6.32
-combinational          10.05         9.89        10.32       10.54       -0.49
-cells                  43.05         30.92       31.35       31.53       11.52
-total                  113.86        90.23       90.94       91.12       22.74
-=====================  ============  ==========  ==========  ==========  ==========
+=====================  ============  ==========  ==========  ==========  ==========  ==========
+Group (mW)             Release 1.0   L1, tree 4  L1, routed  L1, final   L2, final   Saving
+=====================  ============  ==========  ==========  ==========  ==========  ==========
+macro                  70.81         59.31       59.59       59.59       59.59       11.22
+clock                  16.35         10.67       10.66       10.66       10.67       5.68
+sequential             16.65         10.36       10.37       10.33       10.30       6.35
+combinational          10.05         9.89        10.32       10.54       10.82       -0.77
+cells                  43.05         30.92       31.35       31.53       31.79       11.26
+total                  113.86        90.23       90.94       91.12       91.38       22.48
+=====================  ============  ==========  ==========  ==========  ==========  ==========
 
-The saving is that of the final column. The SRAM gates took 11.2 mW from
-the macro group (11.0 expected), and the register gates took 11.5 mW from
+The saving is that of L2's final column. The SRAM gates took 11.2 mW from
+the macro group (11.0 expected), and the register gates took 11.3 mW from
 the cells (9.7 expected), most of the difference in the clock group, whose
-gated subtrees stop with their gates. The ECO's hold and slew buffers added
-0.2 mW to the combinational group.
+gated subtrees stop with their gates. Against the tree estimate, the
+repair buffers added 0.65 mW (L1) and 0.93 mW (L2, whose global route
+repairs to tighter aims) to the combinational group.
 The macro figure rests on the fakeram Liberty and the SRAM figures of
 section 12, so its share of the saving is an estimate.

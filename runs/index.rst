@@ -239,12 +239,12 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - l1_low_power.rst
    * - L2
      - 5
-     - low-power level rebuilt from an empty build folder with its own global-route stage (SDC after the route's parasitics, aims 18/12 ps, slew 30% under the limit) and one repair after routing; detailed route to 0 markers in 1 h 27 min, routed setup +25.3 ps and hold -9.3/-2.5/-2.5 ps at SS/TT/FF with no slew miss; repair: 621 hold buffers, 1,215 nets torn, route running at the time of the record (runs/l2_low_power.rst)
-     - 104,036 (global route)
-     - +25.3 (routed)
+     - low-power level rebuilt from an empty build folder with its own global-route stage (SDC after the route's parasitics, aims 18/12 ps, slew 30% under the limit) and one repair after routing (621 hold buffers, 1,216 nets routed among the old wires in 48 min); hold stage found nothing under 5 ps; stages 3 h 05 min to GDS; sign-off slack and power pass: 91.38 mW (31.79 mW of cells), hold +12.1/+12.1/+8.7 ps at SS/TT/FF (runs/l2_low_power.rst)
+     - 104,659
+     - +25.2
      - 0
-     - -2.5 (routed)
+     - +8.7
      - 0
-     - 0 router markers (route)
+     - 0 router markers
      - n/a
      - l2_low_power.rst

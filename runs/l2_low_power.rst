@@ -112,3 +112,59 @@ hold buffers. 1,215 nets lost their wires. The router stopped once on a pin
 without access point (DRT-1231 on the scan enable of
 ``governor/bucket[23].tokens[0]``); the stage tore that pin's net and ran
 the router again.
+
+The route cleared its markers in 47 min 35 s at a peak of 41.4 GB (the
+stage: 1 h 08 min with extraction and repair), against L1's 2 h 21 min for
+the ECO's reroute and 1 h 02 min for the fix stage's route. The stage
+ended with 104,659 cells (runs/reports/l2_stage_figures.txt).
+
+6 Hold, final and GDS stages
+============================
+
+On the repair's extracted wires, with the SDC read after them, the hold
+stage read +12.1 ps at SS, +11.3 ps at TT and +8.6 ps at FF, all over the
+5 ps margin, so it changed nothing. The stage took 2 min 40 s, and the final
+stage and the GDS under a minute each. The level's stages from synthesis
+to GDS took 3 h 05 min in all (stopped try not counted); the run's wall
+time was longer, since the stages after the clock tree and after routing
+were started by hand. The views were written from the final database (``make
+views-lp``) and committed, and the layout picture doc/images/routed_lp.png
+was drawn again from the GDS.
+
+7 Sign-off
+==========
+
+``signoff run signoff/levuka_tue_lp.toml --only
+slack,power,goals,electrical`` on the final database
+(runs/reports/l2_signoff_partial.txt) passed power and electrical. Every
+timing item of ``slack`` passed; the check failed only on the two pending
+rows of run L1, under which nothing failed any more, and the rows were
+removed. ``goals`` could not judge its bench and die figures, which this
+partial run does not measure.
+
+==============================  ==============  ==============
+Figure (sign-off)               L1 (fix stage)  L2 (final)
+==============================  ==============  ==============
+setup WNS at SS, func           +24.8 ps        +25.2 ps
+setup WNS at SS, shift          +870.2 ps       +868.6 ps
+hold WNS at SS                  -6.7 ps         +12.1 ps
+hold WNS at TT                  +0.4 ps         +12.1 ps
+hold WNS at FF                  +1.6 ps         +8.7 ps
+power on the workload           91.12 mW        91.38 mW
+standard-cell power             31.53 mW        31.79 mW
+clock                           10.66 mW        10.67 mW
+sequential                      10.33 mW        10.30 mW
+combinational                   10.54 mW        10.82 mW
+macro                           59.59 mW        59.59 mW
+==============================  ==============  ==============
+
+Hold now meets the project's +5 ps margin at every corner in both modes.
+The power goals (96.0 mW and 36.6 mW) are met by 4.6 and 4.8 mW.
+
+The whole sign-off run on the final database (``signoff run
+signoff/levuka_tue_lp.toml --record``, 24 min at 12 jobs,
+runs/reports/l2_signoff_record.txt) gave SIGNOFF PASS: 29 checks passed,
+among them drc, lvs, routing, equiv, gatesim, rebuilt views, mutants and
+goals, and frozen, antenna, levels, faults and record had nothing to judge.
+Its 21 figures went into runs/signoff.csv. The own checks and the release
+run (``--release``) were not run on this database within this record.

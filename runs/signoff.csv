@@ -44,19 +44,19 @@ levuka_tue_lp,bench_drain_end_ns,10694
 levuka_tue_lp,bench_drain_entries_per_kcycle,1666
 levuka_tue_lp,bench_drain_start_ns,1282
 levuka_tue_lp,bench_groups,5
-levuka_tue_lp,cell_area_um2,14037
-levuka_tue_lp,cell_power_mw,31.5334
+levuka_tue_lp,cell_area_um2,14242
+levuka_tue_lp,cell_power_mw,31.7871
 levuka_tue_lp,core_area_um2,44738.4
 levuka_tue_lp,die_area_um2,47239.2
 levuka_tue_lp,die_aspect,5
 levuka_tue_lp,drain_per_group,333.2
 levuka_tue_lp,excepted_endpoints,316
 levuka_tue_lp,exceptions,11
-levuka_tue_lp,hold_slack_ns,-0.006727
+levuka_tue_lp,hold_slack_ns,0.008738
 levuka_tue_lp,max_delays_ns,1.1765
 levuka_tue_lp,period_ns,1.1765
-levuka_tue_lp,power_mw,91.1231
-levuka_tue_lp,setup_slack_ns,0.024757
+levuka_tue_lp,power_mw,91.3778
+levuka_tue_lp,setup_slack_ns,0.025215
 levuka_tue_lp,synth_cells,87285
 levuka_tue_lp,timed_endpoints,67360
-levuka_tue_lp,wire_length_um,613998
+levuka_tue_lp,wire_length_um,617618

@@ -84,7 +84,7 @@ checks of both levels passed on the same databases
 (runs/reports/c2_own_checks.txt, c2_own_checks_eco.txt). These parts of
 `make signoff` were run one by one, not as one `make signoff`.
 
-## Release 1.1 (low power), under way
+## Release 1.1 (low power), signed off, not yet released
 
 Release 1.1 is the low-power level `levuka_tue_lp`. It keeps the function,
 ports, outline, pin places and SRAM places of release 1.0, and is built from
@@ -121,10 +121,23 @@ folder with a flow of its own after the clock tree (commit `4077fd3`):
 
 After L2's detailed route (1 h 27 min), setup at SS was +25.3 ps and no pin
 missed its slew or capacitance limit, against L1's +19.7 ps and 233 misses.
-Hold read -9.3 ps at SS on L1's failing path, -2.5 ps at TT and -2.5 ps at
-FF. The repair stage added 621 hold buffers and tore 1,215 nets. Its route
-had not finished when these figures were written (L2 record, section 5).
-The targets table and power table below still give run L1's figures.
+The repair stage added 621 hold buffers and routed the 1,216 nets it
+changed in 48 minutes; the hold stage then found every corner over 5 ps and
+changed nothing. The level's stages took 3 h 05 min from synthesis to GDS,
+against about seven hours for L1. The views and doc/images/routed_lp.png
+come from L2's final database.
+
+On that database, `signoff run signoff/levuka_tue_lp.toml --only
+slack,power,goals,electrical` (runs/reports/l2_signoff_partial.txt) passed
+every timing item: setup +25.2 ps at SS, hold +12.1 ps at SS, +12.1 ps at
+TT and +8.7 ps at FF, in both modes. Power was 91.38 mW, 31.79 mW of it in
+standard cells. L1's two pending hold rows were removed, since nothing
+fails under them.
+The whole sign-off run on L2's final database, `signoff run
+signoff/levuka_tue_lp.toml --record` (24 min at 12 jobs,
+runs/reports/l2_signoff_record.txt), gave SIGNOFF PASS: 29 checks passed,
+and frozen, antenna, levels, faults and record had nothing to judge. Its
+21 figures are in runs/signoff.csv.
 
 The level's RTL is `designs/levuka_tue_lp.json`. The twelve changed units
 sit in `rtl_lp/`, and the other nine come from the frozen `rtl/`. They live
@@ -145,21 +158,23 @@ the sign-off power check's workload activity of that stage's netlist, with
 wires estimated from placement. The second is the sign-off power check on
 the routed database before its ECO (runs/reports/l1_route_power.txt). The
 third is the whole sign-off run on the final database of the fix stage
-(runs/reports/l1_signoff_record.txt), which the saving is taken from. The
-hold stage adds 4 buffers to that database.
+(runs/reports/l1_signoff_record.txt). The last column is the sign-off power
+check on run L2's final database (runs/reports/l2_signoff_partial.txt),
+which the saving is taken from.
 
-| Group (mW) | Release 1.0 (C2) | Release 1.1, tree estimate (L1) | Release 1.1, routed (L1) | Release 1.1, final (L1) | Saving (final) |
-|---|---|---|---|---|---|
-| macro | 70.81 | 59.31 | 59.59 | 59.59 | 11.22 |
-| clock | 16.35 | 10.67 | 10.66 | 10.66 | 5.69 |
-| sequential | 16.65 | 10.36 | 10.37 | 10.33 | 6.32 |
-| combinational | 10.05 | 9.89 | 10.32 | 10.54 | -0.49 |
-| cells (total less macro) | 43.05 | 30.92 | 31.35 | 31.53 | 11.52 |
-| total | 113.86 | 90.23 | 90.94 | 91.12 | 22.74 |
+| Group (mW) | Release 1.0 (C2) | Release 1.1, tree estimate (L1) | Release 1.1, routed (L1) | Release 1.1, final (L1) | Release 1.1, final (L2) | Saving (L2) |
+|---|---|---|---|---|---|---|
+| macro | 70.81 | 59.31 | 59.59 | 59.59 | 59.59 | 11.22 |
+| clock | 16.35 | 10.67 | 10.66 | 10.66 | 10.67 | 5.68 |
+| sequential | 16.65 | 10.36 | 10.37 | 10.33 | 10.30 | 6.35 |
+| combinational | 10.05 | 9.89 | 10.32 | 10.54 | 10.82 | -0.77 |
+| cells (total less macro) | 43.05 | 30.92 | 31.35 | 31.53 | 31.79 | 11.26 |
+| total | 113.86 | 90.23 | 90.94 | 91.12 | 91.38 | 22.48 |
 
 The plan expected 11.0 mW from the SRAM gates and 9.7 mW of cell power
 from the register gates (specification, section 17.3), against 11.2 mW and
-11.5 mW on the final database. The macro figure rests on the fakeram Liberty's
+11.3 mW on L2's final database. L2's extra hold and slew buffers cost
+0.28 mW of combinational power against L1. The macro figure rests on the fakeram Liberty's
 clock-pin energy and on the specification's SRAM figures (37.5 mW, the same
 in both columns), so its share of the saving is an estimate.
 
@@ -184,15 +199,15 @@ What has been shown on the level so far:
 - The floorplan equals release 1.0's, with the same outline, pins, north
   pin order and SRAM places. The tree stage keeps the port registers within
   43 ps of the mean clock arrival at SS.
-- On the routed database before its ECO, the sign-off checks that read the
+- On run L1's routed database before its ECO, the sign-off checks that read the
   netlists pass: equiv, rtl, structure, crossings, and gatesim with all 24
   bench runs on both netlists (runs/reports/l1_route_checks.txt).
-- On the final database of the fix stage, every sign-off check but `slack`
+- On run L1's final database (fix stage), every sign-off check but `slack`
   passes: lock, rebuilt views, size, structure, design, placement, equiv,
   crossings, bench, coverage, grid, lvs, rtl, parasitics, electrical,
   corners, power, gatesim, ir, macros, exceptions, constrained, clocks, sdc,
   drc, mutants, routing and goals (runs/reports/l1_signoff_record.txt).
-- Every own check passes on that database: no banned cell among 97,648
+- Every own check passes on L1's database: no banned cell among 97,648
   instances, every SRAM and pin at release 1.0's place, the six layout
   checks, four-state, the scan shift of all 16 chains and its self-test,
   the views' black-box test within 3.6 ps and its self-test, the four
@@ -238,7 +253,10 @@ Each figure names the run that made it (runs/index.rst). The original level
 is run P9 on the installed kit, release 1.0 is run K1 on the updated kit,
 and release 1.1 is run L1, whose figures come from its whole sign-off run
 on the final database of its fix stage (runs/reports/l1_signoff_record.txt)
-and its own checks, unless the row says otherwise.
+and its own checks, unless the row says otherwise. Run L2's final database
+replaced L1's; its timing and power figures are in the release 1.1 section
+above and in runs/l2_low_power.rst, and the rest of this column has not
+been read from it yet.
 Sign-off figures come from each level's whole sign-off run. Run C2 rebuilt
 both databases byte for byte, and its release runs of release 1.0.1 gave
 the same setup, hold, power, port skew, clock slew and coverage figures
@@ -321,20 +339,14 @@ Closed, by the sign-off runs of P9, K1 and C1 and the own checks:
   on the row issue (verification record, section 3).
 
 Open:
-- Release 1.1 is not signed off. The sign-off run of run L1's final
-  database (fix stage) fails `slack` on one path: hold -6.7 ps at SS from
-  `scan_in[7]` to an age-queue entry's scan input in group 1, in both
-  modes (signoff/pending). Hold at TT (+0.4 ps) and FF (+1.6 ps) passes
-  sign-off but misses the project's +5 ps margin. Run L2 rebuilds the
-  level with its own global-route and repair stages; its repair's route,
-  the hold, final and GDS stages, the views, the own checks on its netlist,
-  and `signoff run signoff/levuka_tue_lp.toml` with `--record` and
-  `--release` are still to run. `make signoff` as one command was not run
-  on the level.
-- Time of the level's flow at 8 threads: L2's stages from synthesis to the
-  end of detailed routing took 2 h 03 min (1 h 27 min of it in the route);
-  the repair's route, the hold, final and GDS stages had not ended when
-  this was written. L1 took about seven hours to GDS.
+- Release 1.1 has SIGNOFF PASS from `signoff run
+  signoff/levuka_tue_lp.toml --record` on run L2's final database, but it
+  is not released: `--release` had not been run at the time of writing, and
+  the README names no release commit for it yet. The own checks
+  (`make own-checks-lp`), the scan-link report and the views' black-box
+  test were not run on run L2's netlist; their last runs are on L1's
+  (runs/reports/l1_own_checks.txt). `make signoff` as one command was not
+  run on the level.
 - The ECO and fix stages of release 1.0's flow judge hold at TT and FF only
   and choose the port budgets' reference register before reading the
   wires. Release 1.0 passes sign-off at SS (+27.7 ps hold), so its stage
