@@ -166,5 +166,7 @@ signoff/levuka_tue_lp.toml --record``, 24 min at 12 jobs,
 runs/reports/l2_signoff_record.txt) gave SIGNOFF PASS: 29 checks passed,
 among them drc, lvs, routing, equiv, gatesim, rebuilt views, mutants and
 goals, and frozen, antenna, levels, faults and record had nothing to judge.
-Its 21 figures went into runs/signoff.csv. The own checks and the release
-run (``--release``) were not run on this database within this record.
+Its 21 figures went into runs/signoff.csv. The release run
+(``--release``, at commit ``5db5215``, runs/reports/release_11_levuka_tue_lp.txt)
+then gave SIGNOFF PASS with 30 checks, the record's 23 items among them.
+The own checks were not run on this database within this record.

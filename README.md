@@ -84,7 +84,7 @@ checks of both levels passed on the same databases
 (runs/reports/c2_own_checks.txt, c2_own_checks_eco.txt). These parts of
 `make signoff` were run one by one, not as one `make signoff`.
 
-## Release 1.1 (low power), signed off, not yet released
+## Release 1.1 (low power)
 
 Release 1.1 is the low-power level `levuka_tue_lp`. It keeps the function,
 ports, outline, pin places and SRAM places of release 1.0, and is built from
@@ -133,6 +133,14 @@ every timing item: setup +25.2 ps at SS, hold +12.1 ps at SS, +12.1 ps at
 TT and +8.7 ps at FF, in both modes. Power was 91.38 mW, 31.79 mW of it in
 standard cells. L1's two pending hold rows were removed, since nothing
 fails under them.
+Release 1.1's files are those of commit `5db5215`: run L2's stages
+(commit `4077fd3`) and the records of its sign-off. `signoff run
+signoff/levuka_tue_lp.toml --release` on that commit's build gave SIGNOFF
+PASS: 30 checks passed, the record's 23 items among them, and frozen,
+antenna, levels and faults had nothing to judge
+(runs/reports/release_11_levuka_tue_lp.txt). The commits after it change
+only the README and the run reports.
+
 The whole sign-off run on L2's final database, `signoff run
 signoff/levuka_tue_lp.toml --record` (24 min at 12 jobs,
 runs/reports/l2_signoff_record.txt), gave SIGNOFF PASS: 29 checks passed,
@@ -339,10 +347,7 @@ Closed, by the sign-off runs of P9, K1 and C1 and the own checks:
   on the row issue (verification record, section 3).
 
 Open:
-- Release 1.1 has SIGNOFF PASS from `signoff run
-  signoff/levuka_tue_lp.toml --record` on run L2's final database, but it
-  is not released: `--release` had not been run at the time of writing, and
-  the README names no release commit for it yet. The own checks
+- Release 1.1 is signed off and released (section above). The own checks
   (`make own-checks-lp`), the scan-link report and the views' black-box
   test were not run on run L2's netlist; their last runs are on L1's
   (runs/reports/l1_own_checks.txt). `make signoff` as one command was not
