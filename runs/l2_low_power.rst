@@ -169,4 +169,43 @@ goals, and frozen, antenna, levels, faults and record had nothing to judge.
 Its 21 figures went into runs/signoff.csv. The release run
 (``--release``, at commit ``5db5215``, runs/reports/release_11_levuka_tue_lp.txt)
 then gave SIGNOFF PASS with 30 checks, the record's 23 items among them.
-The own checks were not run on this database within this record.
+
+8 Own checks
+============
+
+Each target of ``make own-checks-lp`` was run alone at 6 threads on the
+final database, netlist and views of this run, the day after its sign-off
+runs (runs/reports/l2_own_checks.txt, the verdict lines of each target).
+Release 1.0's own rebuild (run C3) was running beside them, so the
+SRAM-place check, which reads release 1.0's final DEF, waited for it.
+
+================================  ==============================================
+Check                             Result on L2's final database
+================================  ==============================================
+``check-banned``                  no banned instance among 98,714
+``check-layout``                  6 of 6: utilization 52.97% placed, 56.46%
+                                  after routing; SLVT share 14.15% (13,962 of
+                                  98,699 cells); pin sides, north order and
+                                  pin order as in release 1.0
+``four-state``                    every output known after reset
+``scan-shift``                    16 chains, 15,460 registers, 27,676 bits
+``scan-shift-selftest``           chain 5 broken, and the check fails on it
+``views-lp-check``                black box within 3.6 ps of flat timing at
+                                  SS (``reg_rdata[7]``); its self-test fails
+                                  on the moved arc of ``in_valid``
+``lp-equivalence``                7 of 7 units proved by induction
+``lp-test-enable``                ``SE`` equals ``scan_en | test_mode`` on
+                                  all 104 gates
+``lp-gate-idle``                  5 groups, 71 invariant terms inductive
+``lp-gate-clocks``                all 104 gates clocked through wires alone
+``mutant-29``, ``mutant-94``      pass, as on L1
+``check-kit``                     70 checks, 0 failed
+================================  ==============================================
+
+Every proof and check above has a self-test, which was run and failed on
+its damaged copy as it must. The proofs read only the level's RTL, which
+L2 did not change, and gave the same verdicts as on L1.
+``make lp-chain-links LINKS_RUN=L2`` counted 127 scan links between
+clock nets among 15,444, chain by chain the same as L1
+(runs/reports/l2_chain_links.txt): L2 changed no stage up to placement,
+where the chains are stitched.

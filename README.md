@@ -97,16 +97,16 @@ synthesis on the updated kit with 99 new clock gates (specification, section
 - six for the register bank.
 
 Its goals are at most 96.0 mW of workload power and 36.6 mW of standard-cell
-power (`signoff/levuka_tue_lp.limits.toml`). Both are met: 91.12 mW and
-31.53 mW by the sign-off power check on run L1's final database. The level
-is not signed off. L1's whole sign-off run (`signoff run
-signoff/levuka_tue_lp.toml --record`, runs/reports/l1_signoff_record.txt)
+power (`signoff/levuka_tue_lp.limits.toml`). The level is signed off on run
+L2's final database, with 91.38 mW and 31.79 mW (below).
+
+The first build, run L1, met both goals (91.12 mW and 31.53 mW) but was not
+signed off. Its whole sign-off run (runs/reports/l1_signoff_record.txt)
 passed 28 checks and failed `slack` on one path, a scan input's hold at SS
-(-6.7 ps, from `scan_in[7]`), which stands in signoff/pending. Release
-1.0's ECO and fix stages judge hold at TT and FF only, and read the SDC
-before the wires, which picks an earlier reference register for the port
-budgets. L1 spent over four of its seven hours in the routes of its ECO,
-fix and hold stages (runs/l1_low_power.rst).
+(-6.7 ps, from `scan_in[7]`). Release 1.0's ECO and fix stages judge hold at
+TT and FF only, and read the SDC before the wires, which picks an earlier
+reference register for the port budgets. L1 spent over four of its seven
+hours in the routes of its ECO, fix and hold stages (runs/l1_low_power.rst).
 
 Run L2 (runs/l2_low_power.rst) rebuilds the level from an empty build
 folder with a flow of its own after the clock tree (commit `4077fd3`):
@@ -210,17 +210,14 @@ What has been shown on the level so far:
 - On run L1's routed database before its ECO, the sign-off checks that read the
   netlists pass: equiv, rtl, structure, crossings, and gatesim with all 24
   bench runs on both netlists (runs/reports/l1_route_checks.txt).
-- On run L1's final database (fix stage), every sign-off check but `slack`
-  passes: lock, rebuilt views, size, structure, design, placement, equiv,
-  crossings, bench, coverage, grid, lvs, rtl, parasitics, electrical,
-  corners, power, gatesim, ir, macros, exceptions, constrained, clocks, sdc,
-  drc, mutants, routing and goals (runs/reports/l1_signoff_record.txt).
-- Every own check passes on L1's database: no banned cell among 97,648
-  instances, every SRAM and pin at release 1.0's place, the six layout
-  checks, four-state, the scan shift of all 16 chains and its self-test,
-  the views' black-box test within 3.6 ps and its self-test, the four
-  proofs, mutants 29 and 94, and the kit check
-  (runs/reports/l1_own_checks.txt).
+- Every own check passes on run L2's final database but the SRAM-place
+  check, which reads release 1.0's final DEF and ran later (see Open): no
+  banned cell among 98,714 instances, the six layout checks, four-state,
+  the scan shift of all 16 chains and its self-test, the views' black-box
+  test within 3.6 ps and its self-test, the four proofs with their
+  self-tests, mutants 29 and 94, and the kit check
+  (runs/reports/l2_own_checks.txt). The scan links between clock nets are
+  the same as L1's: 127 of 15,444 (runs/reports/l2_chain_links.txt).
 
 ## Status
 
@@ -259,44 +256,43 @@ no final database.
 
 Each figure names the run that made it (runs/index.rst). The original level
 is run P9 on the installed kit, release 1.0 is run K1 on the updated kit,
-and release 1.1 is run L1, whose figures come from its whole sign-off run
-on the final database of its fix stage (runs/reports/l1_signoff_record.txt)
-and its own checks, unless the row says otherwise. Run L2's final database
-replaced L1's; its timing and power figures are in the release 1.1 section
-above and in runs/l2_low_power.rst, and the rest of this column has not
-been read from it yet.
+and release 1.1 is run L2, whose figures come from its whole sign-off run
+on its final database (`--record`, runs/reports/l2_signoff_record.txt, with
+the per-corner items of that run's report) and its own checks
+(runs/reports/l2_own_checks.txt), unless the row says otherwise. Run L1's
+figures, on a database that was not signed off, are in runs/l1_low_power.rst.
 Sign-off figures come from each level's whole sign-off run. Run C2 rebuilt
 both databases byte for byte, and its release runs of release 1.0.1 gave
 the same setup, hold, power, port skew, clock slew and coverage figures
 (runs/reports/c2_signoff_figures.txt).
 
-| Target (requirements) | Limit | Original, run P9 | Release 1.0, run K1 | Release 1.1, run L1 (fix-stage database, not signed off) |
+| Target (requirements) | Limit | Original, run P9 | Release 1.0, run K1 | Release 1.1, run L2 |
 |---|---|---|---|---|
-| Clock clk_core | 850 MHz at SS, 0.63 V, 100 C | setup +49.9 ps at SS (func), +831.5 ps (shift) | setup +29.2 ps at SS (func), +827.8 ps (shift) | setup +24.8 ps at SS (func), +870.2 ps (shift), final database of the fix stage |
-| Setup margin | +20 ps at SS for the kit update | +49.9 ps | +29.2 ps | +24.8 ps |
-| Hold | no violation, +5 ps margin at FF and TT | +8.3 ps at FF, +16.6 ps at TT, +29.4 ps at SS, in both modes | +9.1 ps at FF, +16.8 ps at TT, +27.7 ps at SS, in both modes | -6.7 ps at SS on one scan-input path, +0.4 ps at TT, +1.6 ps at FF, in both modes: the SS miss is pending and TT and FF miss the +5 ps margin; the hold stage aims at +9 ps on all three |
-| Port registers | within 5% of the period (59 ps) of the mean arrival | port skew 44.7 / 37.1 / 34.7 ps at SS / TT / FF | port skew 45.7 / 40.9 / 38.1 ps at SS / TT / FF | port skew 47.3 / 37.4 / 31.6 ps at SS / TT / FF |
-| Clock insertion and skew | reported for the chip's balancing | clk_core 406.6 / 460.6 / 513.6 ps (min / mean / max), skew 107.0 ps at SS; 257.3 / 290.2 / 328.7 ps, skew 71.4 ps at FF (runs/reports/p9_clocks.txt) | clk_core 411.4 / 469.3 / 526.7 ps, skew 115.3 ps at SS; 259.5 / 295.5 / 337.0 ps, skew 77.5 ps at FF; clk_reg 67.4 / 68.2 / 69.1 ps at SS; each branch in the integration notes, section 3 (runs/reports/k1_clocks.txt) | clk_core mean 531.5 ps at SS, 404.3 ps at TT, 331.3 ps at FF, skew 87.1 ps; clk_reg mean 63.3 ps at SS (sign-off figures clock_arrival and clock_skew) |
-| Clock slew | 60 ps at clock pins, typical corner | 40.0 ps | 44.1 ps | 36.3 ps |
-| Slew, capacitance | Liberty limits | no miss at any corner or mode; worst slew 224 ps of 320 | no miss at any corner or mode; worst slew 218 ps of 320 | no miss at any corner or mode; worst slew 244 ps of 320 at FF |
-| Static IR drop | 2% a rail | 0.69% VDD, 0.73% VSS | 0.71% VDD, 0.73% VSS | 0.74% VDD, 0.57% VSS |
-| Power | reported | 112.8 mW on the workload | 113.9 mW on the workload | goals 96.0 mW in all and 36.6 mW of cells: 91.12 mW and 31.53 mW (sign-off `goals` passes) |
+| Clock clk_core | 850 MHz at SS, 0.63 V, 100 C | setup +49.9 ps at SS (func), +831.5 ps (shift) | setup +29.2 ps at SS (func), +827.8 ps (shift) | setup +25.2 ps at SS (func), +868.6 ps (shift) |
+| Setup margin | +20 ps at SS for the kit update | +49.9 ps | +29.2 ps | +25.2 ps |
+| Hold | no violation, +5 ps margin at FF and TT | +8.3 ps at FF, +16.6 ps at TT, +29.4 ps at SS, in both modes | +9.1 ps at FF, +16.8 ps at TT, +27.7 ps at SS, in both modes | +8.7 ps at FF, +12.1 ps at TT, +12.1 ps at SS, in both modes |
+| Port registers | within 5% of the period (59 ps) of the mean arrival | port skew 44.7 / 37.1 / 34.7 ps at SS / TT / FF | port skew 45.7 / 40.9 / 38.1 ps at SS / TT / FF | port skew 50.3 / 39.5 / 33.2 ps at SS / TT / FF |
+| Clock insertion and skew | reported for the chip's balancing | clk_core 406.6 / 460.6 / 513.6 ps (min / mean / max), skew 107.0 ps at SS; 257.3 / 290.2 / 328.7 ps, skew 71.4 ps at FF (runs/reports/p9_clocks.txt) | clk_core 411.4 / 469.3 / 526.7 ps, skew 115.3 ps at SS; 259.5 / 295.5 / 337.0 ps, skew 77.5 ps at FF; clk_reg 67.4 / 68.2 / 69.1 ps at SS; each branch in the integration notes, section 3 (runs/reports/k1_clocks.txt) | clk_core mean 532.6 ps at SS, 405.0 ps at TT, 331.9 ps at FF, skew 91.5 ps; clk_reg mean 63.4 ps at SS (sign-off figures clock_arrival and clock_skew) |
+| Clock slew | 60 ps at clock pins, typical corner | 40.0 ps | 44.1 ps | 38.3 ps |
+| Slew, capacitance | Liberty limits | no miss at any corner or mode; worst slew 224 ps of 320 | no miss at any corner or mode; worst slew 218 ps of 320 | no miss at any corner or mode; worst slew 220 ps of 320 at FF |
+| Static IR drop | 2% a rail | 0.69% VDD, 0.73% VSS | 0.71% VDD, 0.73% VSS | 0.81% VDD, 0.57% VSS |
+| Power | reported | 112.8 mW on the workload | 113.9 mW on the workload | goals 96.0 mW in all and 36.6 mW of cells: 91.38 mW and 31.79 mW (sign-off `goals` passes) |
 | Drain, batch spread evenly | at least 1.5 entries a cycle at G = 6 (250 per kcycle and group) | 333.2 per kcycle and group at G = 5 (bench `+test=workload`) | the same RTL and bench | the same RTL function (unit proofs) and bench: 1,666 per 1000 cycles |
 | Notice to row write | at most 6 cycles | 3 cycles, fixed (bench, every run) | the same RTL and bench | the same RTL function and bench |
-| Placed cells | about 50,000 (an estimate; the specification's size bar is 100,000) | 99,975 after routing at G = 5 (87,434 placed before the tree; specification, section 1.3) | 101,238 | 97,633 after routing (87,371 placed before the tree) |
-| Cell area | reported | 13,700 um2 | 13,984 um2 | 14,037 um2 |
+| Placed cells | about 50,000 (an estimate; the specification's size bar is 100,000) | 99,975 after routing at G = 5 (87,434 placed before the tree; specification, section 1.3) | 101,238 | 98,699 after routing (sign-off `placement`; 87,285 cells from synthesis) |
+| Cell area | reported | 13,700 um2 | 13,984 um2 | 14,242 um2 |
 | SRAMs | 3 a group | 15 at G = 5 | 15, each at its frozen place (`check-srams`) | 15, at release 1.0's places (floorplan taken from its database) |
-| Utilization | 52% | 52.45% placed before the tree, 55.25% after routing (own check) | 55.88% after routing (own check) | 52.97% placed before the tree, 56.00% after routing (own check) |
+| Utilization | 52% | 52.45% placed before the tree, 55.25% after routing (own check) | 55.88% after routing (own check) | 52.97% placed before the tree, 56.46% after routing (own check) |
 | Die | fixed at RTL freeze | 486.00 x 97.20 um, 47,239 um2 | the same (sign-off `frozen`) | the same outline |
-| SLVT share | at most 32% of cells | 13.78% (own check) | 13.64% (own check) | 14.33% (own check) |
-| Banned cells of the kit update | none | 13,787 (the original kit allows them) | none among 101,253 instances (`check-banned`) | none among 97,648 instances (`check-banned`) |
+| SLVT share | at most 32% of cells | 13.78% (own check) | 13.64% (own check) | 14.15% (own check) |
+| Banned cells of the kit update | none | 13,787 (the original kit allows them) | none among 101,253 instances (`check-banned`) | none among 98,714 instances (`check-banned`) |
 | Layers | signals M1 to M7, supply M8 and M9 | sign-off `routing` passes, 0 router markers; supply M5 to M9, pins on M9 | the same | sign-off `routing` passes, 0 router markers |
 | DRC | no marker beyond a stock block's | 0 markers of non-stock rules in each of 8 sign-off drc runs (the default draw and seeds 1 to 7, run C2), each on the share of the die that the command draws | 0 markers of non-stock rules in the release run's draw and seeds 1 and 2 (run C2), each on the share of the die that the command draws | 0 markers of non-stock rules in the run's draw, on the share of the die that the command draws |
 | LVS | every pin on its net | passes, SRAMs as black boxes | passes, SRAMs as black boxes | passes, SRAMs as black boxes |
 | Exceptions | each with its reason, none wider | 11 over 316 of 67,178 endpoints | the same | 11 over 316 of 67,360 endpoints |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches, no exclusion | the same RTL and bench | 100% lines, 99.66% branches, no exclusion |
 | Mutants | sign-off bars | 27 of 30, 19 of 20 control | 27 of 30, 19 of 20 control | 26 of 30, 19 of 20 control |
-| Hand-off views | black box against flat timing | within 7.3 ps on every port group at SS (runs/reports/p9_views_check.txt) | within 4.1 ps (runs/reports/k1_views_check.txt) | within 3.6 ps (runs/reports/l1_own_checks.txt) |
+| Hand-off views | black box against flat timing | within 7.3 ps on every port group at SS (runs/reports/p9_views_check.txt) | within 4.1 ps (runs/reports/k1_views_check.txt) | within 3.6 ps (runs/reports/l2_own_checks.txt) |
 
 ## What is closed and what is open
 
