@@ -343,11 +343,13 @@ Closed, by the sign-off runs of P9, K1 and C1 and the own checks:
   on the row issue (verification record, section 3).
 
 Open:
-- Release 1.1 is signed off and released (section above). The own checks
-  (`make own-checks-lp`), the scan-link report and the views' black-box
-  test were not run on run L2's netlist; their last runs are on L1's
-  (runs/reports/l1_own_checks.txt). `make signoff` as one command was not
-  run on the level.
+- Release 1.1 is signed off and released (section above), and its own
+  checks pass on run L2's final database (runs/reports/l2_own_checks.txt),
+  but for the SRAM-place check, which reads release 1.0's final DEF. This
+  checkout's build folder does not yet hold release 1.0's databases; they
+  are being rebuilt by `make kit-gds` (run C3), after which that check and
+  `make signoff` over all three levels, which was never run as one command,
+  are to run.
 - The ECO and fix stages of release 1.0's flow judge hold at TT and FF only
   and choose the port budgets' reference register before reading the
   wires. Release 1.0 passes sign-off at SS (+27.7 ps hold), so its stage
