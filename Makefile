@@ -8,6 +8,12 @@ SIGNOFF ?= signoff
 
 export BUILD THREADS
 
+# One target at a time, even under make -j: each level's detailed route
+# takes up to 42 GB of the machine's 47, and each tool already runs on
+# THREADS cores. So `make gds` builds the levels' routing stages one after
+# another.
+.NOTPARALLEL:
+
 .PHONY: all test ci sim model lint signoff-bench signoff-early clean
 
 all: place

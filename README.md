@@ -421,7 +421,7 @@ model`, Debian's rumur. The ASAP7 kit is read from
 | `make test` | the CI test: sign-off function checks with coverage and mutants on the original RTL and on the low-power level's, flow through placement, early sign-off, floorplan check |
 | `make sim` | testbench runs on the RTL (`make sim-long` adds the count saturation run) |
 | `make model` | Rumur protocol models (outside CI, about 8 minutes) |
-| `make gds` | every level from synthesis, one stage at a time: the original level's routed, filled GDS (`build/flow/6_final.gds`, 2.5 to 3.5 hours at 8 threads), the ECO release on the updated kit (`build/flow/7_final.gds`, about 2 hours more) and the low-power level (`build/lp/flow/6_final.gds`) |
+| `make gds` | every level from synthesis, one stage at a time: the original level's routed, filled GDS (`build/flow/6_final.gds`, 2.5 to 3.5 hours at 8 threads), the ECO release on the updated kit (`build/flow/7_final.gds`, about 2 hours more) and the low-power level (`build/lp/flow/6_final.gds`, about 3 hours more). The Makefile is `.NOTPARALLEL`, so even `make -j` runs one stage at a time and never two detailed routes side by side |
 | `make signoff` | for each of the three levels in turn, its views, its own checks and every sign-off check on its routed design (`signoff-original`, `signoff-eco`, `signoff-lp` for one level) |
 | `make signoff-record` | as `make signoff`, and renews the levels' rows of runs/signoff.csv |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
