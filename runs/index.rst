@@ -239,12 +239,12 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - l1_low_power.rst
    * - L2
      - 5
-     - low-power level rebuilt from an empty build folder with its own global-route stage (SDC after the route's parasitics, aims 18/12 ps, slew 30% under the limit) and one repair after routing (621 hold buffers, 1,216 nets routed among the old wires in 48 min); hold stage found nothing under 5 ps; stages 3 h 05 min to GDS; sign-off slack and power pass: 91.38 mW (31.79 mW of cells), hold +12.1/+12.1/+8.7 ps at SS/TT/FF (runs/l2_low_power.rst)
-     - 104,659
+     - low-power level rebuilt from an empty build folder with its own global-route stage (SDC after the route's parasitics, aims 18/12 ps, slew 30% under the limit) and one repair after routing (621 hold buffers, 1,216 nets routed among the old wires in 48 min); hold stage found nothing under 5 ps; stages 3 h 05 min to GDS; SIGNOFF PASS of levuka_tue_lp (--record and --release): 91.38 mW (31.79 mW of cells), hold +12.1/+12.1/+8.7 ps at SS/TT/FF; own checks pass (runs/l2_low_power.rst)
+     - 98,699
      - +25.2
      - 0
      - +8.7
      - 0
      - 0 router markers
-     - n/a
+     - 14,242
      - l2_low_power.rst

@@ -350,6 +350,12 @@ Open:
   are being rebuilt by `make kit-gds` (run C3), after which that check and
   `make signoff` over all three levels, which was never run as one command,
   are to run.
+- Release 1.1's clock tree is deeper than release 1.0's: clk_core's mean
+  insertion at SS is 532.6 ps against 469.3 ps (K1), since each gate adds
+  a level to its branch (run L1 record, section 3). A shallower tree, which
+  would save clock power too, was not tried, since both power goals were
+  met with 4.6 and 4.8 mW to spare. The chip's clock balancing has to allow
+  for the later arrival.
 - The ECO and fix stages of release 1.0's flow judge hold at TT and FF only
   and choose the port budgets' reference register before reading the
   wires. Release 1.0 passes sign-off at SS (+27.7 ps hold), so its stage
