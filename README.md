@@ -221,8 +221,8 @@ What has been shown on the level so far:
 
 ## Status
 
-Both levels of release 1.0 are signed off, and release 1.1 is under way
-(above). The original level's routed database (run P9)
+Both levels of release 1.0 are signed off, and so is release 1.1, the
+low-power level (above). The original level's routed database (run P9)
 is frozen, and release 1.0 is its ECO for the kit's late update. A
 clean-clone rebuild of both levels (run C1: `make gds`, then `make
 signoff`, at 8 threads) repeated the databases, DEF and netlists of P9 and
