@@ -2,9 +2,9 @@
 .. c1_rebuild.rst: rebuilds of both releases from committed files
 .. ----------------------------------------------------------------------------
 
-####################################
-Runs C1 and C2: rebuilds of releases
-####################################
+###################################
+Runs C1 to C3: rebuilds of releases
+###################################
 
 1 Run C1, clean clone
 =====================
@@ -110,7 +110,7 @@ File                 sha256 in C2                                 Against the re
 ``6_final.v``        ``87965dc4...6def``                          equal to P9
 ``6_final.gds``      ``8c5c8b68...3fd1``                          no header dates
 ``7_final.odb``      ``4ed67d89...3ab5``                          equal to K1
-``7_final.def``      ``637f7763...6957``                          equal to K1
+``7_final.def``      ``637f7763...a3a3``                          equal to K1
 ``7_final.v``        ``fe964884...1b6b``                          equal to K1
 ``7_final.gds``      ``454a84b6...a2a5``                          no header dates
 ===================  ===========================================  ==================
@@ -208,3 +208,34 @@ signoff-original`` builds and ``make gds`` does not, was missing. It was
 built with ``make build/flow/1_synth_bus.v`` and the run started again. The
 two release runs ran side by side at 5 threads each, beside the ECO
 level's views, own checks and drc draws, at up to 44 GB in all, close to the machine's 47 GB.
+
+6 Run C3, cut during the kit fix stage
+======================================
+
+Run C3 rebuilt release 1.0's two levels from an empty ``build/flow`` with
+``make gds`` and then ``make kit-gds``, at 8 threads, beside the own
+checks of run L2 (6 threads, runs/l2_low_power.rst, section 8). Its
+figures were read from the stage logs while the run went on. The machine
+was replaced during the kit fix stage, and the build folder and its logs
+were lost with it, so the run has no kit-level final files.
+
+=====================  ===================================  =========  ========
+Stage                  Router markers by pass               Peak (GB)  Ended
+=====================  ===================================  =========  ========
+synthesis to grid                                                      16:55
+placement                                                              16:58
+clock tree, global                                                     17:05
+route                  29,433, 5,179, 3,882, ..., 0         37.05      18:02
+ECO (reroute)          28,445, 3,996, 2,422, 109, 0         40.8       19:06
+fix, final             nothing to repair                               19:11
+kit ECO (reroute)      31,598, 4,106, 2,650, 105, 3, 3, 0              20:48
+kit fix (route)        not finished: the machine was replaced
+=====================  ===================================  =========  ========
+
+The fix stage started at setup +49.9 ps at SS and hold +8.3 ps at FF and
++16.6 ps at TT, as in C2. The original level's final database, DEF and
+netlist repeat the sha256 of runs P9 and C2 (``ce905bd7...cdc1``,
+``8d0ae53f...3776`` and ``87965dc4...6def``). The kit ECO's router
+markers repeat K1's and C2's pass for pass. The kit fix stage, the kit
+level's final files and their checksums were not reached. The GDS of the
+original level was not streamed, since ``make kit-gds`` does not need it.

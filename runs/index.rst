@@ -226,6 +226,17 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - 0 router markers
      - 13,700 and 13,984
      - c1_rebuild.rst
+   * - C3
+     - 5
+     - rebuild of release 1.0 from an empty build folder (make gds, then make kit-gds) at 8 threads: original level's database, DEF and netlist equal P9's and C2's, kit ECO markers equal K1's; cut during the kit fix stage when the machine was replaced, so no kit-level final files (runs/c1_rebuild.rst)
+     - 99,975
+     - +49.9
+     - 0
+     - +8.3
+     - 0
+     - 0 router markers
+     - 13,700
+     - c1_rebuild.rst
    * - L1
      - 5
      - low-power level levuka_tue_lp on the updated kit (make lp): four clock-tree builds, detailed route, ECO and fix stages to 0 markers; sign-off of the fix-stage database: 28 checks pass, 91.12 mW (31.53 mW of cells), hold -6.7 ps at SS on one scan input (pending); hold stage started (runs/l1_low_power.rst)
