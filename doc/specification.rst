@@ -1271,6 +1271,7 @@ with its tables and bypass. They check ownership of a set, data, write order
 and deadlock, and each counterexample becomes a directed case of
 ``+test=merge``.
 
+==================
 17 Low-power level
 ==================
 
@@ -1318,25 +1319,25 @@ enable as well, so a register that is clocked while its gate is held open (by
 gates are listed below with the clock duty that each enable had in the
 workload of release 1.0.
 
-====  ======================  =========  ====  =============================================  ======
-Step  Registers or macro      Flops      Gates ``ENA``                                        Duty
-====  ======================  =========  ====  =============================================  ======
-S     each SRAM               15 SRAMs   15    the SRAM's ``chip_enable``                     0.53 to 0.60
-R1    row issue slot data,    2,560      40    ``row_read_done`` and the word's slot and      0.037
-      one 64-bit word each                     index
-R2    row issue slot fields   270        10    ``tag_read_done`` and ``tail`` equal to the     about 0.15
-                                               slot
-R3    group input FIFO        1,820      20    the entry's column write and row               about 0.07
+====  ======================  =========  =====  =============================================  ======
+Step  Registers or macro      Flops      Gates  ``ENA``                                        Duty
+====  ======================  =========  =====  =============================================  ======
+S     each SRAM               15 SRAMs   15     the SRAM's ``chip_enable``                     0.53 to 0.60
+R1    row issue slot data,    2,560      40     ``row_read_done`` and the word's slot and      0.037
+      one 64-bit word each                      index
+R2    row issue slot fields   270        10     ``tag_read_done`` and ``tail`` equal to the     about 0.15
+                                                slot
+R3    group input FIFO        1,820      20     the entry's column write and row               about 0.07
       entries
-R4    ingest FIFO entries     984        4     ``ready_register`` and the write pointer at     about 0.23
-                                               the entry
-R5    register bank           1,283      6     global settings: reset or a write. Rate,       under 0.01
-                                               depth and map pages: reset or a write to
-                                               the page. Request fields: the capture
-                                               cycle. Read data: ``perform``
-R6    completion batch table  216        4     ``close_valid`` and the close index at the      under 0.01
-                                               entry
-====  ======================  =========  ====  =============================================  ======
+R4    ingest FIFO entries     984        4      ``ready_register`` and the write pointer at     about 0.23
+                                                the entry
+R5    register bank           1,283      6      global settings: reset or a write. Rate,       under 0.01
+                                                depth and map pages: reset or a write to
+                                                the page. Request fields: the capture
+                                                cycle. Read data: ``perform``
+R6    completion batch table  216        4      ``close_valid`` and the close index at the      under 0.01
+                                                entry
+====  ======================  =========  =====  =============================================  ======
 
 The registers of R1 to R3 and the SRAMs sit behind their group's gate, so
 their duty falls from 0.896. The others are on the free clock. A register
