@@ -33,18 +33,18 @@ Kit fix route among old wires      485, ..., 0                                  
 The checksums of the final files are compared with the released ones
 below.
 
-==================  ==========================  =============================
-File                C1 against the release      Cause of a difference
-==================  ==========================  =============================
+==================  ============================  =============================
+File                C1 against the release        Cause of a difference
+==================  ============================  =============================
 ``6_final.odb``     equal (``ce905bd7...cdc1``)
 ``6_final.def``     equal
 ``6_final.v``       equal
-``6_final.gds``     differs (``24058b0e...``)   time of writing in the headers
+``6_final.gds``     differs (``24058b0e...``)     time of writing in the headers
 ``7_final.odb``     equal (``4ed67d89...3ab5``)
 ``7_final.def``     equal
 ``7_final.v``       equal
-``7_final.gds``     differs                     time of writing in the headers
-==================  ==========================  =============================
+``7_final.gds``     differs                       time of writing in the headers
+==================  ============================  =============================
 
 The own checks of both levels passed, self-tests included: scan shift on
 16 chains, four-state, layout 6 of 6 (utilization 52.45% placed, 55.25%
@@ -83,7 +83,7 @@ memory that the router printed and the end time of each stage.
 =====================  ===================================  =========  ========
 Stage                  Router markers by pass               Peak (GB)  Ended
 =====================  ===================================  =========  ========
-synthesis to placement                                                 16:07
+synthesis, placement                                                   16:07
 clock tree, global                                                     16:17
 route                  29,433, 5,179, 3,882, 130, 0         37.3       17:17
 ECO (reroute)          28,445, 3,996, 2,422, 109, 0         40.7       18:21
@@ -229,7 +229,7 @@ route                  29,433, 5,179, 3,882, ..., 0         37.05      18:02
 ECO (reroute)          28,445, 3,996, 2,422, 109, 0         40.8       19:06
 fix, final             nothing to repair                               19:11
 kit ECO (reroute)      31,598, 4,106, 2,650, 105, 3, 3, 0              20:48
-kit fix (route)        not finished: the machine was replaced
+kit fix (route)        stopped: machine replaced
 =====================  ===================================  =========  ========
 
 The fix stage started at setup +49.9 ps at SS and hold +8.3 ps at FF and
@@ -239,3 +239,32 @@ netlist repeat the sha256 of runs P9 and C2 (``ce905bd7...cdc1``,
 markers repeat K1's and C2's pass for pass. The kit fix stage, the kit
 level's final files and their checksums were not reached. The GDS of the
 original level was not streamed, since ``make kit-gds`` does not need it.
+
+7 Run C4, original level to global routing
+==========================================
+
+Run C4 rebuilt release 1.0's original level from an empty build folder on
+the machine that replaced C3's, with ``make groute`` at 8 threads, beside
+the first stages of run L3 (runs/l3_low_power_rebuild.rst). It stopped
+after global routing by plan: on this machine one detailed route of a
+level takes about three hours, so release 1.0's route and ECO could not
+follow L3's route and repair in the same session, with one routing stage
+at a time.
+
+=====================  ========
+Stage                  Ended
+=====================  ========
+synthesis, floorplan   21:12
+grid                   21:15
+placement              21:31
+clock tree             21:37
+global route           21:50
+=====================  ========
+
+The global route read setup +11.7 ps at SS and hold +6.7 ps at FF
+(build/flow/reports/groute_summary.txt), the figures of run P5's global
+route (P5 record, section 3). All 15 SRAMs are ``FIXED`` in its
+database. The later stages' placers leave fixed instances where they are,
+but release 1.0's final DEF was not rebuilt here to show it.
+Its DEF, written from the database with ``write_def``, is the release 1.0
+side of the SRAM-place check in run L3's record, section 5.

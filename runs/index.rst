@@ -237,6 +237,17 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - 0 router markers
      - 13,700
      - c1_rebuild.rst
+   * - C4
+     - 5
+     - original level rebuilt from an empty build folder on a new machine to global routing (make groute), figures equal to P5's global route; its DEF is release 1.0's side of run L3's SRAM-place check (runs/c1_rebuild.rst)
+     - 
+     - +11.7
+     - 0
+     - +6.7
+     - 0
+     - 
+     - 
+     - c1_rebuild.rst
    * - L1
      - 5
      - low-power level levuka_tue_lp on the updated kit (make lp): four clock-tree builds, detailed route, ECO and fix stages to 0 markers; sign-off of the fix-stage database: 28 checks pass, 91.12 mW (31.53 mW of cells), hold -6.7 ps at SS on one scan input (pending); hold stage started (runs/l1_low_power.rst)
@@ -259,3 +270,14 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - 0 router markers
      - 14,242
      - l2_low_power.rst
+   * - L3
+     - 5
+     - low-power level rebuilt from an empty build folder on a new machine (make lp-gds): clock-tree, global-route and router figures equal L2's pass for pass (route 3 h 17 min against 1 h 21 min); SRAMs and pins at release 1.0's places after global and detailed routing; stopped in the repair stage by the session's end (runs/l3_low_power_rebuild.rst)
+     - 104,036 (global route)
+     - +16.6 (global route)
+     - 0
+     - +11.5 (global route)
+     - 0
+     - 0 router markers
+     - 
+     - l3_low_power_rebuild.rst
