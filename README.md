@@ -211,13 +211,18 @@ What has been shown on the level so far:
   netlists pass: equiv, rtl, structure, crossings, and gatesim with all 24
   bench runs on both netlists (runs/reports/l1_route_checks.txt).
 - Every own check passes on run L2's final database but the SRAM-place
-  check, which reads release 1.0's final DEF and ran later (see Open): no
+  check on the final DEFs, which has not run (see Open): no
   banned cell among 98,714 instances, the six layout checks, four-state,
   the scan shift of all 16 chains and its self-test, the views' black-box
   test within 3.6 ps and its self-test, the four proofs with their
   self-tests, mutants 29 and 94, and the kit check
   (runs/reports/l2_own_checks.txt). The scan links between clock nets are
   the same as L1's: 127 of 15,444 (runs/reports/l2_chain_links.txt).
+- The SRAM-place check (`make check-srams`) finds every SRAM and pin of
+  the level where release 1.0 has them, on the DEFs of this checkout's
+  rebuilds after global routing (run C4 of release 1.0, run L3 of this
+  level; runs/reports/l3_check_srams.txt), and its self-test fails on a
+  moved SRAM and pin.
 
 ## Status
 
@@ -228,7 +233,10 @@ clean-clone rebuild of both levels (run C1: `make gds`, then `make
 signoff`, at 8 threads) repeated the databases, DEF and netlists of P9 and
 K1 byte for byte, and gave SIGNOFF PASS at both levels with every own
 check passing. Run C2 rebuilt them again from an empty build folder on a
-new machine (runs/c1_rebuild.rst).
+new machine, and run C3 repeated the original level's final files once
+more before its machine was replaced (runs/c1_rebuild.rst). Run L3
+rebuilds release 1.1 on the machine that replaced it and repeats L2's
+figures stage by stage as far as it went (runs/l3_low_power_rebuild.rst).
 
 The streamed GDS held the time of its writing in its headers, so no
 rebuild could repeat its checksum. `flow/gds.py` now writes zero dates, and
@@ -281,7 +289,7 @@ the same setup, hold, power, port skew, clock slew and coverage figures
 | Notice to row write | at most 6 cycles | 3 cycles, fixed (bench, every run) | the same RTL and bench | the same RTL function and bench |
 | Placed cells | about 50,000 (an estimate; the specification's size bar is 100,000) | 99,975 after routing at G = 5 (87,434 placed before the tree; specification, section 1.3) | 101,238 | 98,699 after routing (sign-off `placement`; 87,285 cells from synthesis) |
 | Cell area | reported | 13,700 um2 | 13,984 um2 | 14,242 um2 |
-| SRAMs | 3 a group | 15 at G = 5 | 15, each at its frozen place (`check-srams`) | 15, at release 1.0's places (floorplan taken from its database) |
+| SRAMs | 3 a group | 15 at G = 5 | 15, each at its frozen place (`check-srams`) | 15, at release 1.0's places (floorplan taken from its database; `check-srams` after global routing, runs C4 and L3) |
 | Utilization | 52% | 52.45% placed before the tree, 55.25% after routing (own check) | 55.88% after routing (own check) | 52.97% placed before the tree, 56.46% after routing (own check) |
 | Die | fixed at RTL freeze | 486.00 x 97.20 um, 47,239 um2 | the same (sign-off `frozen`) | the same outline |
 | SLVT share | at most 32% of cells | 13.78% (own check) | 13.64% (own check) | 14.15% (own check) |
@@ -345,11 +353,15 @@ Closed, by the sign-off runs of P9, K1 and C1 and the own checks:
 Open:
 - Release 1.1 is signed off and released (section above), and its own
   checks pass on run L2's final database (runs/reports/l2_own_checks.txt),
-  but for the SRAM-place check, which reads release 1.0's final DEF. This
-  checkout's build folder does not yet hold release 1.0's databases; they
-  are being rebuilt by `make kit-gds` (run C3), after which that check and
-  `make signoff` over all three levels, which was never run as one command,
-  are to run.
+  but for the SRAM-place check of the final DEFs, which reads release
+  1.0.1's final DEF. Both builds were lost when the machine was replaced
+  during run C3's kit fix stage. On the new machine a detailed route takes
+  about three hours, so release 1.0 (route, ECO, kit ECO and kit fix) and
+  release 1.1 (route and repair) cannot both be rebuilt in one working
+  session, one routing stage at a time. The check ran instead on the DEFs
+  after global routing (runs C4 and L3) and passed. `make signoff` over all
+  three levels was never run as one command: each level's sign-off ran on
+  its own (C2's release runs, L2's `--record` and `--release`).
 - Release 1.1's clock tree is deeper than release 1.0's: clk_core's mean
   insertion at SS is 532.6 ps against 469.3 ps (K1), since each gate adds
   a level to its branch (run L1 record, section 3). A shallower tree, which
