@@ -139,7 +139,9 @@ signoff/levuka_tue_lp.toml --release` on that commit's build gave SIGNOFF
 PASS: 30 checks passed, the record's 23 items among them, and frozen,
 antenna, levels and faults had nothing to judge
 (runs/reports/release_11_levuka_tue_lp.txt). The commits after it change
-only the README and the run reports.
+no stage script, RTL or design file: they add the Makefile's
+`.NOTPARALLEL` line and change the README, views/README.md, the
+specification's layout and the run records.
 
 The whole sign-off run on L2's final database, `signoff run
 signoff/levuka_tue_lp.toml --record` (24 min at 12 jobs,
