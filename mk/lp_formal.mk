@@ -97,25 +97,49 @@ lp-test-enable:
 	        || { tail -n 20 $(LP_FORMAL_DIR)/test_enable/check.log; echo "lp-test-enable: FAIL, no verdict (status $$status)"; status=1; }; \
 	    exit $$status
 
-# The copy ties the SE pin of completion entry 2's gate low. It must fail on
-# that gate alone, with either input.
+# Two damaged copies, each of which must fail on its one gate: the first
+# ties the SE pin of completion entry 2's gate low, and the second holds SE
+# of group 0's input FIFO entry 0 at 1, as the level's mutant 19 does.
 LP_TEST_ENABLE_SCRATCH := $(LP_FORMAL_DIR)/test_enable_selftest
 LP_TIED_RTL            := $(patsubst rtl_lp/tue_completion.v,$(LP_TEST_ENABLE_SCRATCH)/rtl/tue_completion.v,$(LP_RTL))
 LP_COMPLETION_DAMAGE   := s/^\(\s*\.test_enable\s*\)(test_enable),/\1(e == 2 ? 1'b0 : test_enable),/
+
+LP_STUCK_SCRATCH       := $(LP_FORMAL_DIR)/test_enable_stuck
+LP_STUCK_RTL           := $(patsubst rtl_lp/tue_bank_group.v,$(LP_STUCK_SCRATCH)/rtl/tue_bank_group.v,$(patsubst rtl_lp/tue_group_fifo.v,$(LP_STUCK_SCRATCH)/rtl/tue_group_fifo.v,$(LP_RTL)))
+LP_FIFO_DAMAGE         := -e 's/^\(\s*parameter POINTER_WIDTH = 2\)$$/\1, parameter STUCK_ENTRY = 0/' \
+                          -e 's/^\(\s*\.test_enable\s*\)(test_enable),/\1(STUCK_ENTRY \&\& index == 0 ? 1'"'"'b1 : test_enable),/'
+LP_GROUP_DAMAGE        := -e 's/^\(\s*\.POINTER_WIDTH (2)\)$$/\1, .STUCK_ENTRY (GROUP == 0)/'
+LP_STUCK_GATE          := group\[0\]\.bank_group\.input_fifo\.store\[0\]\.entry_gate\.gate
 
 lp-test-enable-selftest:
 	@rm -rf $(LP_TEST_ENABLE_SCRATCH) && mkdir -p $(LP_TEST_ENABLE_SCRATCH)/rtl
 	@sed -e "$(LP_COMPLETION_DAMAGE)" rtl_lp/tue_completion.v > $(LP_TEST_ENABLE_SCRATCH)/rtl/tue_completion.v
 	@if [ $$(diff rtl_lp/tue_completion.v $(LP_TEST_ENABLE_SCRATCH)/rtl/tue_completion.v | grep -c '^>') -ne 1 ]; then \
 	    echo "lp-test-enable-selftest: FAIL, the damage did not apply"; exit 1; fi
-	@$(call lp_test_enable_run,test_enable_selftest,$(LP_TIED_RTL)); \
-	    status=$$?; \
+	@rm -rf $(LP_STUCK_SCRATCH) && mkdir -p $(LP_STUCK_SCRATCH)/rtl
+	@sed $(LP_FIFO_DAMAGE) rtl_lp/tue_group_fifo.v > $(LP_STUCK_SCRATCH)/rtl/tue_group_fifo.v
+	@sed $(LP_GROUP_DAMAGE) rtl_lp/tue_bank_group.v > $(LP_STUCK_SCRATCH)/rtl/tue_bank_group.v
+	@if [ $$(diff rtl_lp/tue_group_fifo.v $(LP_STUCK_SCRATCH)/rtl/tue_group_fifo.v | grep -c '^>') -ne 2 ] || \
+	    [ $$(diff rtl_lp/tue_bank_group.v $(LP_STUCK_SCRATCH)/rtl/tue_bank_group.v | grep -c '^>') -ne 1 ]; then \
+	    echo "lp-test-enable-selftest: FAIL, the stuck-at damage did not apply"; exit 1; fi
+	@status=0; \
+	$(call lp_test_enable_run,test_enable_selftest,$(LP_TIED_RTL)); \
+	    tied=$$?; \
 	    verdict=$$(grep '^lp-test-enable: ' $(LP_TEST_ENABLE_SCRATCH)/check.log); \
-	    if [ $$status -ne 0 ] && echo "$$verdict" | grep -q 'input is high: completion.entry\[2\].entry_gate.gate (scan_en), completion.entry\[2\].entry_gate.gate (test_mode)$$'; then \
+	    if [ $$tied -ne 0 ] && echo "$$verdict" | grep -q 'input is high: completion.entry\[2\].entry_gate.gate (scan_en), completion.entry\[2\].entry_gate.gate (test_mode)$$'; then \
 	        echo "lp-test-enable-selftest: PASS, the copy with completion entry 2's SE low fails: $${verdict#*FAIL, }"; \
 	    else \
-	        echo "lp-test-enable-selftest: FAIL, the damaged copy gave: $${verdict:-no verdict}"; exit 1; \
-	    fi
+	        echo "lp-test-enable-selftest: FAIL, the copy with SE low gave: $${verdict:-no verdict}"; status=1; \
+	    fi; \
+	$(call lp_test_enable_run,test_enable_stuck,$(LP_STUCK_RTL)); \
+	    stuck=$$?; \
+	    verdict=$$(grep '^lp-test-enable: ' $(LP_STUCK_SCRATCH)/check.log); \
+	    if [ $$stuck -ne 0 ] && echo "$$verdict" | grep -q 'scan_en and test_mode low: $(LP_STUCK_GATE)$$'; then \
+	        echo "lp-test-enable-selftest: PASS, the copy with group 0's FIFO entry 0 SE stuck at 1 (mutant 19) fails: $${verdict#*FAIL, }"; \
+	    else \
+	        echo "lp-test-enable-selftest: FAIL, the copy with SE stuck at 1 gave: $${verdict:-no verdict}"; status=1; \
+	    fi; \
+	exit $$status
 
 # ============================================================================
 # Gate clocks
