@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# picture_units.py: placement pictures by unit and by cell density
+# picture_units.py: layout pictures by unit and by cell density
 # ----------------------------------------------------------------------------
 
 import os
@@ -10,15 +10,16 @@ import pya
 def_file = os.environ["PICTURE_DEF"]
 units_png = os.environ.get("PICTURE_UNITS", "")
 density_png = os.environ.get("PICTURE_DENSITY", "")
-if not units_png and not density_png:
-    raise RuntimeError("picture_units.py: set PICTURE_UNITS or PICTURE_DENSITY")
+layout_png = os.environ.get("PICTURE_LAYOUT", "")
+if not units_png and not density_png and not layout_png:
+    raise RuntimeError("picture_units.py: set PICTURE_UNITS, PICTURE_DENSITY or PICTURE_LAYOUT")
 lef_dir = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
 lef_files = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
              "fakeram_256x128.lef", "fakeram_256x64.lef", "fakeram7_64x21.lef"]
 sram_masters = {"fakeram_256x128", "fakeram_256x64", "fakeram7_64x21"}
 fill_masters = {"FILLER_ASAP7_75t_L", "FILLERxp5_ASAP7_75t_L"}
 tap_masters = {"TAPCELL_ASAP7_75t_L"}
-width_px = 2000
+width_px = int(os.environ.get("PICTURE_WIDTH", "2000"))
 bin_um = 5.0
 
 # ============================================================================
@@ -59,6 +60,17 @@ for line in section.split(";"):
         cells.append((name.replace("\\/", "|").replace("\\", ""), master, box))
 if unplaced:
     raise RuntimeError(f"picture_units.py: {unplaced} components of {def_file} are not placed")
+
+# Signal pins by place, supply pins left out
+pins = []
+pin_section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
+for entry in pin_section.split(";"):
+    if "+ USE POWER" in entry or "+ USE GROUND" in entry or not entry.strip().startswith("-"):
+        continue
+    match = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+    if not match:
+        raise RuntimeError(f"picture_units.py: pin without a place in {def_file}: {entry.split()[1]}")
+    pins.append((int(match.group(1)), int(match.group(2))))
 
 # Cells that the flow inserts carry its own names at any level
 inserted = re.compile(r"^(clkbuf_|clkload\d|clkslew_|delaybuf_|hold\d+$|input\d+$|output\d+$|"
@@ -233,3 +245,60 @@ if density_png:
     save(density_png, [(layer, colour, True) for layer, colour in zip(bins, ramp)]
          + [(sram_bins, 0xb0b0b0, True), (sram_layer, 0x000000, False), (die_layer, 0x000000, False),
             (text_layer, 0x000000, True)], 2)
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# Units, SRAMs and signal pins of a routed DEF, without wires or straps, so
+# that the blocks can be told apart at the size of a README picture. Pins are
+# drawn as ticks 3 um deep, far wider than their shapes.
+if layout_png:
+    groups = sorted({unit_class(name) for name, master, box in cells} - {"hub", "registers", "inserted", "other"},
+                    key=lambda group: int(group.split()[1]))
+    palette = [0x1f77b4, 0x2ca02c, 0xff7f0e, 0x9467bd, 0x17becf, 0x8c564b, 0xe377c2, 0xbcbd22]
+    colours = {group: palette[index % len(palette)] for index, group in enumerate(groups)}
+    colours.update({"hub": 0xd62728, "registers": 0xd4a017, "inserted": 0xc8c8c8, "other": 0x000000})
+    names = {group: "bank " + group for group in groups}
+    names.update({"hub": "hub", "registers": "register bank", "inserted": "tree, hold and repair buffers",
+                  "sram": f"SRAM ({len(srams)})", "pin": f"signal pin ({len(pins)})"})
+    layers = {key: new_layer() for key in colours}
+    sram_fill = new_layer()
+    pin_layer = new_layer()
+    text_layer = new_layer()
+    for name, master, box in cells:
+        if master not in tap_masters:
+            top.shapes(layers[unit_class(name)]).insert(box)
+    for box in srams:
+        top.shapes(sram_fill).insert(box)
+
+    depth = micron(3.0)
+    half = micron(0.25)
+    for x, y in pins:
+        edges = {"west": x - die_x0, "east": die_x1 - x, "south": y - die_y0, "north": die_y1 - y}
+        side = min(edges, key=edges.get)
+        if side == "west":
+            tick = pya.Box(die_x0, y - half, die_x0 + depth, y + half)
+        elif side == "east":
+            tick = pya.Box(die_x1 - depth, y - half, die_x1, y + half)
+        elif side == "south":
+            tick = pya.Box(x - half, die_y0, x + half, die_y0 + depth)
+        else:
+            tick = pya.Box(x - half, die_y1 - depth, x + half, die_y1)
+        top.shapes(pin_layer).insert(tick)
+
+    # Legend below the die, five to a row
+    layers["sram"] = sram_fill
+    layers["pin"] = pin_layer
+    entries = [key for key in colours if key != "other"] + ["sram", "pin"]
+    step = (die_x1 - die_x0) // 5
+    for index, key in enumerate(entries):
+        x = die_x0 + (index % 5) * step
+        y = -micron((index // 5 + 1) * 6.0)
+        top.shapes(layers[key]).insert(pya.Box(x, y, x + micron(6.0), y + micron(3.5)))
+        label(text_layer, names[key], x + micron(8.0), y)
+
+    save(layout_png, [(layers[key], colours[key], True) for key in colours]
+         + [(sram_fill, 0xe4e4e4, True), (sram_layer, 0x000000, False), (pin_layer, 0x000000, True),
+            (die_layer, 0x000000, False), (text_layer, 0x000000, True)],
+         (len(entries) - 1) // 5 + 1)

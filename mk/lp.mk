@@ -168,11 +168,17 @@ lp-power-estimate: $(LP_DIR)/$(LP_ESTIMATE_STAGE).odb
 # Layout picture
 # ============================================================================
 
-.PHONY: picture-routed-lp
+.PHONY: picture-routed-lp picture-layout-lp
 
 # Generates doc/images/routed_lp.png, which is committed
 picture-routed-lp: $(LP_DIR)/6_final.gds
 	PICTURE_GDS=$< PICTURE_PNG=doc/images/routed_lp.png klayout -zz -r flow/picture_routed.py
+
+# Generates doc/images/layout_lp.png, the README's picture, which is
+# committed: units, SRAMs and signal pins of the final DEF, without wires
+picture-layout-lp: $(LP_DIR)/6_final.odb
+	PICTURE_DEF=$(LP_DIR)/6_final.def PICTURE_LAYOUT=doc/images/layout_lp.png PICTURE_WIDTH=1600 \
+	    klayout -zz -r flow/picture_units.py
 
 # ============================================================================
 # Scan links across clock nets
