@@ -133,8 +133,8 @@ dates, so that a rebuild repeats its checksum. Its databases, DEF, netlists,
 SPEF and text views are those of release 1.0 byte for byte (run C2), and
 ``make gds-compare`` finds the shapes of each GDS equal to a time-stamped
 stream of the same DEF. The release's files are those of commit ``36446dd``.
-The commits after it change only the README, the documents and the run
-reports.
+The commits after it and before release 1.1's first change only the README,
+the documents and the run reports.
 
 The GDS checksums and the release runs of both levels are listed below.
 
@@ -252,9 +252,9 @@ be read and proved against its frozen version as a file. The level's stages
 run the released stage scripts through ``flow/lp/stage.tcl``, which adds the
 updated kit and ``flow/lp/settings.tcl``. The floorplan, scan-stitch and
 clock-tree scripts are its own, in ``flow/lp/``. No file that release 1.0.1's
-stages read changed (``git diff 36446dd -- flow mk/flow.mk mk/kit.mk rtl
-constraints sim`` shows only new files under ``flow/lp/`` and report
-scripts), and the level's databases lie under ``build/lp/flow``.
+stages read changed (``git diff 36446dd 5db5215 -- flow mk/flow.mk mk/kit.mk rtl
+constraints sim`` shows new files under ``flow/lp/`` and report scripts,
+and the removal of ``flow/drc_windows.py``, which no stage reads), and the level's databases lie under ``build/lp/flow``.
 
 4.5 Power
 ---------

@@ -70,7 +70,7 @@ The requirements estimate about 50,000 placed cells, a figure made for six
 bank groups that comes to about 44,000 at five. The placed design holds
 87,434 standard cells before the clock tree (run P5, without taps and fill),
 and the clock tree, hold repair and routed-design repair bring it to the
-figure that the README gives for the routed design. The placed cells are
+figure that the releases record gives for the routed design (section 6). The placed cells are
 listed below by unit beside the estimate (``make unit-cells``).
 
 =====================  ===============  ===============  ===============

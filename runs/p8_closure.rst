@@ -163,7 +163,7 @@ A second whole sign-off run of the same database, in its own output folder
 and without ``--record``, ends in SIGNOFF PASS with 29 checks passed, the
 record check among them (22 of 22 figures within 2% of runs/signoff.csv).
 
-The P9 routed database is frozen (README, section Frozen routed database).
+The P9 routed database is frozen (releases record, section 5.1).
 
 5 Open
 ======
