@@ -147,11 +147,13 @@ the following order:
 
 A rate is given in tokens per clk_core cycle in 8.8 fixed point, one token
 being one row write. A budget of R writes per second therefore needs a rate of
-256 x R / 850e6, so 100 million writes per second is 0x001E (99.6 million).
-The depth is the burst allowed on top of the rate. Rates and depths may be
-changed at any time. ``GROUP_MAP``, ``TABLE_ENABLE`` and ``SEQ_NEXT`` are
-changed only between batches, after the completion of the last batch sent and
-before the next record.
+256 x R / 850e6. The depth is the burst allowed on top of the rate, and it
+also limits the rate that can be reached (Levuka-TUE interface, section 7).
+For example, 100 million writes per second is a rate of 0x001E
+(99.6 million) with a depth of at least 2. Rates and depths may be changed at
+any time. ``GROUP_MAP``, ``TABLE_ENABLE`` and ``SEQ_NEXT`` are changed only
+between batches, after the completion of the last batch sent and before the
+next record.
 
 ===========================
 6 Table-memory neighbour

@@ -68,10 +68,11 @@ resets, ``scan_en``, ``test_mode`` and ``scan_in``.
 
 A beat transfers at a rising edge of clk_core at which ``in_valid`` and
 ``in_ready`` are both high. The host may raise ``in_valid`` in any cycle and
-must hold ``in_data`` stable while ``in_valid`` is high and ``in_ready`` is
-low. ``in_ready`` does not depend on ``in_valid``. It is high only when the
-4-entry ingest FIFO has a free entry and the core is out of reset, and it may
-stay low for one cycle after an entry frees.
+lower it again before a transfer, and it must hold ``in_data`` stable while
+``in_valid`` is high and ``in_ready`` is low. ``in_ready`` does not depend on
+``in_valid``. It is high only when the 4-entry ingest FIFO has a free entry
+and the core is out of reset, and it may stay low for one cycle after an entry
+frees.
 
 2.2 Record format
 -----------------
@@ -97,8 +98,10 @@ Bits       Field            Use
 
 The following rules hold for the stream:
 
-* Records are applied in stream order, which is beat order and then slot 0
-  before slot 1.
+* Records are applied in stream order (beat order, then slot 0 before
+  slot 1), which is sequence order while each sequence matches ``SEQ_NEXT``.
+  After a sequence break stream order still decides, and the break is
+  reported in the completion record.
 * A slot with valid low is ignored, its batch end included. A beat with no
   valid slot is accepted and dropped.
 * ``SEQ_NEXT`` holds the expected sequence. For each valid record, a sequence
@@ -114,7 +117,8 @@ The following rules hold for the stream:
 * A batch is in flight from the cycle its batch-end record leaves the ingest
   FIFO until its completion record transfers. At most 4 batches are in flight.
   A beat whose batch ends would raise the count above 4 waits in the FIFO, and
-  ``in_ready`` falls once the FIFO is full.
+  ``in_ready`` falls once the FIFO is full. When only slot 1's batch end
+  would raise the count above 4, slot 0 goes on alone and slot 1 waits.
 
 ===========================
 3 Table-memory write ports
@@ -161,8 +165,8 @@ that (row, word). A row may be written more than once. Each write carries the
 words merged into it since the previous write of the row.
 
 With a notice in every cycle, budgets that never bind and every record
-opening a new row, every group writes at least one row in every 4 cycles in
-steady state, so G = 6 drains at least 1.5 entries per cycle.
+opening a new row, every group writes at least 250 rows in every 1000 cycles
+in steady state, so G = 6 drains at least 1.5 entries per cycle.
 
 =================
 4 Completion port
@@ -174,9 +178,10 @@ stays high, with ``cpl_data`` stable, until the transfer. ``cpl_data`` is zero
 while ``cpl_valid`` is low.
 
 One record is sent for each batch, once every group has written the batch's
-rows, and records go in batch order. When the record of batch b transfers,
-every record of batches up to b has been written at its port, or merged into
-a written row that carries a later record's entry for the same (row, word).
+rows, and records go in batch order. No later than the cycle in which the
+record of batch b transfers, every record of batches up to b has been written
+at its port, or merged into a written row that carries a later record's entry
+for the same (row, word).
 The fields are listed below.
 
 =======  ====================================================================
@@ -208,6 +213,8 @@ steps:
 With clk_core running and neither domain in reset, ``reg_ack`` rises at most
 8 clk_reg cycles after the first clk_reg edge that samples ``reg_req`` high,
 and falls at most 8 clk_reg cycles after the first edge that samples it low.
+Outside a reset, ``clk_reg`` may stop, and ``clk_core`` may stop with a
+register request pending, which is then served once ``clk_core`` runs again.
 
 ``reg_rdata`` is zero except while ``reg_ack`` is high for a read. ``reg_addr``
 is a word address, and registers are 32 bits wide with unused bits reading 0.
@@ -240,7 +247,9 @@ Table t runs from 0 to 31. The reset value of field b of ``GROUP_MAP[t]`` is
 (4t + b) modulo G, which at G = 6 gives 0x3210, 0x1054 and 0x5432 for tables 0,
 1 and 2, repeating every three tables. A rate of 0x0100 is one token per cycle,
 and the largest, 0xFFFF, is 255.996. ``SEQ_NEXT`` reads the current expected
-sequence. ``STATUS`` reads the live state.
+sequence, not the value last written. A read of ``STATUS``, ``SEQ_NEXT`` or
+``BATCHES_DONE`` returns the value held in one clk_core cycle between the
+request and ``reg_ack``.
 
 A write has taken effect in the core before its ``reg_ack`` rises. A rate
 write acts from the next cycle, and a depth write clamps the bucket's level.
@@ -251,15 +260,32 @@ write acts from the next cycle, and a depth write clamps the bucket's level.
 
 Each table has a bucket, and one global bucket covers all writes. A write
 needs a permit, which takes one token from its table bucket and one from the
-global bucket. After a core reset every bucket is full. A depth or rate of 0
-stops the table, or all writes for the global bucket, once the tokens are
-spent, and rows of that table wait.
+global bucket. After a core reset every bucket is full.
+
+A permit counts against the depth from its grant until its use report reaches
+the governor. With the row complete and a notice in every cycle, a permit is
+granted one cycle after its bucket holds the whole token, the row is on the
+port four cycles after the grant, and the use report lowers the bucket two
+cycles later (Levuka-TUE specification, sections 4.5 and 5.2). The token is
+thus held for 7 cycles, and the refill of those cycles must fit beside it in
+the depth. A table bucket therefore reaches its rate only with
+``TABLE_DEPTH[t]`` at least ``TABLE_RATE[t] x 7 / 256 + 1``, and the global
+bucket likewise. A permit that waits for its row or its notice is held longer.
+
+A depth or rate of 0 stops the table, or all writes for the global bucket,
+once the tokens are spent, and rows of that table wait. A row that waits for
+a permit holds up every later row of its group, whatever its table, and the
+batches of those rows.
 
 For any window of W consecutive cycles, with the registers constant over the
 window and the 300 cycles before it, the writes obey the following bounds:
 
 * writes of table t are at most ``TABLE_DEPTH[t] + ceil(TABLE_RATE[t] x W / 256)``,
 * all writes together are at most ``GLOBAL_DEPTH + ceil(GLOBAL_RATE x W / 256)``.
+
+A depth write withdraws no permit already granted, so after a depth is
+lowered the rows that hold permits, at most two in each group, may still be
+written beyond these bounds.
 
 ==========
 8 Resets
@@ -353,4 +379,4 @@ resource is listed below.
    * - A fifth batch end while 4 batches are in flight
      - The beat waits in the FIFO until a completion record transfers.
    * - A core reset between a notice and its write
-     - The slot passes unused.
+     - The slot passes unused, unless the write transfers before the third rising clk_core edge after ``rst_core_n`` falls (section 8.1).

@@ -454,7 +454,8 @@ outstanding count of the table bucket and the global bucket.
 5.3 Guaranteed bound
 --------------------
 
-The sum level / 256 + outstanding never exceeds the depth. It grows by at most
+The sum level / 256 + outstanding never exceeds the depth, except that a
+depth write withdraws no permit already granted. The sum grows by at most
 rate / 256 in a cycle and falls by one for each permit used. Over any window
 of W consecutive cycles, with the registers constant over the window and the
 300 cycles before it, the port writes therefore obey the following bounds:
@@ -463,7 +464,9 @@ of W consecutive cycles, with the registers constant over the window and the
 * all writes are at most ``GLOBAL_DEPTH + ceil(GLOBAL_RATE x W / 256)``.
 
 The use report reaches the governor a fixed number of cycles after the port
-write, which only shifts the window.
+write, which only shifts the window. After a depth is lowered, the rows that
+hold permits, at most two in each group, may still be written beyond these
+bounds.
 
 ==========================
 6 Batches and completion
