@@ -387,6 +387,8 @@ module levuka_tue_tb;
     // ============================================================ reset tracking
     longint core_fall = 0;
     longint core_rise = -1;
+    longint core_fall_reg = 0;
+    realtime core_rise_time = 0.0;
     bit     core_pin_seen = 1'b0;
     bit     core_cleared = 1'b1;
     longint ready_deadline = -1;
@@ -937,11 +939,13 @@ module levuka_tue_tb;
         bit level = core_pin_n & both_pin_n;
         if (!level && core_pin_seen) begin
             core_fall = cycle;
+            core_fall_reg = reg_cycle;
             core_cleared = 1'b0;
             core_falls++;
         end
         if (level && !core_pin_seen) begin
             core_rise = moved_elsewhere ? cycle - 1 : cycle;
+            core_rise_time = $realtime;
             ready_deadline = core_rise + 8;
             core_rises++;
         end
@@ -1017,6 +1021,7 @@ module levuka_tue_tb;
     bit          command_disturbed = 1'b0;
     longint      command_done_reg = 0;
     longint      command_ack_cycle = 0;
+    realtime     command_ack_time = 0.0;
     int          port_state = 0;
     bit          port_read = 1'b0;
     logic [31:0] port_rdata_held = '0;
@@ -1096,6 +1101,7 @@ module levuka_tue_tb;
                         command_rdata = read_data;
                         port_rdata_held = read_data;
                         command_ack_cycle = cycle;
+                        command_ack_time = $realtime;
                         reg_req = 1'b0;
                         command_release_reg = reg_cycle;
                         port_state = PORT_RELEASE;
@@ -1132,7 +1138,14 @@ module levuka_tue_tb;
         end
     end
 
-    // A register reset abandons the request, as the host would.
+    // A register reset abandons the request, as the host would. With a decoy set,
+    // the host's other pins show a write of the decoy value to the decoy address
+    // while it is reset, with reg_req raised at the fall when decoy_raise is set.
+    bit          decoy_enable = 1'b0;
+    bit          decoy_raise = 1'b0;
+    int          decoy_address = 0;
+    int unsigned decoy_value = 0;
+
     function automatic void abandon_request();
         if (port_state != PORT_IDLE) begin
             command_interrupted = 1'b1;
@@ -1140,6 +1153,12 @@ module levuka_tue_tb;
             port_state = PORT_IDLE;
         end
         reg_req = 1'b0;
+        if (decoy_enable) begin
+            reg_req = decoy_raise && reg_pin_seen;
+            reg_write = 1'b1;
+            reg_addr = 10'(decoy_address);
+            reg_wdata = decoy_value;
+        end
         port_ack_low_from = reg_cycle + 8;
     endfunction
 
@@ -1655,6 +1674,9 @@ module levuka_tue_tb;
         int rises;
         longint raise;
         longint ack;
+        longint ack_reg;
+        realtime ack_time;
+        bit after_reset;
         bit read;
 
         traffic_start(1 << 30);
@@ -1689,10 +1711,14 @@ module levuka_tue_tb;
         shadow_write(ADDR_TABLE_DEPTH + spare[2], 32'h11);
         transfer_reg = int'(command_done_reg - command_raise_reg);
         $display("register transfer: %0d clk_reg cycles", transfer_reg);
-        for (int offset = 0; offset <= transfer_reg + 2; offset++) begin
+        decoy_address = ADDR_TABLE_DEPTH + spare[6];
+        decoy_enable = 1'b1;
+        for (int pass = 0; pass < 2; pass++) for (int offset = 0; offset <= transfer_reg + 2; offset++) begin
             target = ADDR_TABLE_DEPTH + spare[2 + offset % 4];
             old_value = shadow_read(target);
             new_value = 32'h40 + offset;
+            decoy_raise = pass == 1;
+            decoy_value = 32'h80 + 32'h40 * pass + offset;
             falls = reg_falls;
             if (offset == 0) begin
                 reg_reset_at = reg_cycle + 1;
@@ -1711,9 +1737,18 @@ module levuka_tue_tb;
                                offset, target, value, old_value, new_value));
             end
             shadow_write(target, value);
+            reg_start(1'b0, decoy_address, 0);
+            reg_finish(value);
+            if (value != shadow_read(decoy_address)) begin
+                string pins = decoy_raise ? "reg_req raised at the fall" : "reg_req low";
+                fail($sformatf("register reset %0d cycles into a write, host pins showing %s and a write of %h to %03h: it reads %h, expected %h",
+                               offset, pins, decoy_value, decoy_address, value, shadow_read(decoy_address)));
+                shadow_write(decoy_address, value);
+            end
             settle_bounds();
             tick(below(plan_random, 40));
         end
+        decoy_enable = 1'b0;
 
         // core reset across a transfer
         $display("cycle %0d: core reset in each cycle of a transfer", cycle);
@@ -1738,26 +1773,36 @@ module levuka_tue_tb;
             core_reset_at = command_raise_cycle + offset;
             reg_finish(value);
             ack = command_ack_cycle;
+            ack_reg = command_release_reg;
+            ack_time = command_ack_time;
             wait (core_rises == rises + 1);
             tick(4);
+            // An acknowledge after rst_core_n rose means the access was performed after the
+            // reset. One while it is low may come only in the reset's first clk_reg cycles,
+            // for an access performed before it, which the reset undoes.
+            after_reset = ack_time > core_rise_time;
+            if (ack >= core_fall && !after_reset && ack_reg > core_fall_reg + 4) begin
+                fail($sformatf("core reset %0d cycles into an access: reg_ack rose while rst_core_n was low, %0d clk_reg cycles after it fell",
+                               offset, ack_reg - core_fall_reg));
+            end
             if (read) begin
-                if (ack < core_fall && value != old_value) begin
-                    fail($sformatf("read acknowledged before a core reset returns %h, expected %h", value, old_value));
+                if (!after_reset && value != old_value) begin
+                    fail($sformatf("read acknowledged before rst_core_n rose returns %h, expected %h", value, old_value));
                 end
-                if (value != old_value && value != reset_value(target)) begin
-                    fail($sformatf("read across a core reset %0d cycles in returns %h, expected %h or %h",
-                                   offset, value, old_value, reset_value(target)));
+                if (after_reset && value != reset_value(target)) begin
+                    fail($sformatf("read acknowledged after a core reset %0d cycles in returns %h, expected the reset value %h",
+                                   offset, value, reset_value(target)));
                 end
             end
             reg_read_task(target, value);
-            if (read || ack < core_fall) begin
+            if (read || !after_reset) begin
                 if (value != reset_value(target)) begin
                     fail($sformatf("core reset %0d cycles into an access: %03h reads %h, expected the reset value %h",
                                    offset, target, value, reset_value(target)));
                 end
-            end else if (value != reset_value(target) && value != new_value) begin
-                fail($sformatf("core reset %0d cycles into a write: %03h reads %h, expected %h or %h",
-                               offset, target, value, reset_value(target), new_value));
+            end else if (value != new_value) begin
+                fail($sformatf("core reset %0d cycles into a write acknowledged after rst_core_n rose: %03h reads %h, expected %h",
+                               offset, target, value, new_value));
             end
             shadow_write(target, value);
             settle_bounds();
