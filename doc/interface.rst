@@ -298,7 +298,7 @@ The minimum lengths are listed below.
 =====================  ========================================  =========================
 Reset                  Minimum length                            Clocks that must run
 =====================  ========================================  =========================
-``rst_core_n``         16 clk_core cycles                        clk_core
+``rst_core_n``         16 clk_core cycles                        clk_core and clk_reg
 ``rst_reg_n``          4 clk_reg cycles                          clk_core and clk_reg
 both together          4 clk_reg cycles (40 ns), the longer      clk_core and clk_reg
 =====================  ========================================  =========================
@@ -316,9 +316,13 @@ registers take their reset values, and every bucket is full. Notices are
 ignored, and nothing is written.
 
 A register request pending during a core reset gets no acknowledge until the
-core is out of reset, and is then performed. A write acknowledged before the
-core reset is undone by it. ``in_ready`` rises within 8 clk_core cycles after
-``rst_core_n`` rises.
+core is out of reset, and is then performed. A write acknowledged after
+``rst_core_n`` rises is therefore in effect, and a read acknowledged then
+returns data read after the reset. An acknowledge can rise while
+``rst_core_n`` is low only within one clk_reg period of its fall, for an
+access performed before the reset, which the reset undoes. A write
+acknowledged before the core reset is undone by it. ``in_ready`` rises
+within 8 clk_core cycles after ``rst_core_n`` rises.
 
 8.2 Register reset alone
 ------------------------
@@ -326,10 +330,18 @@ core reset is undone by it. ``in_ready`` rises within 8 clk_core cycles after
 ``reg_ack`` falls and ``reg_rdata`` becomes zero no later than the third
 rising clk_reg edge after ``rst_reg_n`` falls, and both stay so until the
 reset ends. ``reg_req`` is ignored meanwhile. The core sees the request fall and clears its own
-acknowledge. Core state is kept, and traffic on the other ports goes on. A
+acknowledge. The core performs no access but one that was presented with
+``reg_req`` high before ``rst_reg_n`` fell, and then with the fields
+presented with it, whatever the host shows on ``reg_write``, ``reg_addr``
+and ``reg_wdata`` during the reset. Core state is kept, and traffic on the other ports goes on. A
 request that the core had already taken may have been performed without an
 acknowledge, and the host repeats it after the reset. A request raised in the
 first clk_reg cycle after ``rst_reg_n`` rises is served.
+
+Releases up to 1.1 break two rules of sections 8.1 and 8.2 on resets of
+the minimum length. A write acknowledged after a core reset can have been
+undone by it, and a register reset can perform an access built from the
+pins shown during the reset. Release 1.2 keeps both rules.
 
 8.3 Both resets
 ---------------
@@ -371,7 +383,7 @@ resource is listed below.
    * - A register access while clk_core is in reset
      - No acknowledge until the core is out of reset, then the access is performed.
    * - A register access while clk_reg is in reset
-     - Ignored. A request taken by the core before the reset may have been performed (section 8.2).
+     - Ignored. A request taken by the core before the reset may have been performed, with its own fields (section 8.2).
    * - A record and a register write
      - Order free. A record accepted after the write's ``reg_ack`` rose sees the new value, and an earlier one may see either.
    * - A ``GROUP_MAP`` or ``TABLE_ENABLE`` write while records of the table are in flight

@@ -7,10 +7,16 @@
 # scripts through flow/lp/stage.tcl, which adds flow/lp/settings.tcl to
 # them, and its own floorplan, scan stitch and clock-tree scripts from
 # flow/lp/. Its databases lie in $(BUILD)/lp/flow.
+#
+# Release 1.2 is the same flow on designs/levuka_tue_r12.json, which adds
+# the register crossing of rtl_r12/: make lp-<stage> LP_LEVEL=r12, or
+# r12-<stage>, with its databases in $(BUILD)/r12/flow.
 
-LP_BUILD := $(BUILD)/lp
-LP_DIR   := $(LP_BUILD)/flow
-LP_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/levuka_tue_lp.json"))["files"]))')
+LP_LEVEL  ?= lp
+LP_DESIGN := designs/levuka_tue_$(LP_LEVEL).json
+LP_BUILD  := $(BUILD)/$(LP_LEVEL)
+LP_DIR    := $(LP_BUILD)/flow
+LP_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')
 LP_REF   := $(FLOW_DIR)/2_floorplan.odb
 
 LP_ENV    := BUILD=$(LP_BUILD) THREADS=$(THREADS) RTL_FILES="$(LP_RTL)" \
@@ -34,14 +40,19 @@ lp-final:     $(LP_DIR)/6_final.odb
 lp-gds:       $(LP_DIR)/6_final.gds
 
 # A full build makes every level, one routing stage at a time.
-gds: lp-gds
+gds: lp-gds r12-gds
+
+.PHONY: r12-synth r12-floorplan r12-pdn r12-place r12-cts r12-groute r12-route r12-fix r12-hold r12-final r12-gds
+
+r12-synth r12-floorplan r12-pdn r12-place r12-cts r12-groute r12-route r12-fix r12-hold r12-final r12-gds:
+	$(MAKE) --no-print-directory lp-$(@:r12-%=%) LP_LEVEL=r12
 
 # ============================================================================
 # Content stamps
 # ============================================================================
 
 $(LP_DIR)/synth.sum: $(KIT_DIR)/kit_update.tcl flow-always
-	$(call stamp,$(LP_RTL) designs/levuka_tue_lp.json flow/synth.tcl $(LP_COMMON),$(LP_RTL) $(FLOW_HOME))
+	$(call stamp,$(LP_RTL) $(LP_DESIGN) flow/synth.tcl $(LP_COMMON),$(LP_RTL) $(FLOW_HOME))
 
 $(LP_DIR)/synth_ports.sum: $(LP_DIR)/1_synth.v flow-always
 	$(call stamp,$< flow/synth_ports.tcl $(LP_COMMON),$(FLOW_HOME))

@@ -2,7 +2,7 @@
 # lp_formal.mk: low-power level miters and test enables
 # ----------------------------------------------------------------------------
 
-LP_FORMAL_DIR   := $(BUILD)/formal_lp
+LP_FORMAL_DIR   := $(BUILD)/formal_$(LP_LEVEL)
 LP_FORMAL_JOBS  := 4
 LP_FORMAL_LIMIT := 900
 LP_TARGET_LIMIT := 1150
