@@ -18,8 +18,10 @@ kit at 850 MHz, with ``NUM_GROUPS`` = 5 bank groups and three SRAMs each.
 Three levels of the block are signed off. ``levuka_tue`` is the original
 level, whose routed database (run P9) is frozen. ``levuka_tue_eco`` is its
 ECO for the kit's late update (run K1), released as 1.0 and 1.0.1.
-``levuka_tue_lp`` is the low-power level, released as 1.1 (run L2). Every
-run is listed in the run table (runs/index.rst).
+``levuka_tue_lp`` is the low-power level, released as 1.1 (run L2).
+``levuka_tue_r12`` is release 1.2, the low-power level with the register
+crossing repaired for resets of one domain (section 10), which is not yet
+built to GDS. Every run is listed in the run table (runs/index.rst).
 
 ============
 1 RTL freeze
@@ -752,9 +754,13 @@ The make targets are listed below.
    * - Command
      - What it does
    * - ``make test``
-     - the CI test: sign-off function checks with coverage and mutants on the
-       original RTL and on the low-power level's, flow through placement,
-       early sign-off, floorplan check
+     - the CI test, in two halves side by side. One runs the sign-off
+       function checks with coverage and mutants on the RTL of the original
+       level, release 1.1 and release 1.2, and synthesizes release 1.1 and
+       release 1.2 for their early sign-off. The other runs the original
+       level's flow through placement with its early sign-off and the
+       floorplan check, and the early sign-off of release 1.0 on the
+       synthesized netlist
    * - ``make sim``
      - testbench runs on the RTL (``make sim-long`` adds the count saturation
        run)
@@ -893,3 +899,66 @@ stage, or the kernel stops one of them for lack of memory (run C1 lost its
 kit fix stage so). ``make signoff`` runs the levels one after the other and
 starts no layout stage. Two release runs side by side with the views and drc
 draws of run C2 reached 44 GB.
+
+===================================================
+10 Release 1.2 (register crossing across resets)
+===================================================
+
+The locked testbench's ``+test=resets`` now holds two cases of the register
+crossing that the earlier testbench let pass. Both fail on the RTL of every
+released level, which shares the register port.
+
+- A register write is performed just before a core reset of the minimum
+  length (16 clk_core cycles) falls. The port's acknowledge synchronizer has
+  already sampled the core's acknowledge, so ``reg_ack`` rises after
+  ``rst_core_n`` has risen although the reset has undone the write. A read
+  in the same place returns data from before the reset.
+- A register reset falls as the port takes a request. For two clk_reg edges
+  the synchronized reset is not yet asserted, the port passes the request on
+  and loads ``reg_write``, ``reg_addr`` and ``reg_wdata`` from the pins, and
+  the core performs an access built from the pins shown during the reset.
+
+The original level, release 1.0 and release 1.1 keep their RTL, so that
+``make`` rebuilds their released databases. Their runs of ``+test=resets``
+fail, and tb/pending lists those runs with the coverage, mutant and
+gate-level checks that need every run to pass. Under the current testbench
+a sign-off of these levels is therefore OPEN, not PASS. Their mutant and
+coverage figures in section 6 come from the earlier testbench.
+
+Release 1.2 (level ``levuka_tue_r12``) repairs both faults in three files of
+``rtl_r12/`` (specification, section 18). The acknowledge synchronizer's
+first stage is cleared by ``rst_core_n`` itself, so an acknowledge that the
+reset undoes rises within one clk_reg period of the fall, while the pin is
+still low, and the request stays high until the core performs it after the
+reset. The port passes a request on only after two clk_reg edges have seen
+it and holds the fields sampled at the first, so the synchronized register
+reset holds back any request raised after its fall. The minimum reset
+lengths stay 16 clk_core cycles and 4 clk_reg cycles, and the core reset now
+needs clk_reg running too (interface, section 8).
+
+The checks run so far on release 1.2 are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - sign-off lock, design, bench, coverage, mutants on the RTL
+     - pass: 12 bench runs, 100% of lines and 99.66% of branches, mutants
+       27 of 30 and 19 of 20
+   * - the same with the acknowledge synchronizer's clear tied high
+     - the two runs of ``+test=resets`` fail (a read acknowledged after a
+       core reset returns data from before it)
+   * - sign-off crossings and structure on the placed database (run R1)
+     - pass. ``rst_core_n`` reaches the clear of the synchronizer's first
+       stage under the reset scheme
+   * - sign-off early check on the synthesized netlist
+     - pass (lock, constrained, exceptions, sdc)
+
+The mutant survivors are 15, 20, 22 and 95, the same changes as release
+1.1's survivors 15, 19, 21 and 95, which ``make lp-gate-clocks``, ``make
+lp-test-enable``, ``make lp-gate-idle`` and ``make mutant-94`` answer. No
+mutant of the new port survives. Release 1.1's mutant 29 (the governor's
+use decode of group 0) is not in this draw, and ``make mutant-29`` still
+runs among the own checks. Run R1 builds the level from synthesis (runs/r1_register_crossing.rst).
+

@@ -281,3 +281,25 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - 0 router markers
      - 
      - l3_low_power_rebuild.rst
+   * - S1
+     - 5
+     - every level to be rebuilt in one build folder and signed off by one make signoff; stopped in release 1.1's repair stage by the session's end, and the build folder was lost with the machine before the next session, so no stage finished (runs/s1_release_rebuild.rst)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - s1_release_rebuild.rst
+   * - R1
+     - 5
+     - release 1.2 (register crossing repaired) from an empty build folder with release 1.1's stage scripts (make r12-gds); function checks, crossings and structure on the placed database and early checks pass; global route reached, detailed route running (runs/r1_register_crossing.rst)
+     - 104,716 (global route)
+     - +16.6 (global route)
+     - 0
+     - +11.7 (global route)
+     - 0
+     - 
+     - 
+     - r1_register_crossing.rst

@@ -41,8 +41,22 @@ stage started again from L3's routed database, since L3 was stopped in it.
 =======================  ========  ===================================  ==========
 Stage                    Session   Router markers by pass               Ended
 =======================  ========  ===================================  ==========
-release 1.1 repair       1         running
+release 1.1 repair       1         second detailed route, pass 1        not ended
 =======================  ========  ===================================  ==========
 
 At the start of the repair stage the hold repair inserted 621 buffers, as
 in L2 (build/lp/flow/logs/fix.log).
+The second detailed route of the repair stage had 1,920 markers after pass
+0 and was in pass 1 at 05:00, with a peak of 39 to 40 GB.
+
+3 End of the run
+================
+
+The session ended before the repair stage did, and the machine was
+replaced before the next session, with the build folder. No stage of S1
+finished, so no checksum was compared and ``make signoff`` did not run. The
+rebuild of every level from an empty folder and the one sign-off over all
+of them wait for a later run. Since then the testbench's ``+test=resets``
+fails on the three released levels (releases record, section 10), so such a
+run would now give SIGNOFF OPEN at those levels.
+

@@ -1,0 +1,127 @@
+.. ----------------------------------------------------------------------------
+.. r1_register_crossing.rst: release 1.2 built from synthesis (R1)
+.. ----------------------------------------------------------------------------
+
+#################################################
+R1: release 1.2 built from an empty build folder
+#################################################
+
+1 Purpose
+=========
+
+Release 1.2 (``levuka_tue_r12``) is release 1.1 with the register crossing
+repaired for resets of one domain (releases record, section 10). Run R1
+builds it from synthesis with ``make r12-gds`` at 8 threads, in a build
+folder that began empty on 2026-12-29 at 18:52, with the stage scripts of
+release 1.1. Release 1.0's synthesis and floorplan, which the level's
+floorplan reads, were built in the same run.
+
+2 Function checks on the RTL
+============================
+
+The sign-off function checks ran on the level's RTL before the layout
+(``signoff run signoff/levuka_tue_r12.toml --only
+lock,design,bench,coverage,mutants``, 298 s at 6 jobs)::
+
+    PASS  bench        16 of 16 items passed, 75 s
+    PASS  coverage     3 of 3 items passed, 76 s
+    PASS  mutants      2 of 2 items passed, 297 s
+            note: survivor 15 (all): rtl/tue_clock_gate.v:12: ... inverted at pin CLK of group[4].bank_group.row_issue.slot_words_data[0].word_gate.gate
+            note: survivor 20 (all): rtl_r12/levuka_tue.v:69: group[0].bank_group.input_fifo.store[0].entry_gate.test_enable stuck at 1
+            note: survivor 22 (all): rtl_lp/tue_reorder_buffer.v:123: '!stored_empty' stuck at 1 ...
+            note: survivor 95 (control): rtl/tue_governor.v:100: 'count == 2'd2' stuck at 1 ...
+
+Coverage is 100% of 540 lines and 292 of 293 branches. Mutants 27 of 30
+(all) and 19 of 20 (control) are caught. Three mutants fall in the new
+port: 4 (a field register bit stuck at 0) and 11 (the synchronizer's first
+stage inverted) are caught, and 20 survives only as the test-enable change
+that release 1.1's mutant 19 was.
+
+The same bench run on a copy whose acknowledge synchronizer has its clear
+tied high fails both runs of ``+test=resets``::
+
+    fail run/test=resets,seed=1: BENCH FAIL: read acknowledged after a core reset 29 cycles in
+        returns 0000031d, expected the reset value 00000100
+
+The runs of release 1.1's RTL fail as tb/pending lists::
+
+    fail run/test=resets,seed=1: BENCH FAIL: register reset 1 cycles into a write, host pins
+        showing reg_req low and a write of 00000081 to 068: it reads 00000081, expected 00000008
+
+3 Synthesis to global route
+===========================
+
+The stages ended as listed below.
+
+=====================  ========  ===============================================
+Stage                  Ended     Figures
+=====================  ========  ===============================================
+kit, synthesis         19:05     87,568 cells, 15,461 flops, SLVT 21.0%
+floorplan, grid        19:08
+placement              19:21     87,615 placed cells, 52.99%, setup +56.3 ps
+                                 at SS, hold -8.1 ps at FF; chains 0 to 14 of
+                                 880 or 881 registers, chain 15 of 82
+clock tree             19:25     5,334 hold buffers, setup +1.6 ps at SS,
+                                 hold +5.3 ps at FF, mean insertion 538.1 ps
+                                 at SS, port registers -38.9 to +19.8 ps
+global route           19:44     104,716 cells, setup +16.6 ps at SS, hold
+                                 +13.3, +19.5 and +11.7 ps at SS, TT and FF,
+                                 no overflow
+=====================  ========  ===============================================
+
+The synthesized netlist holds one ``DFFASRHQNx1_ASAP7_75t_L``, the first
+stage of the acknowledge synchronizer, which the scan swap leaves as it is,
+so it is on no chain. Chain 15 holds the other 82 clk_reg registers. The
+global-route stage repaired 814 slew misses with 1,146 buffers in 638 nets,
+347 setup endpoints with 19 buffers and 121 resized cells, 975 hold
+endpoints with 899 buffers, and 31 slew misses again with 43 buffers. L2
+and L3 read 851, 1,116 and 645, 140 endpoints, 1,094 and 1,096, and 24 and
+29, with setup +16.6 ps and hold +11.5 ps at FF on 104,036 cells.
+
+The clock tree stage's figures are near run L1's tree 4 (4,771 hold
+buffers, 536.0 ps mean insertion). The records of L2 and L3 give 105 hold
+buffers for this stage, with the same script, which their cell counts do
+not bear out: 104,036 cells after global route need about 5,000 from the
+tree stage. That figure of theirs is taken as a misreading and was not
+checked again.
+
+Before routing, the sign-off crossings and structure checks ran on the
+placed database (``-D database=build/r12/flow/3_place``), and the early
+check on the synthesized netlist::
+
+    PASS  structure    7 of 7 items passed, 26 s
+    PASS  crossings    6 of 6 items passed, 53 s
+    PASS  constrained  19 of 19 items passed, 73 s
+    PASS  exceptions   3 of 3 items passed, 73 s
+    PASS  sdc          23 of 23 items passed, 74 s
+
+The crossing table (crossings/crossings.tsv) names the new path under the
+reset scheme::
+
+    func  rst_core_n  asynchronous  reg_port.acknowledge_sync.first_stage  clk_reg  reset/rst_core_n
+
+4 Detailed route
+================
+
+The route stage started at 19:49. Beside it ran the CI checks of section 5
+and nothing else.
+
+5 CI beside the route
+=====================
+
+The two halves of ``make test`` ran beside the route, each alone, to time
+them. The function half (``make ci-function THREADS=6``) took 694 s: the
+function checks of the three RTL versions and the synthesis and early check
+of releases 1.1 and 1.2. The flow half (``make ci-flow THREADS=8``) took
+1,053 s: release 1.0's placement, which gave the 87,434 placed cells of
+P9, its early check, the floorplan check (18 passed) and the early check of
+release 1.0 on the synthesized netlist. Side by side they take about the
+longer of the two. The early check's verdicts, one line a level, were::
+
+    levuka_tue      PASS  placement  2 of 2; PASS constrained 19 of 19; PASS exceptions 3 of 3; PASS sdc 23 of 23
+    levuka_tue_eco  N/A   placement; PASS constrained 19 of 19; PASS exceptions 3 of 3; PASS sdc 23 of 23
+    levuka_tue_lp   N/A   placement; PASS constrained 19 of 19; PASS exceptions 3 of 3; PASS sdc 23 of 23
+    levuka_tue_r12  N/A   placement; PASS constrained 19 of 19; PASS exceptions 3 of 3; PASS sdc 23 of 23
+
+The function checks of the original RTL and release 1.1's give OPEN bench,
+coverage and mutants, on the rows of tb/pending, and release 1.2's pass.

@@ -32,12 +32,22 @@ every run with its record.
 | 1.0 | `levuka_tue_eco`, the kit update as an ECO of the frozen database | `12993e6` (run K1) | SIGNOFF PASS, runs K1 and C2 |
 | 1.0.1 | both levels above, GDS streamed without header dates | `36446dd` (run C2) | SIGNOFF PASS of both, run C2 `--release` |
 | 1.1 | `levuka_tue_lp`, clock gating by enable and SRAM clock gating | `5db5215` (run L2) | SIGNOFF PASS, run L2 `--record` and `--release` |
+| 1.2 (in progress) | `levuka_tue_r12`, release 1.1 with the register crossing repaired for resets of one domain | RTL and checks at this commit | not signed off: its layout is being built (run R1) |
+
+The original level and releases 1.0 and 1.1 were signed off under an
+earlier testbench. The current testbench's `+test=resets` finds two faults
+of their shared register port (releases record, section 10). They keep
+their RTL so that `make` rebuilds their released databases, so their runs of
+`+test=resets` fail, and tb/pending lists those runs with the coverage,
+mutant and gate-level checks that need them. A sign-off of these three
+levels is now OPEN, not PASS. Release 1.2 repairs both faults.
 
 ## Targets and results
 
 The table gives each level's figures from the run named in its heading:
-the whole sign-off run on its final database and the level's own checks.
-A figure marked with an asterisk is held by no committed report excerpt.
+the whole sign-off run on its final database and the level's own checks,
+under the testbench of that time. A figure marked with an asterisk is held
+by no committed report excerpt. Release 1.2 has no layout figures yet.
 
 | Target | Limit | Original (P9) | Release 1.0 (K1) | Release 1.1 (L2) |
 |---|---|---|---|---|
@@ -61,24 +71,29 @@ A figure marked with an asterisk is held by no committed report excerpt.
 ## Status
 
 Closed:
-- The original level and release 1.0 are signed off, and release 1.0.1
+- The original level and release 1.0 were signed off, and release 1.0.1
   repeats their databases byte for byte with a GDS that a rebuild repeats
   (run C2).
-- Release 1.1 is signed off on run L2's final database and meets both power
-  goals with 4.6 and 4.8 mW to spare.
+- Release 1.1 was signed off on run L2's final database and meets both
+  power goals with 4.6 and 4.8 mW to spare.
+- Release 1.2's RTL passes the sign-off function checks (bench, 100% of
+  lines and 99.66% of branches, mutants 27 of 30 and 19 of 20), and its
+  crossings and structure checks pass on its placed database.
 - Each own check has a self-test that fails on a damaged copy. The
   self-test of `make lp-test-enable` applies the level's surviving mutant
   19 and fails on its gate.
 
 Open:
-- Run S1 rebuilds all three levels in one build folder and then runs `make
-  signoff` once over the three (runs/s1_release_rebuild.rst). On this
-  machine one detailed route takes about three hours, so the rebuild spans
-  several working sessions. Until it ends, each level's sign-off is the run
-  named above, `make signoff` has never run over the three levels as one
-  command, and the SRAM-place check of the two releases' final DEFs has not
-  run (it passed on the DEFs after global and detailed routing, runs C4 and
-  L3).
+- Release 1.2 is not signed off. Run R1 builds its layout
+  (runs/r1_register_crossing.rst), and its views, own checks and sign-off
+  follow once it reaches GDS.
+- The original level and releases 1.0 and 1.1 fail the current
+  testbench's `+test=resets` (tb/pending), as above.
+- `make signoff` has never run over every level as one command, and the
+  SRAM-place check of the releases' final DEFs has not run (it passed on
+  the DEFs after global and detailed routing, runs C4 and L3). Run S1, which
+  was to do both, lost its build folder with the machine
+  (runs/s1_release_rebuild.rst).
 - Release 1.1's clock tree is deeper than release 1.0's (532.6 ps mean
   insertion at SS against 469.3 ps). A shallower tree was not tried.
 - Five mutants survive on release 1.1's RTL and three on the original RTL.
@@ -103,11 +118,12 @@ Every stage reruns when the content of its inputs changes, never on a date.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sign-off function checks on both RTL versions, flow through placement, early sign-off, floorplan check |
-| `make gds` | every level from synthesis at 8 threads, one stage at a time: `build/flow/6_final.gds`, `7_final.gds` and `build/lp/flow/6_final.gds` |
-| `make signoff` | each level in turn: its views, its own checks and every sign-off check (`signoff-original`, `signoff-eco`, `signoff-lp` for one) |
+| `make test` | the CI test: sign-off function checks on the three RTL versions, flow through placement, floorplan check, early sign-off of every level |
+| `make gds` | every level from synthesis at 8 threads, one stage at a time: `build/flow/6_final.gds`, `7_final.gds`, `build/lp/flow/6_final.gds` and `build/r12/flow/6_final.gds` |
+| `make r12-gds` | release 1.2 alone (`r12-place`, `r12-route` and the other stages too) |
+| `make signoff` | each level in turn: its views, its own checks and every sign-off check (`signoff-original`, `signoff-eco`, `signoff-lp`, `signoff-r12` for one) |
 | `make sim`, `make model` | testbench runs on the RTL, Rumur protocol models |
-| `make views-lp`, `make views-lp-check` | release 1.1's hand-off views and their black-box timing test (`views`, `views-eco` for the others) |
+| `make views-lp`, `make views-lp-check` | release 1.1's hand-off views and their black-box timing test (`views`, `views-eco`, `views-r12` for the others) |
 | `make picture-layout-lp` | the picture above |
 
 A detailed route takes up to 42 GB, so no routing stage may run beside
@@ -116,5 +132,5 @@ another or beside a sign-off run on a 47 GB machine. The Makefile is
 
 The design is described in doc/: the specification, the interface and
 integration notes, the verification record, the design review, the
-protocol models and the releases record. Each own check and the other targets are
-listed in the releases record (doc/releases.rst), section 9.
+protocol models and the releases record. Each own check and the other
+targets are listed in the releases record (doc/releases.rst), section 9.
