@@ -734,6 +734,19 @@ commit ``c8559f3``. The README names what is open now.
   P6 and P8, and the router still redraws some clock nets in its repair
   passes.
 
+Some figures disagree between the records, and were not settled by a new
+run. They are listed below.
+
+- The repair stage of run L2 changed 1,216 nets by its log summary
+  (section 4.2) and 1,215 by its record (runs/l2_low_power.rst).
+- K1's kit ECO left every signal net rerouted but 2,006 clock nets, while
+  its extraction counts 1,967 clock nets.
+- Mutant 29's proof is bounded to 8 cycles from reset in the documents,
+  while its report speaks of a grant within 7 cycles of reset.
+- The records of L2 and L3 give 105 hold buffers for the clock tree stage,
+  which their cell counts after global routing do not bear out (run R1,
+  section 3, reads 5,334 from the same script).
+
 =======================
 9 Building and checking
 =======================
