@@ -100,6 +100,13 @@ reset scheme::
 
     func  rst_core_n  asynchronous  reg_port.acknowledge_sync.first_stage  clk_reg  reset/rst_core_n
 
+The SRAM-place check compared the DEF of the level's global-route database
+with that of the original level's placed database from the same build
+folder (``python3 tests/kit/check_srams.py``, DEFs written by ``write_def``)::
+
+    srams: 15 in orig_3_place.def, 15 in r12_5_groute.def; pins: 1981 and 1981; 0 failures
+    PASS srams and pins: every SRAM and pin where it was
+
 4 Detailed route
 ================
 
