@@ -967,6 +967,13 @@ The checks run so far on release 1.2 are listed below.
        stage under the reset scheme
    * - sign-off early check on the synthesized netlist
      - pass (lock, constrained, exceptions, sdc)
+   * - SRAM places and pins after global routing against the original
+       level's placement
+     - pass, 15 SRAMs and 1,981 pins
+   * - own checks without layout: ``lp-equivalence``, ``lp-test-enable``,
+       ``lp-gate-clocks``, ``lp-gate-idle``, ``mutant-29``, ``mutant-94``,
+       each with its self-test
+     - pass (runs/reports/r1_own_checks_rtl.txt)
 
 The mutant survivors are 15, 20, 22 and 95, the same changes as release
 1.1's survivors 15, 19, 21 and 95, which ``make lp-gate-clocks``, ``make

@@ -107,6 +107,14 @@ folder (``python3 tests/kit/check_srams.py``, DEFs written by ``write_def``)::
     srams: 15 in orig_3_place.def, 15 in r12_5_groute.def; pins: 1981 and 1981; 0 failures
     PASS srams and pins: every SRAM and pin where it was
 
+The own checks that need no layout ran on the level's RTL beside the route,
+each with its self-test, and all passed: ``lp-equivalence`` (7 of 7 units
+proved), ``lp-test-enable``, ``lp-gate-clocks``, ``lp-gate-idle``,
+``mutant-29`` and ``mutant-94`` (runs/reports/r1_own_checks_rtl.txt). The
+proofs read the kit's ``DFFASRHQNx1`` as a black box, like the SRAMs and
+clock gates (tests/formal/macro_stubs.v); none of them covers the register
+port.
+
 4 Detailed route
 ================
 

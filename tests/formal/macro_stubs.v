@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// macro_stubs.v: SRAM and clock-gate black boxes for the proofs
+// macro_stubs.v: SRAM, clock-gate and flop-cell black boxes for proofs
 // ----------------------------------------------------------------------------
 
 (* blackbox *)
@@ -41,5 +41,15 @@ module ICGx2_ASAP7_75t_L (
     input  ENA,
     input  SE,
     input  CLK
+);
+endmodule
+
+(* blackbox *)
+module DFFASRHQNx1_ASAP7_75t_L (
+    output QN,
+    input  CLK,
+    input  D,
+    input  RESETN,
+    input  SETN
 );
 endmodule
