@@ -77,8 +77,9 @@ Closed:
 - Release 1.1 was signed off on run L2's final database and meets both
   power goals with 4.6 and 4.8 mW to spare.
 - Release 1.2's RTL passes the sign-off function checks (bench, 100% of
-  lines and 99.66% of branches, mutants 27 of 30 and 19 of 20), and its
-  crossings and structure checks pass on its placed database.
+  lines and 99.66% of branches, mutants 27 of 30 and 19 of 20) and the own
+  checks that need no layout. Its crossings and structure checks pass on
+  its placed database, with its SRAMs and pins at release 1.0's places.
 - Each own check has a self-test that fails on a damaged copy. The
   self-test of `make lp-test-enable` applies the level's surviving mutant
   19 and fails on its gate.
