@@ -118,8 +118,22 @@ port.
 4 Detailed route
 ================
 
-The route stage started at 19:49. Beside it ran the CI checks of section 5
-and nothing else.
+The route stage started at 19:49 and ended at 21:27 with no marker, after
+1 h 35 min of routing at a peak of 37.6 GB. Beside it ran the CI halves of
+section 5 and the own checks of section 3. L3 took 3 h 17 min on the same
+kind of machine for the same stage of release 1.1, which is not explained by
+the marker counts alone.
+
+=====================  ================================================
+Stage                  Router markers by pass
+=====================  ================================================
+L3 route               30,566, 5,643, 4,484, 179, 4, 1, 1, 0
+R1 route               21,514, 4,796, 3,811, 84, 4, 1, 1, 0
+=====================  ================================================
+
+The router reported no antenna violation (``ANT-0002 Found 0 net
+violations``). The repair stage after routing (``flow/lp/fix.tcl``)
+started at 21:27.
 
 5 CI beside the route
 =====================
