@@ -980,5 +980,7 @@ The mutant survivors are 15, 20, 22 and 95, the same changes as release
 lp-test-enable``, ``make lp-gate-idle`` and ``make mutant-94`` answer. No
 mutant of the new port survives. Release 1.1's mutant 29 (the governor's
 use decode of group 0) is not in this draw, and ``make mutant-29`` still
-runs among the own checks. Run R1 builds the level from synthesis (runs/r1_register_crossing.rst).
+runs among the own checks. Run R1 built the level from synthesis to
+detailed routing, and its repair stage failed with 2,311 router markers
+(runs/r1_register_crossing.rst).
 

@@ -294,12 +294,12 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - s1_release_rebuild.rst
    * - R1
      - 5
-     - release 1.2 (register crossing repaired) from an empty build folder with release 1.1's stage scripts (make r12-gds); function checks, crossings and structure on the placed database and early checks pass; global route reached, detailed route running (runs/r1_register_crossing.rst)
+     - release 1.2 (register crossing repaired) from an empty build folder with release 1.1's stage scripts (make r12-gds); function checks, crossings and structure on the placed database and early checks pass; routed with 0 markers in 1 h 35 min; repair stage failed, its route stalled at 2,311 markers (cause not found) (runs/r1_register_crossing.rst)
      - 104,716 (global route)
      - +16.6 (global route)
      - 0
      - +11.7 (global route)
      - 0
-     - 
+     - 2,311 markers after repair (route: 0)
      - 
      - r1_register_crossing.rst

@@ -154,3 +154,18 @@ longer of the two. The early check's verdicts, one line a level, were::
 
 The function checks of the original RTL and release 1.1's give OPEN bench,
 coverage and mutants, on the rows of tb/pending, and release 1.2's pass.
+The repair stage opened at setup +35.2 ps at SS and hold -2.1, -6.9 and
+-19.4 ps at FF, TT and SS (L2: +25.3 ps, -2.5, -2.5 and -9.3 ps). It
+inserted 8 slew buffers and 332 hold buffers (L2: 621) and tore the wires of
+860 nets (L2: 1,215). Its route among the old wires did not converge::
+
+    markers by pass: 3,396, 2,320, 4,172, 3,081, 3,057, 2,324, 2,311, then 2,311 in every later pass
+    [INFO DRT-0267] cpu time = 07:23:18, elapsed time = 01:00:03, memory = 39905.87 (MB), peak = 42027.45 (MB)
+    [ERROR FLW-0114] 2311 router markers left after the repair's route
+
+The stage failed at 00:05 and left no ``6_fix.odb``, so the hold, final and
+GDS stages, the views and the sign-off of release 1.2 did not run. Where the
+2,311 markers lie and why the route stalls was not read before the session
+ended. That is the next work: read the marker report of the repair's route
+and its congestion, and find the cause before the stage runs again.
+

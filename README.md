@@ -32,7 +32,7 @@ every run with its record.
 | 1.0 | `levuka_tue_eco`, the kit update as an ECO of the frozen database | `12993e6` (run K1) | SIGNOFF PASS, runs K1 and C2 |
 | 1.0.1 | both levels above, GDS streamed without header dates | `36446dd` (run C2) | SIGNOFF PASS of both, run C2 `--release` |
 | 1.1 | `levuka_tue_lp`, clock gating by enable and SRAM clock gating | `5db5215` (run L2) | SIGNOFF PASS, run L2 `--record` and `--release` |
-| 1.2 (in progress) | `levuka_tue_r12`, release 1.1 with the register crossing repaired for resets of one domain | RTL and checks at this commit | not signed off: its layout is being built (run R1) |
+| 1.2 (in progress) | `levuka_tue_r12`, release 1.1 with the register crossing repaired for resets of one domain | RTL and checks at this commit | not signed off: routed, repair stage failed (run R1) |
 
 The original level and releases 1.0 and 1.1 were signed off under an
 earlier testbench. The current testbench's `+test=resets` finds two faults
@@ -85,9 +85,10 @@ Closed:
   19 and fails on its gate.
 
 Open:
-- Release 1.2 is not signed off. Run R1 builds its layout
-  (runs/r1_register_crossing.rst), and its views, own checks and sign-off
-  follow once it reaches GDS.
+- Release 1.2 is not signed off. Run R1 routed it with no marker, but the
+  repair stage's route after routing stalled at 2,311 markers and the stage
+  failed (runs/r1_register_crossing.rst). Its cause is not yet found, and
+  the level has no final database, views or sign-off run.
 - The original level and releases 1.0 and 1.1 fail the current
   testbench's `+test=resets` (tb/pending), as above.
 - `make signoff` has never run over every level as one command, and the
