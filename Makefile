@@ -27,8 +27,8 @@ include $(sort $(wildcard mk/*.mk))
 SIGNOFF_CONFIG := signoff/levuka_tue.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
-.PHONY: signoff-function signoff-function-lp signoff-function-r12 signoff-early \
-        signoff-early-eco signoff-early-lp signoff-early-r12 ci-function ci-flow
+.PHONY: signoff-function signoff-function-lp signoff-early signoff-early-eco signoff-early-lp \
+        ci-function ci-flow
 
 # Function checks: lock, design, bench, coverage (from RTL freeze on) and
 # mutants
@@ -41,11 +41,6 @@ signoff-function:
 signoff-function-lp: kit
 	$(SIGNOFF) run signoff/levuka_tue_lp.toml --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_OUT)/function_lp -j $(THREADS)
-
-# The same on release 1.2's RTL
-signoff-function-r12: kit
-	$(SIGNOFF) run signoff/levuka_tue_r12.toml --only lock,design,bench,coverage,mutants \
-	    --out $(SIGNOFF_OUT)/function_r12 -j $(THREADS)
 
 # Constraints and taps on the placed database
 signoff-early: $(BUILD)/flow/3_place.odb
@@ -63,18 +58,13 @@ signoff-early-lp: kit
 	$(SIGNOFF) run signoff/levuka_tue_lp.toml --early $(BUILD)/lp/flow/1_synth_bus.v \
 	    --out $(SIGNOFF_OUT)/early_lp -j $(THREADS)
 
-signoff-early-r12: kit
-	$(MAKE) --no-print-directory $(BUILD)/r12/flow/1_synth_bus.v LP_LEVEL=r12
-	$(SIGNOFF) run signoff/levuka_tue_r12.toml --early $(BUILD)/r12/flow/1_synth_bus.v \
-	    --out $(SIGNOFF_OUT)/early_r12 -j $(THREADS)
+# The function checks of both RTL versions, and the synthesis and early
+# check of the low-power level
+ci-function: signoff-function signoff-function-lp signoff-early-lp
 
-# The function checks of the three RTL versions, and the synthesis and early
-# check of the two levels built from their own RTL
-ci-function: signoff-function signoff-function-lp signoff-function-r12 signoff-early-lp signoff-early-r12
-
-# The flow through placement, the early check, the floorplan check and the
-# early check of release 1.0
-ci-flow: place signoff-early check-floorplan signoff-early-eco
+# The flow through placement, the early check, the floorplan check with its
+# self-test and the early check of the ECO level
+ci-flow: place signoff-early check-floorplan check-floorplan-selftest signoff-early-eco
 
 # ============================================================================
 # Sign-off
@@ -108,15 +98,14 @@ signoff-original-record: $(BUILD)/flow/6_final.gds $(BUILD)/flow/1_synth_bus.v v
 	$(SIGNOFF_RUN) --record || status=1; \
 	exit $$status
 
-# Every level, one after another: the original release, the ECO release on
-# the updated kit, the low-power level and release 1.2. Each runs even when
-# one before it fails.
+# Every level, one after another: the original level, the ECO level on the
+# updated kit and the low-power level. Each runs even when one before it
+# fails.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-original || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-lp || status=1; \
-	$(MAKE) --no-print-directory signoff-r12 || status=1; \
 	exit $$status
 
 signoff-record:
@@ -124,7 +113,6 @@ signoff-record:
 	$(MAKE) --no-print-directory signoff-original-record || status=1; \
 	$(MAKE) --no-print-directory signoff-eco-record || status=1; \
 	$(MAKE) --no-print-directory signoff-lp-record || status=1; \
-	$(MAKE) --no-print-directory signoff-r12-record || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -227,67 +215,6 @@ views-lp-commit: $(BUILD)/lp/flow/6_final.gds
 views-lp-check: $(BUILD)/lp/flow/6_final.gds
 	$(MAKE) --no-print-directory views-check $(VIEW_LP_VARS)
 	$(MAKE) --no-print-directory views-check-selftest $(VIEW_LP_VARS)
-
-# ============================================================================
-# Release 1.2
-# ============================================================================
-
-.PHONY: own-checks-r12 signoff-r12 signoff-r12-record views-r12 views-r12-commit views-r12-check
-
-SIGNOFF_R12_RUN = $(SIGNOFF) run signoff/levuka_tue_r12.toml --out $(SIGNOFF_OUT)/levuka_tue_r12 -j $(THREADS)
-R12_DIR         = $(BUILD)/r12/flow
-R12_NETLIST     = $(R12_DIR)/6_final.v
-R12_CHAINS      = $(R12_DIR)/reports/scan_chains.txt
-
-# The checks of release 1.1 on release 1.2's RTL and layout. Its mutant
-# survivors are those of release 1.1 under other numbers, and the same
-# checks answer them.
-own-checks-r12: check-kit check-kit-selftest mutant-29 mutant-29-selftest mutant-94 mutant-94-selftest
-	$(MAKE) --no-print-directory -k LP_LEVEL=r12 lp-equivalence lp-equivalence-selftest \
-	    lp-test-enable lp-test-enable-selftest lp-gate-idle lp-gate-idle-selftest \
-	    lp-gate-clocks lp-gate-clocks-selftest
-	$(MAKE) --no-print-directory check-banned ECO_V=$(R12_NETLIST)
-	$(MAKE) --no-print-directory check-srams FROZEN_DEF=$(BUILD)/flow/7_final.def ECO_DEF=$(R12_DIR)/6_final.def
-	$(MAKE) --no-print-directory check-layout FINAL_DB=$(R12_DIR)/6_final.odb PLACED_DB=$(R12_DIR)/3_place.odb
-	$(MAKE) --no-print-directory four-state NETLIST=$(R12_NETLIST)
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(R12_NETLIST) CHAINS=$(R12_CHAINS)
-	$(MAKE) --no-print-directory scan-shift-selftest NETLIST=$(R12_NETLIST) CHAINS=$(R12_CHAINS)
-	$(MAKE) --no-print-directory views-r12-check
-
-signoff-r12:
-	$(MAKE) --no-print-directory r12-gds
-	$(MAKE) --no-print-directory $(R12_DIR)/1_synth_bus.v LP_LEVEL=r12
-	@status=0; \
-	$(MAKE) --no-print-directory views-r12 || status=1; \
-	$(MAKE) --no-print-directory -k own-checks-r12 || { status=1; echo "own checks: FAILED"; }; \
-	$(SIGNOFF_R12_RUN) || status=1; \
-	exit $$status
-
-signoff-r12-record:
-	$(MAKE) --no-print-directory r12-gds
-	$(MAKE) --no-print-directory $(R12_DIR)/1_synth_bus.v LP_LEVEL=r12
-	@status=0; \
-	$(MAKE) --no-print-directory views-r12 || status=1; \
-	$(MAKE) --no-print-directory -k own-checks-r12 || { status=1; echo "own checks: FAILED"; }; \
-	$(SIGNOFF_R12_RUN) --record || status=1; \
-	exit $$status
-
-# Hand-off views of release 1.2, from its database and the updated kit
-VIEW_R12_VARS = VIEW_LEVEL=levuka_tue_r12 VIEW_DB=$(R12_DIR)/6_final.odb \
-	    VIEW_LIB_DIR=$(abspath $(BUILD))/kit/lib/NLDM VIEW_RCX_RULES=$(abspath $(BUILD))/kit/rcx_patterns.rules
-
-views-r12:
-	$(MAKE) --no-print-directory r12-gds
-	$(MAKE) --no-print-directory views $(VIEW_R12_VARS)
-
-views-r12-commit:
-	$(MAKE) --no-print-directory r12-gds
-	$(MAKE) --no-print-directory views-commit $(VIEW_R12_VARS)
-
-views-r12-check:
-	$(MAKE) --no-print-directory r12-gds
-	$(MAKE) --no-print-directory views-check $(VIEW_R12_VARS)
-	$(MAKE) --no-print-directory views-check-selftest $(VIEW_R12_VARS)
 
 # The two halves run side by side on disjoint folders, the function half
 # on CI_FUNCTION_THREADS cores, to keep CI near 20 minutes.

@@ -19,6 +19,7 @@
     "rtl/tue_binning.v",
     "rtl/tue_governor.v",
     "rtl/tue_completion.v",
+    "rtl/tue_sync_clear.v",
     "rtl/tue_reg_port.v",
     "rtl/tue_reg_bank.v",
     "rtl/levuka_tue.v"

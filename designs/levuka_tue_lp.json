@@ -19,6 +19,7 @@
     "rtl/tue_binning.v",
     "rtl/tue_governor.v",
     "rtl_lp/tue_completion.v",
+    "rtl/tue_sync_clear.v",
     "rtl/tue_reg_port.v",
     "rtl_lp/tue_reg_bank.v",
     "rtl_lp/levuka_tue.v"

@@ -329,19 +329,15 @@ within 8 clk_core cycles after ``rst_core_n`` rises.
 
 ``reg_ack`` falls and ``reg_rdata`` becomes zero no later than the third
 rising clk_reg edge after ``rst_reg_n`` falls, and both stay so until the
-reset ends. ``reg_req`` is ignored meanwhile. The core sees the request fall and clears its own
-acknowledge. The core performs no access but one that was presented with
-``reg_req`` high before ``rst_reg_n`` fell, and then with the fields
-presented with it, whatever the host shows on ``reg_write``, ``reg_addr``
-and ``reg_wdata`` during the reset. Core state is kept, and traffic on the other ports goes on. A
-request that the core had already taken may have been performed without an
-acknowledge, and the host repeats it after the reset. A request raised in the
-first clk_reg cycle after ``rst_reg_n`` rises is served.
-
-Releases up to 1.1 break two rules of sections 8.1 and 8.2 on resets of
-the minimum length. A write acknowledged after a core reset can have been
-undone by it, and a register reset can perform an access built from the
-pins shown during the reset. Release 1.2 keeps both rules.
+reset ends. ``reg_req`` is ignored meanwhile. The core sees the request fall
+and clears its own acknowledge. The core performs no access but one that was
+presented with ``reg_req`` high before ``rst_reg_n`` fell, and then with the
+fields presented with it, whatever the host shows on ``reg_write``,
+``reg_addr`` and ``reg_wdata`` during the reset. Core state is kept, and
+traffic on the other ports goes on. A request that the core had already taken
+may have been performed without an acknowledge, and the host repeats it after
+the reset. A request raised in the first clk_reg cycle after ``rst_reg_n``
+rises is served.
 
 8.3 Both resets
 ---------------

@@ -61,7 +61,7 @@ total           G = 5, including buffers and ties between units                 
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper module
 (``tue_sram_256x128``, ``tue_sram_256x64``, ``tue_sram_64x21``,
-``tue_clock_gate``, ``tue_sync_2ff``, ``tue_reset_sync``).
+``tue_clock_gate``, ``tue_sync_2ff``, ``tue_sync_clear``, ``tue_reset_sync``).
 
 1.3 Placed size
 ---------------
@@ -493,20 +493,18 @@ register pins, the output registers of ``reg_ack`` and ``reg_rdata``, and the
 acknowledge synchronizer. The register map is given in the Levuka-TUE
 interface, section 6.
 
-An access crosses by a four-phase handshake. The registered ``reg_req`` passes
-through ``tue_sync_2ff`` into clk_core. The core captures ``reg_write``,
-``reg_addr`` and ``reg_wdata`` only after it sees the synchronized request, and
-these are stable while the request is high. The core performs the access,
-holds the read data in a register and raises its acknowledge, which passes
-through ``tue_sync_2ff`` into clk_reg. The clk_reg side then loads
-``reg_rdata`` and raises ``reg_ack``. The falling phase crosses the same way.
-
-From release 1.2 on, the clk_reg side passes a request to the core only after
-two rising edges have sampled ``reg_req`` high, and it takes ``reg_write``,
-``reg_addr`` and ``reg_wdata`` at the first of them and holds them until the
-handshake ends. The acknowledge synchronizer is a ``tue_sync_clear``, whose
-first stage ``rst_core_n`` clears directly. Section 10.3 gives the reason
-for both.
+An access crosses by a four-phase handshake. The clk_reg side passes a
+request to the core only after two rising edges have sampled ``reg_req`` high.
+It loads ``reg_write``, ``reg_addr`` and ``reg_wdata`` only while ``reg_req``
+is high and the port is idle, which is at the first of those edges, and holds
+them until the next request. The request passes through ``tue_sync_2ff`` into
+clk_core, and the core captures the fields only after it sees the synchronized
+request. The core performs the access, holds the read data in a register and
+raises its acknowledge, which passes into clk_reg through ``tue_sync_clear``.
+This is a two-flop synchronizer whose first stage ``rst_core_n`` clears
+directly. The clk_reg side then loads ``reg_rdata`` and raises ``reg_ack``.
+The falling phase crosses the same way. Section 10.3 gives the reason for the
+second edge, the held fields and the clear.
 
 Only the request and acknowledge levels are synchronized. Address, write data
 and read data cross as held buses and are captured at least two cycles after
@@ -627,38 +625,39 @@ Each reset pin is active low and is synchronized into its own domain by
 ``tue_reset_sync``. Two flip-flops sample the pin, and the output is an
 active-high synchronous reset. There is no asynchronous assertion, because no
 ASAP7 scan flip-flop has an asynchronous reset. In test mode the pin drives the
-output directly. Every register resets synchronously, and the clock gates are
-open while the reset is asserted.
+output directly. Every register resets synchronously except the first stage
+of the register port's acknowledge synchronizer, which ``rst_core_n`` clears
+directly. The clock gates are open while the reset is asserted.
 
 The minimum lengths follow from what each reset must clear.
 
 * ``rst_core_n`` needs 2 cycles for the synchronizer, 2 for the gate enable
   register and the clock-gate latch, and 1 to load the reset values. It must
   also clear the register handshake. The core's acknowledge falls with the
-  reset values, within 3 clk_core cycles of the fall. In release 1.2 the pin
-  clears the first stage of the port's acknowledge synchronizer at once, and
-  the second stage takes the cleared value at the next rising clk_reg edge.
-  An acknowledge already in the synchronizer therefore rises within one
-  clk_reg period (10 ns) of the fall, and only while the pin is low if the
-  reset lasts longer than that. The request stays high, so the core performs
-  the access again after the reset. The minimum is 16 clk_core cycles
-  (18.8 ns), with clk_core and clk_reg running.
+  reset values, within 3 clk_core cycles of the fall. The pin also clears the
+  first stage of the port's acknowledge synchronizer at once, and the second
+  stage takes the cleared value at the next rising clk_reg edge. An
+  acknowledge already in the synchronizer therefore rises within one clk_reg
+  period (10 ns) of the fall, and only while the pin is low if the reset lasts
+  longer than that. The request stays high, so the core performs the access
+  again after the reset. The minimum is 16 clk_core cycles (18.8 ns), with
+  clk_core and clk_reg running.
 * ``rst_reg_n`` needs 2 clk_reg cycles for the synchronizer and 1 to load the
   reset values. A request raised after the fall is first sampled no earlier
   than the edge at which the synchronizer's first stage samples the pin low.
-  In release 1.2 the port passes a request on only after a second edge, at
-  which the synchronized reset already holds it back, and the fields stay
-  those sampled with the request. The core must then see the request fall
-  and clear its acknowledge, which takes about 4 clk_core cycles (4.7 ns),
-  within one more clk_reg cycle. The minimum is 4 clk_reg cycles with both
-  clocks running.
+  The port passes a request on only after a second edge, at which the
+  synchronized reset already holds it back, and the fields stay those sampled
+  with the request. The core must then see the request fall and clear its
+  acknowledge, which takes about 4 clk_core cycles (4.7 ns), within one more
+  clk_reg cycle. The minimum is 4 clk_reg cycles with both clocks running.
 
-Releases up to 1.1 leave the register handshake out of the core reset. Their
-port turns an acknowledge that the reset has undone into ``reg_ack`` up to
-three clk_reg edges after the fall, which is after the pin rises on a reset
-of the minimum length. Their port also passes a request sampled after the
-fall of ``rst_reg_n`` with the fields that the pins show at the next edge.
-Both faults are listed in the releases record.
+The first stage of the acknowledge synchronizer is the kit's ``DFFASRHQNx1``
+with its ``RESETN`` on ``rst_core_n``. The flow maps no flip-flop with an
+asynchronous clear, so the ``tue_sync_clear`` wrapper holds the kit cell. The
+clear is released while the core is still in reset and its acknowledge is
+low, so the release meets a low input and cannot make the stage metastable.
+The maximum delay on the reset pins (section 13.1) also bounds the path to
+the clear.
 
 The effect of each reset at the ports is given in the Levuka-TUE interface,
 section 8.
@@ -666,18 +665,24 @@ section 8.
 10.4 Scan
 ---------
 
-Test is full scan with 16 chains. Chains 0 to 14 hold clk_core registers and
-chain 15 holds the clk_reg registers, so no chain changes clock. Chains are
-stitched by location after placement. No chain ends on a synchronizer's first
-stage, so no scan output is driven by a flip-flop that samples an
-asynchronous input. Each chain ends on the register with a plain synchronous
-reset (not one whose reset waits for an enable) that is nearest its
-``scan_out`` pin, so every scan output is known after reset in functional
-operation and its wire stays short. ``scan_out`` is tied low in the RTL and is driven by the
-chain ends after stitching. In shift mode the clock gates are open and the
-reset synchronizers are bypassed. In release 1.2 the first stage of the
-acknowledge synchronizer has an asynchronous clear and no scan twin in the
-kit, so it is the one flip-flop left off the chains.
+Test is full scan with 16 chains, and every flip-flop is on a chain. Chains 0
+to 14 hold clk_core registers and chain 15 holds the clk_reg registers, so no
+chain changes clock. Chains are stitched by location after placement. No chain
+ends on a synchronizer's first stage, so no scan output is driven by a
+flip-flop that samples an asynchronous input. Each chain ends on the register
+with a plain synchronous reset (not one whose reset waits for an enable) that
+is nearest its ``scan_out`` pin, so every scan output is known after reset in
+functional operation and its wire stays short. ``scan_out`` is tied low in the
+RTL and is driven by the chain ends after stitching. In shift mode the clock
+gates are open and the reset synchronizers are bypassed.
+
+The first stage of the acknowledge synchronizer (``DFFASRHQNx1``) has no scan
+form in the kit, so the flow places a scan multiplexer of its own in front of
+its D pin. This is an ``AO22x1`` that selects the chain input while
+``scan_en`` is high and the functional D while it is low, with an ``INVx1``
+giving the inverted ``scan_en``. The flop is then stitched like the other
+scan flops. Its clear comes from ``rst_core_n``, which is held high in shift
+as the other reset pins are, so the flop shifts as a plain flip-flop.
 
 ============
 11 Floorplan
@@ -958,7 +963,7 @@ the routed database of run P5 (``make exception-report``).
      - 33
      - ``reg_port``: acknowledge synchronizer first stage (1), ``reg_rdata``
        (32)
-     - acknowledge level through ``tue_sync_2ff``, read data held while the
+     - acknowledge level through ``tue_sync_clear``, read data held while the
        acknowledge is high (section 7)
    * - ``set_false_path -hold -from clk_reg -to clk_core``
      - 44
@@ -990,9 +995,10 @@ held high during shift (Levuka-TUE interface, section 8.4), and the shift
 constraints now say so by a case value, so the reset exceptions match paths in
 func mode only.
 
-In release 1.2 ``rst_core_n`` also reaches the clear of the acknowledge
-synchronizer's first stage, so the reset exceptions each cover one endpoint
-more in func mode.
+``rst_core_n`` also reaches the clear of the acknowledge synchronizer's first
+stage (section 10.3), which the reset exceptions cover in func mode. That
+endpoint is not in the counts of run P5 above, because the synchronizer of
+that run had no clear.
 
 The crossing exceptions cover the registers of the handshake and nothing else.
 The sign-off crossing check proves the synchronizer, qualified and reset
@@ -1286,8 +1292,7 @@ The names used by sign-off are listed below.
 Item            Name
 ==============  ====================================================
 level           ``levuka_tue`` (flat), ECO release ``levuka_tue_eco``,
-                low-power release ``levuka_tue_lp``, release 1.2
-                ``levuka_tue_r12``
+                low-power release ``levuka_tue_lp``
 modes           ``func`` (main), ``shift``
 clocks          ``clk_core``, ``clk_reg`` (equal to the ports)
 bench figures   ``FIGURE drain_entries_per_kcycle N``, ``FIGURE groups G``
@@ -1499,34 +1504,3 @@ repair buffers added 0.65 mW (L1) and 0.93 mW (L2, whose global route
 repairs to tighter aims) to the combinational group.
 The macro figure rests on the fakeram Liberty and the SRAM figures of
 section 12, so its share of the saving is an estimate.
-
-==============
-18 Release 1.2
-==============
-
-Release 1.2 (level ``levuka_tue_r12``) is release 1.1 with the register
-crossing of section 7 repaired for resets of one domain. Its RTL is that of
-release 1.1 with the files of ``rtl_r12/`` listed below, two in place of
-their earlier versions and one new, and it is built from synthesis on the updated kit by the stage
-scripts of release 1.1, with the same outline, pin places and SRAM places.
-The changed files are listed below.
-
-==========================  ===================================================
-File                        Change
-==========================  ===================================================
-``tue_reg_port.v``          a request passes on after two edges have sampled
-                            it, the fields are held from the first of them,
-                            and the acknowledge synchronizer is cleared by
-                            ``rst_core_n``
-``tue_sync_clear.v``        two-flop synchronizer whose first stage is the
-                            kit's ``DFFASRHQNx1`` with ``RESETN`` on a pin
-``levuka_tue.v``            ``rst_core_n`` reaches the register port
-==========================  ===================================================
-
-The flow maps no flip-flop with an asynchronous clear, so the wrapper holds
-the kit cell. The cell's clear is released while the core is still in reset
-and its acknowledge is low, so the release meets a low input and cannot make
-the stage metastable. The reset pins' maximum delay (section 13.1) also
-bounds the path to the clear. A register access takes one clk_reg cycle more
-than in release 1.1 (9 against 8 in ``+test=resets``).
-

@@ -349,10 +349,33 @@ result pin_layers [expr {![llength $layers]}] \
 # Scan flops
 # ============================================================================
 
+# A flop with an asynchronous clear counts as a scan flop when its own scan
+# multiplexer (flow/scan_swap.tcl) drives its D and selects on scan_en,
+# through the port's input buffers.
+proc from_port {net port} {
+    while {$net ne "NULL"} {
+        foreach term [$net getBTerms] {
+            return [expr {[$term getName] eq $port}]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 set plain {}
 foreach cell [$block getInsts] {
     set master [[$cell getMaster] getName]
-    if {[string match DFF* $master] || ([string match SDFH* $master] && [[$cell findITerm SE] getNet] eq "NULL")} {
+    if {[string match DFFASRHQN* $master]} {
+        set mux [$block findInst "[$cell getName]_scan_mux"]
+        if {$mux eq "NULL" || ![from_port [[$mux findITerm A1] getNet] scan_en]
+            || [[$mux findITerm Y] getNet] ne [[$cell findITerm D] getNet]} {
+            lappend plain [$cell getName]
+        }
+    } elseif {[string match DFF* $master] || ([string match SDFH* $master] && [[$cell findITerm SE] getNet] eq "NULL")} {
         lappend plain [$cell getName]
     }
 }

@@ -213,7 +213,7 @@ if {$needed} {
         foreach inst [$block getInsts] {
             if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [$inst getPlacementStatus] eq "LOCKED"} continue
             lassign [$inst getLocation] x y
-            if {$x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            if {$x < [$box xMax]} {
                 $group addInst $inst
             }
         }

@@ -179,7 +179,7 @@ if {$misses_before > 0 || $timing_missed} {
         foreach inst [$block getInsts] {
             if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [$inst getPlacementStatus] eq "LOCKED"} continue
             lassign [$inst getLocation] x y
-            if {$x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            if {$x < [$box xMax]} {
                 $group addInst $inst
             }
         }
@@ -198,8 +198,9 @@ if {$misses_before > 0 || $timing_missed} {
     utl::info FLW 111 "[llength $torn] nets changed and lost their wires: [lrange $torn 0 19]"
 
     # The router may stop on a pin without access point next to a new cell,
-    # on a net that was not torn. That net loses its wires too, and the
-    # router runs again.
+    # on a net that was not torn. Tearing that net alone and routing again
+    # stalled at 2,311 markers in run R1, so every signal net but the clock
+    # nets loses its wires and the router starts again from the guides.
     while {1} {
         set failed [catch {
             detailed_route \
@@ -209,32 +210,30 @@ if {$misses_before > 0 || $timing_missed} {
                 -verbose 1
         } message]
         if {!$failed} break
+        if {$message ne "DRT-1231" || $retries > 0} {
+            utl::error FLW 112 "detailed route failed: $message"
+        }
+
         # The error names only its code, so the pin is read from the
         # stage's log, the last one that the router named.
-        set pin_name ""
-        if {$message eq "DRT-1231" && [info exists ::env(FIX_LOG)] && [file exists $::env(FIX_LOG)]} {
+        set pin_name "unknown"
+        if {[info exists ::env(FIX_LOG)] && [file exists $::env(FIX_LOG)]} {
             set log [open $::env(FIX_LOG) r]
             foreach line [split [read $log] "\n"] {
                 regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
             }
             close $log
         }
-        if {$retries >= 3 || $pin_name eq ""} {
-            utl::error FLW 112 "detailed route failed: $message"
+        set torn {}
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            lappend torn [$net getName]
         }
-        # The router prints the database's own names, brackets escaped.
-        set slash [string last "/" $pin_name]
-        set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            utl::error FLW 117 "no instance for pin $pin_name"
-        }
-        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-        utl::warn FLW 113 "no access point on $pin_name, its net [$net getName] is routed again"
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        lappend torn [$net getName]
+        utl::warn FLW 113 "no access point on $pin_name, [llength $torn] signal nets are routed again from their guides"
         incr retries
     }
     set markers [count_markers $reports/${stage}_drc.rpt]

@@ -41,6 +41,8 @@ check_supply_pins
 
 # Port and repair buffers that landed in the clk_reg strip, or west of it
 # at the pins, join its fence, which would otherwise push them past wall 0.
+# So do those that land above or below the core in the strip's columns,
+# since the SRAMs on the north edge leave them no legal site within reach.
 set block [ord::get_db_block]
 
 # The scan port buffers serve chains that run east of the strip, and the
@@ -63,7 +65,7 @@ foreach fence [$block getRegions] {
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
         lassign [$inst getLocation] x y
-        if {$x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        if {$x < [$box xMax]} {
             $group addInst $inst
         }
     }

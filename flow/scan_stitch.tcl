@@ -17,6 +17,8 @@
 # Writes $reports/scan_chains.txt: one line per register, "chain position
 # instance", in shift order from scan_in.
 
+source flow/scan_cells.tcl
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -46,7 +48,7 @@ set domain(clk_core) {}
 set domain(clk_reg)  {}
 set branches [dict create]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![scan_register $inst]} continue
     set net  [[$inst findITerm CLK] getNet]
     set root [clock_root $net]
     if {![info exists domain($root)]} {
@@ -252,7 +254,7 @@ foreach order $chains {
     }
     set position 0
     foreach inst $order {
-        set si [$inst findITerm SI]
+        set si [scan_input $inst]
         if {[$si getNet] ne "NULL"} {
             utl::error FLW 78 "[$inst getName] is stitched twice"
         }
@@ -303,7 +305,7 @@ close $listing
 
 # Every scan register is on a chain.
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    if {[scan_register $inst] && [[scan_input $inst] getNet] eq "NULL"} {
         utl::error FLW 81 "[$inst getName] is on no chain"
     }
 }

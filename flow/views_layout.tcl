@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/scan_cells.tcl
 
 set level  $::env(VIEW_LEVEL)
 set views  $::env(VIEW_OUT)
@@ -47,7 +48,7 @@ proc scan_source {net} {
         }
         set inst   [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
+        if {[scan_register $inst]} {
             return [list register $inst]
         }
         if {![regexp {^(BUF|INV|HB)} $master]} {
@@ -81,9 +82,9 @@ proc clock_port {net} {
 set next [dict create]
 set registers 0
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![scan_register $inst]} continue
     incr registers
-    set source [scan_source [[$inst findITerm SI] getNet]]
+    set source [scan_source [[scan_input $inst] getNet]]
     if {[dict exists $next $source]} {
         utl::error FLW 124 "[lindex $source 1] drives two scan inputs"
     }

@@ -15,7 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 # sign-off alone.
 FLOW_SDC    := constraints/func.sdc constraints/levuka_tue.sdc constraints/scan.sdc
 
-.PHONY: synth floorplan pdn place cts groute route eco fix final gds check-floorplan flow-always
+.PHONY: synth floorplan pdn place cts groute route eco fix final gds check-floorplan check-floorplan-selftest flow-always
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -61,7 +61,7 @@ $(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/2_floorplan.odb flow-always
 	$(call stamp,$< flow/pdn.tcl flow/pdn_grid.tcl $(FLOW_COMMON),$(FLOW_HOME))
 
 $(FLOW_DIR)/place.sum: $(FLOW_DIR)/2_pdn.odb flow-always
-	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl flow/scan_cells.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/3_place.odb flow-always
 	$(call stamp,$< flow/cts.tcl flow/clock_slew.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_HOME))
@@ -201,6 +201,22 @@ ir: $(IR_DB)
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/check_floorplan.tcl
+
+# The check on a copy whose scan multiplexer is bypassed must fail on it
+FLOORPLAN_SELFTEST := $(BUILD)/selftest/floorplan
+check-floorplan-selftest: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(FLOORPLAN_SELFTEST)
+	PLACED_DB=$< DAMAGED_DB=$(FLOORPLAN_SELFTEST)/bypassed.odb openroad -exit -no_init \
+	    tests/floorplan/bypass_scan_mux.tcl > $(FLOORPLAN_SELFTEST)/bypass.log 2>&1 \
+	    || { echo "check-floorplan-selftest: FAIL, no damaged copy"; tail -n 5 $(FLOORPLAN_SELFTEST)/bypass.log; exit 1; }
+	@if $(FLOW_ENV) PLACED_DB=$(FLOORPLAN_SELFTEST)/bypassed.odb openroad -exit -no_init -threads $(THREADS) \
+	        flow/check_floorplan.tcl > $(FLOORPLAN_SELFTEST)/check.log 2>&1; then \
+	    echo "check-floorplan-selftest: FAIL, the check passed the bypassed copy"; exit 1; \
+	elif grep -q '^FAIL scan_flops: 1 flops without scan: reg_port/acknowledge_sync/first_stage$$' $(FLOORPLAN_SELFTEST)/check.log; then \
+	    echo "check-floorplan-selftest: PASS, the check finds the flop without scan"; \
+	else \
+	    echo "check-floorplan-selftest: FAIL, the check failed for another reason"; tail -n 5 $(FLOORPLAN_SELFTEST)/check.log; exit 1; \
+	fi
 
 # ============================================================================
 # Layout picture

@@ -7,10 +7,6 @@
 # scripts through flow/lp/stage.tcl, which adds flow/lp/settings.tcl to
 # them, and its own floorplan, scan stitch and clock-tree scripts from
 # flow/lp/. Its databases lie in $(BUILD)/lp/flow.
-#
-# Release 1.2 is the same flow on designs/levuka_tue_r12.json, which adds
-# the register crossing of rtl_r12/: make lp-<stage> LP_LEVEL=r12, or
-# r12-<stage>, with its databases in $(BUILD)/r12/flow.
 
 LP_LEVEL  ?= lp
 LP_DESIGN := designs/levuka_tue_$(LP_LEVEL).json
@@ -40,12 +36,7 @@ lp-final:     $(LP_DIR)/6_final.odb
 lp-gds:       $(LP_DIR)/6_final.gds
 
 # A full build makes every level, one routing stage at a time.
-gds: lp-gds r12-gds
-
-.PHONY: r12-synth r12-floorplan r12-pdn r12-place r12-cts r12-groute r12-route r12-fix r12-hold r12-final r12-gds
-
-r12-synth r12-floorplan r12-pdn r12-place r12-cts r12-groute r12-route r12-fix r12-hold r12-final r12-gds:
-	$(MAKE) --no-print-directory lp-$(@:r12-%=%) LP_LEVEL=r12
+gds: lp-gds
 
 # ============================================================================
 # Content stamps
@@ -64,7 +55,7 @@ $(LP_DIR)/pdn.sum: $(LP_DIR)/2_floorplan.odb flow-always
 	$(call stamp,$< flow/pdn.tcl flow/pdn_grid.tcl $(LP_COMMON),$(FLOW_HOME))
 
 $(LP_DIR)/place.sum: $(LP_DIR)/2_pdn.odb flow-always
-	$(call stamp,$< flow/place.tcl flow/lp/scan_stitch.tcl $(LP_COMMON) $(FLOW_SDC),$(FLOW_HOME))
+	$(call stamp,$< flow/place.tcl flow/lp/scan_stitch.tcl flow/scan_cells.tcl $(LP_COMMON) $(FLOW_SDC),$(FLOW_HOME))
 
 $(LP_DIR)/cts.sum: $(LP_DIR)/3_place.odb flow-always
 	$(call stamp,$< flow/lp/cts.tcl flow/clock_slew.tcl $(LP_COMMON) $(FLOW_SDC),$(FLOW_HOME))

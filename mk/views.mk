@@ -70,7 +70,7 @@ $(VIEW_NAME).def: $(VIEW_DEF)
 
 $(VIEW_NAME).lef $(VIEW_NAME)_scan_chains.txt \
 $(if $(VIEW_NETLIST),,$(VIEW_WORK)/netlist.v) $(if $(VIEW_SPEF),,$(VIEW_WORK)/extracted.spef) &: \
-        $(VIEW_DB) $(VIEW_CHAINS) flow/views_layout.tcl flow/settings.tcl
+        $(VIEW_DB) $(VIEW_CHAINS) flow/views_layout.tcl flow/scan_cells.tcl flow/settings.tcl
 	$(call view_session,flow/views_layout.tcl,layout,VIEW_CHAINS=$(VIEW_CHAINS) \
 	    VIEW_NETLIST_OUT=$(if $(VIEW_NETLIST),,$(VIEW_WORK)/netlist.v) \
 	    VIEW_SPEF_OUT=$(if $(VIEW_SPEF),,$(VIEW_WORK)/extracted.spef) VIEW_RCX_RULES=$(VIEW_RCX_RULES))

@@ -98,6 +98,7 @@ module levuka_tue #(
     tue_reg_port reg_port (
         .clk             (clk_reg),
         .rst             (rst_reg),
+        .core_reset_n    (rst_core_n),
         .reg_req         (reg_req),
         .reg_write       (reg_write),
         .reg_addr        (reg_addr),

@@ -50,7 +50,7 @@ reason = "bits 125:121 of each ingest record slot are reserved and ignored"
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, each sampled by its own two-flop synchronizer; in release 1.2 rst_core_n also clears the first stage of the register port's acknowledge synchronizer, whose input is low when the clear is released"
+reason = "asynchronous reset pins, each sampled by its own two-flop synchronizer; rst_core_n also clears the first stage of the register port's acknowledge synchronizer, whose input is low when the clear is released"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -60,7 +60,7 @@ reason = "four-phase register handshake, request and acknowledge each through a 
 [[crossing]]
 scheme = "qualified"
 from   = ["reg_port.request_write", "reg_port.request_address", "reg_port.request_data"]
-reason = "the core captures them when its synchronized request rises; from release 1.2 on the port loads them only with a new request and holds them while the request is high, while earlier releases load them at every clk_reg edge, so they can change under a request in the two edges before a register reset takes effect"
+reason = "the core captures them when its synchronized request rises; the port loads them only with a new request, while it is idle, and holds them until the next one, so they are stable while the request is high"
 
 [[crossing]]
 scheme = "qualified"

@@ -335,7 +335,7 @@ foreach fence [$block getRegions] {
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
         lassign [$inst getLocation] x y
-        if {$x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        if {$x < [$box xMax]} {
             $group addInst $inst
         }
     }

@@ -73,7 +73,7 @@ proc legalize {} {
         foreach inst [$block getInsts] {
             if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
             lassign [$inst getLocation] x y
-            if {$x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            if {$x < [$box xMax]} {
                 $group addInst $inst
             }
         }

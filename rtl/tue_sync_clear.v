@@ -14,7 +14,8 @@ module tue_sync_clear (
     // clear is released while the other domain is still in reset and its
     // level is low, so the release cannot make the stage metastable. The
     // flow maps no flip-flop with an asynchronous clear, so the kit's cell
-    // stands here.
+    // stands here. It has no scan form either, so the flow puts a scan
+    // multiplexer in front of its D and stitches it like the other flops.
     wire first_stage_n;
     reg  second_stage;
 
