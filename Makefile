@@ -74,7 +74,8 @@ ci-flow: place signoff-early check-floorplan check-floorplan-selftest signoff-ea
 
 # The project's own checks on the final layout and netlists, each with the
 # self-test that shows it failing on a damaged copy
-own-checks: scan-shift scan-shift-selftest scan-shift-test-enable four-state four-state-selftest \
+own-checks: scan-shift scan-shift-selftest scan-shift-test-enable scan-count-selftest \
+            four-state four-state-selftest \
             check-layout check-layout-selftest views-check views-check-selftest \
             gate-idle gate-idle-selftest governor-grant governor-grant-selftest \
             mutant-94 mutant-94-selftest test-enable test-enable-selftest
@@ -131,6 +132,7 @@ own-checks-eco: check-kit check-kit-selftest check-banned check-banned-selftest 
 	$(MAKE) --no-print-directory check-layout FINAL_DB=$(BUILD)/flow/7_final.odb
 	$(MAKE) --no-print-directory four-state NETLIST=$(ECO_NETLIST)
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_NETLIST)
+	$(MAKE) --no-print-directory scan-count-selftest NETLIST=$(ECO_NETLIST)
 	$(MAKE) --no-print-directory views-eco-check
 
 signoff-eco: $(BUILD)/flow/7_final.gds $(BUILD)/flow/1_synth_bus.v
@@ -186,6 +188,7 @@ own-checks-lp: lp-equivalence lp-equivalence-selftest lp-test-enable lp-test-ena
 	$(MAKE) --no-print-directory four-state NETLIST=$(LP_NETLIST)
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(LP_NETLIST) CHAINS=$(LP_CHAINS)
 	$(MAKE) --no-print-directory scan-shift-selftest NETLIST=$(LP_NETLIST) CHAINS=$(LP_CHAINS)
+	$(MAKE) --no-print-directory scan-count-selftest NETLIST=$(LP_NETLIST) CHAINS=$(LP_CHAINS)
 	$(MAKE) --no-print-directory views-lp-check
 
 signoff-lp: $(BUILD)/lp/flow/6_final.gds $(BUILD)/lp/flow/1_synth_bus.v

@@ -13,7 +13,7 @@ GATE_BREAK := python3 tests/gate/break_netlist.py
 GATE_BROKEN_CHAIN ?= 5
 GATE_BROKEN_PORT  ?= in_ready
 
-.PHONY: scan-shift scan-shift-selftest scan-shift-test-enable four-state four-state-selftest gate
+.PHONY: scan-shift scan-shift-selftest scan-shift-test-enable scan-count-selftest four-state four-state-selftest gate
 
 # Inputs that make can bring up to date first
 GATE_INPUTS = $(filter $(GATE_DIR)/% $(BUILD)/flow/%,$(NETLIST))
@@ -73,4 +73,15 @@ scan-shift-test-enable: $(GATE_INPUTS) $(GATE_LISTING)
 	    --out $(GATE_DIR)/selftest/scan_shift_test_enable_$(GATE_NAME) \
 	    --expect-failure "$$(cat $(GATE_DIR)/selftest/$(GATE_NAME)_no_test_enable.expect)"
 
-gate: scan-shift four-state scan-shift-selftest four-state-selftest scan-shift-test-enable
+# The flop with an asynchronous clear leaves its chain as before it had a scan
+# multiplexer, with a listing to match, so only the flop count can catch it
+scan-count-selftest: $(GATE_INPUTS) $(GATE_LISTING)
+	$(GATE_BREAK) count --netlist $(NETLIST) --chains $(CHAINS) \
+	    --out $(GATE_DIR)/selftest/$(GATE_NAME)_off_chain.v \
+	    --chains-out $(GATE_DIR)/selftest/$(GATE_NAME)_off_chain_chains.txt
+	$(GATE_SIM) scan-shift --netlist $(GATE_DIR)/selftest/$(GATE_NAME)_off_chain.v \
+	    --chains $(GATE_DIR)/selftest/$(GATE_NAME)_off_chain_chains.txt \
+	    --out $(GATE_DIR)/selftest/scan_count_$(GATE_NAME) \
+	    --expect-failure "$$(cat $(GATE_DIR)/selftest/$(GATE_NAME)_off_chain.expect)"
+
+gate: scan-shift four-state scan-shift-selftest four-state-selftest scan-shift-test-enable scan-count-selftest

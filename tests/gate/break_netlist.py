@@ -163,6 +163,64 @@ def break_test_enable(arguments):
           " chains %s run on it" % (arguments.group, gate.name, " ".join(str(chain) for chain in sorted(chains))))
 
 
+# ============================================================================
+# Chain count: the flop with an asynchronous clear left off its chain
+# ============================================================================
+
+def scan_input(instances, name):
+    """The instance and pin that a chain link drives for a register."""
+    register = instances[name]
+    if register.cell.startswith("SDFH"):
+        return register, "SI"
+    mux = instances.get(name + "_scan_mux")
+    if mux is None:
+        sys.exit("%s has no scan multiplexer" % name)
+    return mux, "A2"
+
+
+def break_count(arguments):
+    modules, text = netlist.read(arguments.netlist)
+    design = netlist.top(modules)
+    instances = {instance.name.replace("\\", ""): instance for instance in design.instances}
+    listing = []
+    with open(arguments.chains) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 3:
+                listing.append((int(fields[0]), fields[2].replace("\\", ""), fields[2]))
+    flops = [name for _, name, _ in listing
+             if name in instances and instances[name].cell.startswith("DFFASRHQN")]
+    if not flops:
+        sys.exit("no flop with an asynchronous clear or set is on a chain")
+    name = flops[0]
+    flop = instances[name]
+    mux, _ = scan_input(instances, name)
+
+    # As before the multiplexer: D from the logic again, and the link that
+    # reached the multiplexer goes on to the next register of the chain.
+    index = [listed for _, listed, _ in listing].index(name)
+    chain = listing[index][0]
+    if index + 1 == len(listing) or listing[index + 1][0] != chain:
+        sys.exit("%s ends chain %d, so no register follows it" % (name, chain))
+    following, pin = scan_input(instances, listing[index + 1][1])
+    edits = [(flop, replace_pin(text, flop, "D", mux.pins["B2"])),
+             (mux, ""),
+             (following, replace_pin(text, following, pin, mux.pins["A2"]))]
+
+    # The listing loses the flop, as the stitch would have written it
+    kept = [entry for entry in listing if entry[1] != name]
+    positions = {}
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.chains_out)), exist_ok=True)
+    with open(arguments.chains_out, "w") as handle:
+        for number, _, written in kept:
+            handle.write("%d %d %s\n" % (number, positions.get(number, 0), written))
+            positions[number] = positions.get(number, 0) + 1
+
+    rewrite(text, edits, arguments.out, "on chains {:,}, off: {}".format(len(kept), name))
+    print("chain %d: %s loses %s and takes D from its logic, and %s takes the link before it" %
+          (chain, name, mux.name, following.name))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="fault", required=True)
@@ -174,7 +232,10 @@ def main():
     test_enable = commands.add_parser("test-enable", help="tie off the test enable of one group's clock gate")
     test_enable.add_argument("--chains", required=True, help="chain listing")
     test_enable.add_argument("--group", type=int, default=0)
-    for command in (chain, reset, test_enable):
+    count = commands.add_parser("count", help="take the flop with an asynchronous clear off its chain")
+    count.add_argument("--chains", required=True, help="chain listing")
+    count.add_argument("--chains-out", required=True, help="chain listing without the flop")
+    for command in (chain, reset, test_enable, count):
         command.add_argument("--netlist", required=True)
         command.add_argument("--out", required=True, help="broken copy")
     arguments = parser.parse_args()
@@ -185,6 +246,8 @@ def main():
         break_chain(arguments)
     elif arguments.fault == "test-enable":
         break_test_enable(arguments)
+    elif arguments.fault == "count":
+        break_count(arguments)
     else:
         break_reset(arguments)
 

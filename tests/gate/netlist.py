@@ -37,6 +37,7 @@ class Module:
         self.width = {}
         self.instances = []
         self.assigns = []
+        self.unparsed = []
 
 
 STATEMENT = re.compile(r"(?:\\\S+|[^;\\])+;")
@@ -86,9 +87,12 @@ def read(path):
                 module.assigns.append((plain(left), plain(right)))
                 continue
             instance = INSTANCE.match(statement)
-            if instance and instance.group(1) not in KEYWORDS:
+            if instance and instance.group(1) not in KEYWORDS \
+                    and not CONNECTION.sub("", instance.group(3)).strip(" \t\n,"):
                 pins = {plain(pin): expression for pin, expression in CONNECTION.findall(instance.group(3))}
                 module.instances.append(Instance(plain(instance.group(1)), plain(instance.group(2)), pins, start, end))
+                continue
+            module.unparsed.append(" ".join(statement.split()))
         modules[module.name] = module
     return modules, text
 
@@ -100,3 +104,13 @@ def top(modules):
     if len(roots) != 1:
         raise ValueError("netlist has %d top modules: %s" % (len(roots), " ".join(roots[:5])))
     return modules[roots[0]]
+
+
+def leaves(modules, module, prefix=""):
+    """Library cell instances below a module, with their hierarchical names."""
+    for instance in module.instances:
+        name = prefix + instance.name
+        if instance.cell in modules:
+            yield from leaves(modules, modules[instance.cell], name + "/")
+        else:
+            yield name, instance

@@ -21,6 +21,8 @@ module scan_shift_tb;
     // Pins
     // ========================================================================
 
+    // Both resets stay high through the shift, because rst_core_n drives the
+    // asynchronous clear of a scan register in the clk_reg domain.
     reg                    clk_core    = 1'b0;
     reg                    clk_reg     = 1'b0;
     reg                    rst_core_n  = 1'b1;
@@ -190,9 +192,11 @@ module scan_shift_tb;
                     $display("SCAN SHIFT chain %0d: %0d registers, %0d bits as expected", chain, length, SHIFTS - length);
                 end
             end
-            if (failed == 0) begin
+            if (failed == 0 && `OFF_CHAINS == 0) begin
                 $display("SCAN SHIFT PASS: 16 chains, %0d registers, %0d bits compared over %0d shifts",
                          registers, compared, SHIFTS);
+            end else if (failed == 0) begin
+                $display("SCAN SHIFT FAIL: 16 chains shift as listed, but flops off every chain: %0d", `OFF_CHAINS);
             end else begin
                 $display("SCAN SHIFT FAIL: %0d of 16 chains", failed);
             end
