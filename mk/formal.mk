@@ -151,7 +151,7 @@ test-enable:
 	        || { tail -n 20 $(FORMAL_DIR)/test_enable/check.log; echo "test-enable: FAIL, no verdict (status $$status)"; status=1; }; \
 	    exit $$status
 
-# The copy holds group 0's test enable at 0, as mutant 18 of the sign-off
+# The copy holds group 0's test enable at 0, as mutant 19 of the sign-off
 # draw does. It must fail on group 0 alone, with either input.
 test-enable-selftest:
 	@rm -rf $(FORMAL_DIR)/test_enable_selftest

@@ -64,7 +64,7 @@ four-state-selftest: $(GATE_INPUTS)
 	    --out $(GATE_DIR)/selftest/four_state_$(GATE_NAME) \
 	    --expect-failure "$$(cat $(GATE_DIR)/selftest/$(GATE_NAME)_no_reset.expect)"
 
-# Group 0's clock gate loses its test enable, as mutant 18 of the sign-off
+# Group 0's clock gate loses its test enable, as mutant 19 of the sign-off
 # draw does in the RTL, so its chains shift only in cycles with work
 scan-shift-test-enable: $(GATE_INPUTS) $(GATE_LISTING)
 	$(GATE_BREAK) test-enable --netlist $(NETLIST) --chains $(CHAINS) --group 0 \

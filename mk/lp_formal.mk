@@ -99,7 +99,7 @@ lp-test-enable:
 
 # Two damaged copies, each of which must fail on its one gate: the first
 # ties the SE pin of completion entry 2's gate low, and the second holds SE
-# of group 0's input FIFO entry 0 at 1, as the level's mutant 19 does.
+# of group 0's input FIFO entry 0 at 1, as the level's mutant 20 does.
 LP_TEST_ENABLE_SCRATCH := $(LP_FORMAL_DIR)/test_enable_selftest
 LP_TIED_RTL            := $(patsubst rtl_lp/tue_completion.v,$(LP_TEST_ENABLE_SCRATCH)/rtl/tue_completion.v,$(LP_RTL))
 LP_COMPLETION_DAMAGE   := s/^\(\s*\.test_enable\s*\)(test_enable),/\1(e == 2 ? 1'b0 : test_enable),/
@@ -135,7 +135,7 @@ lp-test-enable-selftest:
 	    stuck=$$?; \
 	    verdict=$$(grep '^lp-test-enable: ' $(LP_STUCK_SCRATCH)/check.log); \
 	    if [ $$stuck -ne 0 ] && echo "$$verdict" | grep -q 'scan_en and test_mode low: $(LP_STUCK_GATE)$$'; then \
-	        echo "lp-test-enable-selftest: PASS, the copy with group 0's FIFO entry 0 SE stuck at 1 (mutant 19) fails: $${verdict#*FAIL, }"; \
+	        echo "lp-test-enable-selftest: PASS, the copy with group 0's FIFO entry 0 SE stuck at 1 (mutant 20) fails: $${verdict#*FAIL, }"; \
 	    else \
 	        echo "lp-test-enable-selftest: FAIL, the copy with SE stuck at 1 gave: $${verdict:-no verdict}"; status=1; \
 	    fi; \
