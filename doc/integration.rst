@@ -119,7 +119,7 @@ Chain   Registers    Clock
 ======  ===========  =========================================
 0-4     1,315-1,316  clk_core, free
 5-14    880-881      clk_core, one bank group's gated clock
-15      82           clk_reg
+15      83           clk_reg
 ======  ===========  =========================================
 
 Every scan flip-flop has an inverting output, so a chain inverts the shifted

@@ -303,3 +303,14 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - 2,311 markers after repair (route: 0)
      - 
      - r1_register_crossing.rst
+   * - L4
+     - 5
+     - the low-power level with the repaired register port and the scan multiplexer (commit e1d191e), make lp-groute at 7 threads beside P10; function checks, own checks without layout, crossings and structure on the placed database and the early check pass; stopped after global routing, since no route may run beside another (runs/l4_register_port.rst)
+     - 103,557 (global route)
+     - +15.6 (global route)
+     - 0
+     - +0.5 (global route)
+     - 0
+     - 
+     - 
+     - l4_register_port.rst

@@ -169,3 +169,31 @@ GDS stages, the views and the sign-off of release 1.2 did not run. Where the
 ended. That is the next work: read the marker report of the repair's route
 and its congestion, and find the cause before the stage runs again.
 
+
+6 Later reading of the repair's log
+===================================
+
+The repair stage's log (kept outside the build folder) was read in the
+next session. The marker report itself was not, since the stage left no
+database. The router stopped twice on a pin without access point on an
+untouched register next to a new buffer, each time a scan enable pin::
+
+    [ERROR DRT-1231] Pin group\[1\].bank_group/row_merge/age_queue/entry\[55\]\[1\]$_DFFE_PP_/SE does not have access point
+    [WARNING FLW-0113] no access point on ..., its net net1546 is routed again
+
+The stage tore that one net and routed again from the state that the
+stopped route had left. The second stop came two passes into the second
+route, and the third route started at 4,304 markers and stalled at 2,311.
+The router's totals by pass (DRT-0199) were 3,519, 2,320, 4,304, 3,081,
+3,059, 2,331 and then 2,311. The list in section 5 differs from them in
+four figures.
+In the stalled passes the markers were metal spacing on M1 (424) and M2
+(896), shorts on M2 to M6 (544) and end-of-line rules on M2 to M4. The
+stall was not traced to single nets, so its cause is not proven.
+
+The repair stages of every level now react to a pin without access point
+by tearing every signal net but the clock nets and routing once more from
+the guides, as the stock flow's notes advise for this error. The change
+is in ``flow/lp/fix.tcl`` and ``flow/fix.tcl`` at commit ``e1d191e``, and
+it has not yet met the error in a run. Release 1.2 as a level of its own was
+then dropped, because its RTL became that of every level (run L4).
