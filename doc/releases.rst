@@ -15,13 +15,13 @@ memories, under per-table and global token budgets. A completion record goes
 back to the host for each batch. It is built as one flat block on the ASAP7
 kit at 850 MHz, with ``NUM_GROUPS`` = 5 bank groups and three SRAMs each.
 
-Three levels of the block are signed off. ``levuka_tue`` is the original
-level, whose routed database (run P9) is frozen. ``levuka_tue_eco`` is its
-ECO for the kit's late update (run K1), released as 1.0 and 1.0.1.
-``levuka_tue_lp`` is the low-power level, released as 1.1 (run L2).
-``levuka_tue_r12`` is release 1.2, the low-power level with the register
-crossing repaired for resets of one domain (section 10), which is not yet
-built to GDS. Every run is listed in the run table (runs/index.rst).
+The block has three levels. ``levuka_tue`` is the original level on the
+installed kit. ``levuka_tue_eco`` is its ECO for the kit's late update,
+taken from the original level's routed database. ``levuka_tue_lp`` is the
+low-power level on the updated kit. Releases 1.0, 1.0.1 and 1.1 were signed
+off on runs P9, K1, C2 and L2. Release 1.2 carries the repaired register
+port and full scan in all three levels (section 10), and makes each of
+them again from synthesis (runs P10, K2 and L4). Every run is listed in the run table (runs/index.rst).
 
 ============
 1 RTL freeze
@@ -769,10 +769,10 @@ The make targets are listed below.
    * - ``make test``
      - the CI test, in two halves side by side. One runs the sign-off
        function checks with coverage and mutants on the RTL of the original
-       level, release 1.1 and release 1.2, and synthesizes release 1.1 and
-       release 1.2 for their early sign-off. The other runs the original
-       level's flow through placement with its early sign-off and the
-       floorplan check, and the early sign-off of release 1.0 on the
+       and low-power levels, and synthesizes the low-power level for its
+       early sign-off. The other runs the original level's flow through
+       placement with its early sign-off, the floorplan check and its
+       self-test, and the early sign-off of the ECO level on the
        synthesized netlist
    * - ``make sim``
      - testbench runs on the RTL (``make sim-long`` adds the count saturation
@@ -794,7 +794,9 @@ The make targets are listed below.
    * - ``make signoff-record``
      - as ``make signoff``, and renews the levels' rows of runs/signoff.csv
    * - ``make check-floorplan``
-     - floorplan and scan targets on the placed database
+     - floorplan and scan targets on the placed database, every flop a scan
+       flop or behind its own scan multiplexer (``check-floorplan-selftest``
+       bypasses that multiplexer in a copy and must fail)
    * - ``make pin-order``
      - writes the north-edge pin-order file doc/north_pins.csv
    * - ``make picture-routed``
@@ -837,6 +839,9 @@ The make targets are listed below.
    * - ``make scan-shift-test-enable``
      - the scan shift run on a netlist whose group 0 clock gate lost its test
        enable, which must fail on that group's chains
+   * - ``make scan-count-selftest``
+     - the scan shift run on a netlist copy whose flop with an asynchronous
+       clear is off its chain, which must fail on the flop count
    * - ``make gds-compare``
      - each release's GDS against a time-stamped stream of its DEF (strmcmp)
        and against a second stream (bytes), ``gds-compare-selftest`` its
@@ -913,41 +918,36 @@ kit fix stage so). ``make signoff`` runs the levels one after the other and
 starts no layout stage. Two release runs side by side with the views and drc
 draws of run C2 reached 44 GB.
 
-===================================================
-10 Release 1.2 (register crossing across resets)
-===================================================
+=======================================================
+10 Release 1.2 (register port across resets, full scan)
+=======================================================
 
-The locked testbench's ``+test=resets`` now holds two cases of the register
-crossing that the earlier testbench let pass. Both fail on the RTL of every
-released level, which shares the register port.
+The locked testbench's ``+test=resets`` holds two cases of the register
+crossing that the earlier testbench let pass, and both failed on the RTL of
+releases 1.0 to 1.1, which share the register port.
 
 - A register write is performed just before a core reset of the minimum
-  length (16 clk_core cycles) falls. The port's acknowledge synchronizer has
-  already sampled the core's acknowledge, so ``reg_ack`` rises after
-  ``rst_core_n`` has risen although the reset has undone the write. A read
-  in the same place returns data from before the reset.
+  length (16 clk_core cycles) falls. The port's acknowledge synchronizer had
+  already sampled the core's acknowledge, so ``reg_ack`` rose after
+  ``rst_core_n`` had risen although the reset had undone the write.
 - A register reset falls as the port takes a request. For two clk_reg edges
-  the synchronized reset is not yet asserted, the port passes the request on
-  and loads ``reg_write``, ``reg_addr`` and ``reg_wdata`` from the pins, and
-  the core performs an access built from the pins shown during the reset.
+  the synchronized reset is not yet asserted, the port passed the request on
+  and loaded ``reg_write``, ``reg_addr`` and ``reg_wdata`` from the pins, and
+  the core performed an access built from the pins shown during the reset.
 
-The original level, release 1.0 and release 1.1 keep their RTL, so that
-``make`` rebuilds their released databases. Their runs of ``+test=resets``
-fail, and tb/pending lists those runs with the coverage, mutant and
-gate-level checks that need every run to pass. Under the current testbench
-a sign-off of these levels is therefore OPEN, not PASS. Their mutant and
-coverage figures in section 6 come from the earlier testbench.
+Release 1.2 repairs both in ``rtl/tue_reg_port.v`` and the new
+``rtl/tue_sync_clear.v``, which every level now builds from (specification,
+sections 7 and 10.3). ``rst_core_n`` clears the acknowledge synchronizer's
+first stage directly. The port passes a request on only after two clk_reg
+edges have sampled it, and it loads the fields only into an idle port. The
+first stage is the kit's flop with an asynchronous clear, which has no scan
+form, so the flow puts a scan multiplexer in front of it and every flip-flop
+is on a chain (specification, section 10.4).
 
-Release 1.2 (level ``levuka_tue_r12``) repairs both faults in three files of
-``rtl_r12/`` (specification, section 18). The acknowledge synchronizer's
-first stage is cleared by ``rst_core_n`` itself, so an acknowledge that the
-reset undoes rises within one clk_reg period of the fall, while the pin is
-still low, and the request stays high until the core performs it after the
-reset. The port passes a request on only after two clk_reg edges have seen
-it and holds the fields sampled at the first, so the synchronized register
-reset holds back any request raised after its fall. The minimum reset
-lengths stay 16 clk_core cycles and 4 clk_reg cycles, and the core reset now
-needs clk_reg running too (interface, section 8).
+The released databases of releases 1.0 to 1.1 stay buildable at their own
+commits, which the README's release table names. The separate level that
+carried the repair for one commit (run R1) is gone, since its RTL is now the
+low-power level's.
 
 The checks run so far on release 1.2 are listed below.
 
@@ -956,31 +956,22 @@ The checks run so far on release 1.2 are listed below.
 
    * - Check
      - Result
-   * - sign-off lock, design, bench, coverage, mutants on the RTL
-     - pass: 12 bench runs, 100% of lines and 99.66% of branches, mutants
-       27 of 30 and 19 of 20
-   * - the same with the acknowledge synchronizer's clear tied high
-     - the two runs of ``+test=resets`` fail (a read acknowledged after a
-       core reset returns data from before it)
-   * - sign-off crossings and structure on the placed database (run R1)
-     - pass. ``rst_core_n`` reaches the clear of the synchronizer's first
-       stage under the reset scheme
-   * - sign-off early check on the synthesized netlist
-     - pass (lock, constrained, exceptions, sdc)
-   * - SRAM places and pins after global routing against the original
-       level's placement
-     - pass, 15 SRAMs and 1,981 pins
-   * - own checks without layout: ``lp-equivalence``, ``lp-test-enable``,
-       ``lp-gate-clocks``, ``lp-gate-idle``, ``mutant-29``, ``mutant-94``,
-       each with its self-test
-     - pass (runs/reports/r1_own_checks_rtl.txt)
-
-The mutant survivors are 15, 20, 22 and 95, the same changes as release
-1.1's survivors 15, 19, 21 and 95, which ``make lp-gate-clocks``, ``make
-lp-test-enable``, ``make lp-gate-idle`` and ``make mutant-94`` answer. No
-mutant of the new port survives. Release 1.1's mutant 29 (the governor's
-use decode of group 0) is not in this draw, and ``make mutant-29`` still
-runs among the own checks. Run R1 built the level from synthesis to
-detailed routing, and its repair stage failed with 2,311 router markers
-(runs/r1_register_crossing.rst).
-
+   * - sign-off lock, design, bench, coverage, mutants on the original RTL
+     - pass: 16 bench items with both runs of ``+test=resets``, 100% of
+       lines and 99.66% of branches, mutants 27 of 30 and 19 of 20 (run P10)
+   * - the same on the low-power RTL
+     - pass, with the same figures (run L4)
+   * - sign-off crossings and structure on the placed databases
+     - pass on both levels (runs P10 and L4)
+   * - sign-off early checks
+     - pass on the original level's placed database and on the synthesized
+       netlists of the ECO and low-power levels
+   * - own checks without layout
+     - pass with their self-tests on both RTL versions (runs P10 and L4)
+   * - floorplan check, scan flops
+     - pass on P10's placed database. The self-test that bypasses the scan
+       multiplexer fails, as it must
+   * - scan shift with the flop count
+     - fails on run R1's netlist (15,460 of 15,461 flops on the chains) and
+       passes on P10's placed netlist (15,465 of 15,465). The self-test that
+       takes the flop off its chain fails, as it must

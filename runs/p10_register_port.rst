@@ -2,9 +2,9 @@
 .. p10_register_port.rst: original level with the repaired port (P10)
 .. ----------------------------------------------------------------------------
 
-######################################################
+#######################################################
 P10: the original level with the repaired register port
-######################################################
+#######################################################
 
 1 Purpose
 =========
