@@ -303,6 +303,28 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - 2,311 markers after repair (route: 0)
      - 
      - r1_register_crossing.rst
+   * - P10
+     - 5
+     - the original level with the repaired register port and the scan multiplexer (commit e1d191e), make kit-gds at 8 threads; placement failed once on a buffer above the core in the clk_reg strip's columns (DPL-0036), fixed; routed with 0 markers, ECO stage rerouted with 0 markers, fix stage had nothing to repair (runs/p10_register_port.rst)
+     - 102,621
+     - +32.0 (ECO stage)
+     - 0
+     - +8.6 (ECO stage)
+     - 0
+     - 0 router markers
+     - 
+     - p10_register_port.rst
+   * - K2
+     - 5
+     - the kit update's ECO of P10's final database; 10,463 banned instances replaced, rerouted with 0 markers in 82 min; stopped before the kit fix stage (runs/k2_kit_eco.rst)
+     - 103,839
+     - +16.8 (kit ECO stage)
+     - 0
+     - +3.7 (kit ECO stage)
+     - 0
+     - 0 router markers
+     - 
+     - k2_kit_eco.rst
    * - L4
      - 5
      - the low-power level with the repaired register port and the scan multiplexer (commit e1d191e), make lp-groute at 7 threads beside P10; function checks, own checks without layout, crossings and structure on the placed database and the early check pass; stopped after global routing, since no route may run beside another (runs/l4_register_port.rst)

@@ -96,3 +96,16 @@ detailed route         04:59     0 markers, 64 min, peak 37.0 GB
 
 Setup is at SS and hold at FF. The router's markers by pass were 28,560,
 5,033, 3,796, 130, 2 and 0.
+
+6 ECO and fix stages
+====================
+
+The ECO stage read setup +35.9 ps at SS and hold -2.8 ps at FF and
++10.0 ps at TT on the routed extraction. It inserted 191 buffers in 142
+nets for slew and 1,111 hold buffers, 1,412 routed nets changed, and every
+signal net but 1,991 clock nets was routed again from the guides: 28,542
+markers after the first pass, then 3,940, 2,515, 58, 4, 4 and 0, in 80
+minutes at a peak of 40.5 GB (K1's was 75 minutes). The stage ended at
+06:32 with setup +32.0 ps at SS and hold +8.6 ps at FF and +18.2 ps at TT
+(``6_eco_summary.txt``). The fix stage found nothing under its margins and
+changed no cell, and the final stage ended at 06:39 with 102,621 cells.
