@@ -305,14 +305,14 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - r1_register_crossing.rst
    * - P10
      - 5
-     - the original level with the repaired register port and the scan multiplexer (commit e1d191e), make kit-gds at 8 threads; placement failed once on a buffer above the core in the clk_reg strip's columns (DPL-0036), fixed; routed with 0 markers, ECO stage rerouted with 0 markers, fix stage had nothing to repair (runs/p10_register_port.rst)
-     - 102,621
-     - +32.0 (ECO stage)
+     - the original level with the repaired register port and the scan multiplexer (commit e1d191e), make kit-gds at 8 threads; placement failed once on a buffer above the core in the clk_reg strip's columns (DPL-0036), fixed; routed with 0 markers, ECO stage rerouted with 0 markers, fix stage had nothing to repair, final database, full sign-off run with own checks: SIGNOFF PASS of levuka_tue (runs/p10_register_port.rst)
+     - 96,661
+     - +27.9
      - 0
-     - +8.6 (ECO stage)
+     - +8.6
      - 0
      - 0 router markers
-     - 
+     - 13,449
      - p10_register_port.rst
    * - K2
      - 5

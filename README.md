@@ -24,7 +24,8 @@ pictures of each level.
 Each release is a level of the design with its own sign-off configuration
 in `signoff/`. The releases record (doc/releases.rst) gives the history of
 each release with the runs and figures behind it, and runs/index.rst lists
-every run with its record.
+every run with its record. A released database is built from the files at
+its commit.
 
 | Release | Level | Files at commit | Signed off by |
 |---|---|---|---|
@@ -32,83 +33,93 @@ every run with its record.
 | 1.0 | `levuka_tue_eco`, the kit update as an ECO of the frozen database | `12993e6` (run K1) | SIGNOFF PASS, runs K1 and C2 |
 | 1.0.1 | both levels above, GDS streamed without header dates | `36446dd` (run C2) | SIGNOFF PASS of both, run C2 `--release` |
 | 1.1 | `levuka_tue_lp`, clock gating by enable and SRAM clock gating | `5db5215` (run L2) | SIGNOFF PASS, run L2 `--record` and `--release` |
-| 1.2 (in progress) | `levuka_tue_r12`, release 1.1 with the register crossing repaired for resets of one domain | RTL and checks at this commit | not signed off: routed, repair stage failed (run R1) |
+| 1.2 (in progress) | all three levels with the register port repaired for resets of one domain and every flop on a scan chain | this commit | see below |
 
-The original level and releases 1.0 and 1.1 were signed off under an
-earlier testbench. The current testbench's `+test=resets` finds two faults
-of their shared register port (releases record, section 10). They keep
-their RTL so that `make` rebuilds their released databases, so their runs of
-`+test=resets` fail, and tb/pending lists those runs with the coverage,
-mutant and gate-level checks that need them. A sign-off of these three
-levels is now OPEN, not PASS. Release 1.2 repairs both faults.
+Releases up to 1.1 were signed off under an earlier testbench. The current
+testbench's `+test=resets` fails on their shared register port, so those
+databases no longer pass under it. Release 1.2 repairs the port in every
+level that the tree builds (releases record, section 10), and tb/pending is
+empty. Its state per level:
+
+| Level | Run | State |
+|---|---|---|
+| `levuka_tue` | P10 | SIGNOFF PASS of the final database with `--record` (29 checks), own checks pass (runs/p10_register_port.rst, section 7) |
+| `levuka_tue_eco` | K2 | kit ECO stage routed with no marker; fix and final stages, views, own checks and sign-off running |
+| `levuka_tue_lp` | L4 | built to global route; detailed route, repair, final stages and sign-off not run |
 
 ## Targets and results
 
 The table gives each level's figures from the run named in its heading:
 the whole sign-off run on its final database and the level's own checks,
 under the testbench of that time. A figure marked with an asterisk is held
-by no committed report excerpt. Release 1.2 has no layout figures yet.
+by no committed report excerpt.
 
-| Target | Limit | Original (P9) | Release 1.0 (K1) | Release 1.1 (L2) |
-|---|---|---|---|---|
-| Setup at SS, 850 MHz | +20 ps | +49.9 ps | +29.2 ps | +25.2 ps |
-| Hold at FF / TT / SS | +5 ps | +8.3 / +16.6 / +29.4 ps | +9.1 / +16.8 / +27.7 ps | +8.7 / +12.1 / +12.1 ps |
-| Port skew at SS / TT / FF | 59 ps | 44.7 / 37.1* / 34.7* ps | 45.7 / 40.9* / 38.1* ps | 50.3* / 39.5* / 33.2* ps |
-| clk_core mean insertion at SS, skew | reported | 460.6 ps, 107.0 ps | 469.3 ps, 115.3 ps | 532.6* ps, 91.5* ps |
-| Clock slew at TT | 60 ps | 40.0 ps | 44.1 ps | 38.3* ps |
-| Worst slew | Liberty | 224* of 320 ps | 218* of 320 ps | 220* of 320 ps |
-| Static drop VDD / VSS | 2% | 0.69* / 0.73% | 0.71* / 0.73% | 0.81* / 0.57*% |
-| Workload power, of it in cells | goals of release 1.1: 96.0 and 36.6 mW | 112.8 mW | 113.9 mW | 91.38 mW, 31.79 mW |
-| Drain, batch spread evenly | 250 a kcycle and group | 333.2 | 333.2 | 333.2 |
-| Placed cells after routing | about 50,000, bar 100,000 | 99,975 | 101,238 | 98,699 |
-| Utilization, placed / routed | 52% | 52.45 / 55.25% | 55.88% routed | 52.97 / 56.46% |
-| SLVT share | 32% | 13.78% | 13.64% | 14.15% |
-| Banned cells of the kit update | none | allowed by its kit | 0 | 0 |
-| DRC, LVS | clean | pass | pass | pass |
-| Coverage, lines / branches | 90% | 100 / 99.7% | 100 / 99.7% | 100 / 99.66% |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 27, 19 | 27, 19 | 26, 19 |
+| Target | Limit | Original (P9) | Release 1.0 (K1) | Release 1.1 (L2) | Original, release 1.2 (P10) |
+|---|---|---|---|---|---|
+| Setup at SS, 850 MHz | +20 ps | +49.9 ps | +29.2 ps | +25.2 ps | +27.9 ps |
+| Hold at FF / TT / SS | +5 ps | +8.3 / +16.6 / +29.4 ps | +9.1 / +16.8 / +27.7 ps | +8.7 / +12.1 / +12.1 ps | +8.6 / +18.2 / +28.9 ps |
+| Port skew at SS / TT / FF | 59 ps | 44.7 / 37.1* / 34.7* ps | 45.7 / 40.9* / 38.1* ps | 50.3* / 39.5* / 33.2* ps | 32.9 / 22.8 / 17.8 ps |
+| clk_core mean insertion at SS, skew | reported | 460.6 ps, 107.0 ps | 469.3 ps, 115.3 ps | 532.6* ps, 91.5* ps | 478.5 ps, 76.4 ps |
+| Clock slew at TT | 60 ps | 40.0 ps | 44.1 ps | 38.3* ps | 27.7 ps |
+| Worst slew | Liberty | 224* of 320 ps | 218* of 320 ps | 220* of 320 ps | 215 of 320 ps |
+| Static drop VDD / VSS | 2% | 0.69* / 0.73% | 0.71* / 0.73% | 0.81* / 0.57*% | 0.66 / 0.73% |
+| Workload power, of it in cells | goals of release 1.1: 96.0 and 36.6 mW | 112.8 mW | 113.9 mW | 91.38 mW, 31.79 mW | 111.57 mW |
+| Drain, batch spread evenly | 250 a kcycle and group | 333.2 | 333.2 | 333.2 | 333.2 |
+| Placed cells after routing | about 50,000, bar 100,000 | 99,975 | 101,238 | 98,699 | 96,661 |
+| Utilization, placed / routed | 52% | 52.45 / 55.25% | 55.88% routed | 52.97 / 56.46% | 52.46 / 54.68% |
+| SLVT share | 32% | 13.78% | 13.64% | 14.15% | 14.33% |
+| Banned cells of the kit update | none | allowed by its kit | 0 | 0 | allowed by its kit |
+| DRC, LVS | clean | pass | pass | pass | pass |
+| Coverage, lines / branches | 90% | 100 / 99.7% | 100 / 99.7% | 100 / 99.66% | 100 / 99.66% |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 27, 19 | 27, 19 | 26, 19 | 27, 19 |
 
 ## Status
 
 Closed:
-- The original level and release 1.0 were signed off, and release 1.0.1
-  repeats their databases byte for byte with a GDS that a rebuild repeats
-  (run C2).
-- Release 1.1 was signed off on run L2's final database and meets both
-  power goals with 4.6 and 4.8 mW to spare.
-- Release 1.2's RTL passes the sign-off function checks (bench, 100% of
-  lines and 99.66% of branches, mutants 27 of 30 and 19 of 20) and the own
-  checks that need no layout. Its crossings and structure checks pass on
-  its placed database, with its SRAMs and pins at release 1.0's places.
-- Each own check has a self-test that fails on a damaged copy. The
-  self-test of `make lp-test-enable` applies the level's surviving mutant
-  19 and fails on its gate.
+- Releases 1.0, 1.0.1 and 1.1 were signed off under the testbench of their
+  time (runs P9, K1, C2 and L2). Release 1.1 meets both power goals with
+  4.6 and 4.8 mW to spare.
+- The register port is repaired in every level. The locked testbench
+  passes on the RTL of the original and low-power levels, both runs of
+  `+test=resets` included, with 100% of lines and 99.66% of branches and
+  mutants 27 of 30 and 19 of 20 on each (runs P10 and L4).
+- Every flip-flop is on a scan chain. The flop with the asynchronous clear
+  gets its own scan multiplexer from the flow. The scan-shift check counts
+  every flop and failed on run R1's netlist (15,460 of 15,461 on chains).
+  It passes on P10's placed netlist (15,465 of 15,465). `check-floorplan`
+  and the scan-shift check each have a self-test that takes that flop off
+  its chain.
+- The crossings and structure checks pass on the placed databases of the
+  original and low-power levels, and the early checks on every level.
+- Each own check has a self-test that fails on a damaged copy.
 
 Open:
-- Release 1.2 is not signed off. Run R1 routed it with no marker, but the
-  repair stage's route after routing stalled at 2,311 markers and the stage
-  failed (runs/r1_register_crossing.rst). Its cause is not yet found, and
-  the level has no final database, views or sign-off run.
-- The original level and releases 1.0 and 1.1 fail the current
-  testbench's `+test=resets` (tb/pending), as above.
+- Release 1.2 of the ECO level (run K2) is not yet signed off: its kit
+  ECO stage routed with no marker, and its fix and final stages, views,
+  own checks and sign-off are running.
+- Release 1.2 of the low-power level (run L4) stopped after global
+  routing, because no route may run beside another. Its hold after global
+  routing is +0.5 ps at FF, so its repair stage after routing will have
+  more to mend than run R1's. That stage now reroutes every signal net from
+  its guides when the router stops on a pin without access point, a change
+  no run has tested yet. The cause of R1's stall (2,311 markers) is not
+  proven (runs/r1_register_crossing.rst, section 6).
+- The integration notes' clock table and the verification record's own
+  check results still give the figures of runs K1 and C2.
 - `make signoff` has never run over every level as one command, and the
-  SRAM-place check of the releases' final DEFs has not run (it passed on
-  the DEFs after global and detailed routing, runs C4 and L3). Run S1, which
-  was to do both, lost its build folder with the machine
-  (runs/s1_release_rebuild.rst).
-- Release 1.1's clock tree is deeper than release 1.0's (532.6 ps mean
-  insertion at SS against 469.3 ps). A shallower tree was not tried.
-- Five mutants survive on release 1.1's RTL and three on the original RTL.
-  Each has an own check or a proof that it changes no output (verification
-  record, sections 3 and 6).
+  SRAM-place check of the final DEFs has not run on release 1.2.
+- The low-power level's clock tree is deeper than the original level's
+  (539.7 ps mean insertion at SS after the tree in L4, against 464.0 ps in
+  P10). A shallower tree was not tried.
+- Three mutants (and one control mutant) survive on each RTL. Each has an
+  own check or a proof that it changes no output (verification record,
+  sections 3 and 6).
 - The macro power rests on the fakeram model and the specification's SRAM
   figures, so release 1.1's saving is an estimate in its SRAM part.
-- Release 1.0's ECO and fix stages judge hold at TT and FF only. Release
-  1.0 passes at SS, and release 1.1 uses its own stages, which judge all
-  three corners.
+- The original level's ECO and fix stages judge hold at TT and FF only, and
+  sign-off judges SS too.
 - Each sign-off drc run checks only the part of the die that the command
-  draws (98 of 490 windows). Eleven draws over the two release 1.0 levels
-  found no marker of a rule that stock blocks do not break.
+  draws (98 of 490 windows).
 
 ## Running it
 
@@ -120,12 +131,12 @@ Every stage reruns when the content of its inputs changes, never on a date.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sign-off function checks on the three RTL versions, flow through placement, floorplan check, early sign-off of every level |
-| `make gds` | every level from synthesis at 8 threads, one stage at a time: `build/flow/6_final.gds`, `7_final.gds`, `build/lp/flow/6_final.gds` and `build/r12/flow/6_final.gds` |
-| `make r12-gds` | release 1.2 alone (`r12-place`, `r12-route` and the other stages too) |
-| `make signoff` | each level in turn: its views, its own checks and every sign-off check (`signoff-original`, `signoff-eco`, `signoff-lp`, `signoff-r12` for one) |
+| `make test` | the CI test: sign-off function checks on both RTL versions, flow through placement, floorplan check and its self-test, early sign-off of every level |
+| `make gds` | every level from synthesis at 8 threads, one stage at a time: `build/flow/6_final.gds`, `7_final.gds` and `build/lp/flow/6_final.gds` |
+| `make kit-gds`, `make lp-gds` | the original level with the ECO level, or the low-power level, alone (`lp-place`, `lp-route` and the other stages too) |
+| `make signoff` | each level in turn: its views, its own checks and every sign-off check (`signoff-original`, `signoff-eco`, `signoff-lp` for one) |
 | `make sim`, `make model` | testbench runs on the RTL, Rumur protocol models |
-| `make views-lp`, `make views-lp-check` | release 1.1's hand-off views and their black-box timing test (`views`, `views-eco`, `views-r12` for the others) |
+| `make views-lp`, `make views-lp-check` | the low-power level's hand-off views and their black-box timing test (`views`, `views-eco` for the others) |
 | `make picture-layout-lp` | the picture above |
 
 A detailed route takes up to 42 GB, so no routing stage may run beside
