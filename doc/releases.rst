@@ -118,8 +118,7 @@ the ECO release on the updated kit), drawn by ``make picture-routed-eco``
 with M2 to M7 in colour and the M8 and M9 supply straps in grey. The dense
 vertical bands are the M5 and M7 supply straps. ``doc/images/routed.png``
 shows the original level of release 1.2 (run P10) in the same way, and the
-picture of run P9 stands at that run's commit. All have the grid and SRAM
-places of run P5. The 15 SRAMs stand flush with the north edge, one
+picture of run P9 stands at that run's commit. The 15 SRAMs stand flush with the north edge, one
 slice a group from west to east, and the hub lies between groups 1 and 2
 above the south ingest pins. ``doc/images/placement_units.png`` colours the
 placement of run P5 (the same as P8's) by unit, and ``doc/images/density.png``
