@@ -50,8 +50,16 @@ group g's bits of ``tm_wr_row``, ``tm_wr_be`` and ``tm_wr_data``, each from
 its lowest bit. The pin order is handed off as ``doc/north_pins.csv``, one
 pin per line from west to east with its bus, bit, group, centre and layer. It
 is written from the final database by ``make pin-order``, and ``make
-check-layout`` fails when the committed file differs. The south pins are centred below the middle of the block, and
-the order of the south and west pins is not fixed.
+check-layout`` fails when the committed file differs. The south pins are
+centred below the middle of the block, and the order of the south and west
+pins is not fixed.
+
+Release 1.2 was laid out anew and keeps every pin's edge, layer and order,
+but not every place of releases 1.0 and 1.1. Against them, the north pins
+of group 1 lie 0.096 um (one track) west, those of group 2 one track east,
+and all south pins 0.192 um west. The west pins, the other north pins and
+the outline are unchanged. Within release 1.2 the ECO level keeps every
+pin of the original level.
 
 ===========
 3 Clocks

@@ -949,6 +949,13 @@ commits, which the README's release table names. The separate level that
 carried the repair for one commit (run R1) is gone, since its RTL is now the
 low-power level's.
 
+Release 1.2 was laid out anew from synthesis (runs P10 and L4), and the ECO
+level is the kit update's ECO of P10's final database (run K2). Every pin
+keeps its edge, layer and order, but the pin placer put the north pins of
+group 1 one track west and those of group 2 one track east, and all south
+pins two tracks (0.192 um) west, of their places in releases 1.0 and 1.1
+(integration notes, section 2).
+
 The checks run so far on release 1.2 are listed below.
 
 .. list-table::
@@ -974,4 +981,8 @@ The checks run so far on release 1.2 are listed below.
    * - scan shift with the flop count
      - fails on run R1's netlist (15,460 of 15,461 flops on the chains) and
        passes on P10's placed netlist (15,465 of 15,465). The self-test that
-       takes the flop off its chain fails, as it must
+       takes the flop off its chain fails, as it must. On P10's final
+       netlist it passes with 15,465 of 15,465
+   * - whole sign-off run and own checks, original level
+     - SIGNOFF PASS with ``--record`` (run P10): setup +27.9 ps, hold
+       +8.6 ps, 111.57 mW; own checks pass

@@ -136,7 +136,11 @@ chain) fail as they must. The layout check failed on ``pin_order``::
 
 The pin placer put group 1's 308 north pins one track (0.096 um) west and
 group 2's one track east of the places in the committed pin-order file,
-which came from an earlier netlist; groups 0, 3 and 4 kept theirs. Pin order and sides are unchanged, and
+which came from an earlier netlist; groups 0, 3 and 4 kept theirs. A
+comparison of the pin shapes in P10's abstract with those of the earlier
+committed abstract (run P9's) found 940 of 1,981 pins moved: those 616
+north pins, and all 324 south pins by 0.192 um (two tracks) west, in the
+same order. The west pins and the outline are unchanged. Pin order and sides are unchanged, and
 ``north_order`` passed. ``make pin-order`` wrote the file again from P10's
 final database, equal to the view ``levuka_tue_north_pins.csv``, and
 ``make check-layout`` then passed 6 of 6 on the same database. The whole own

@@ -47,6 +47,10 @@ empty. Its state per level:
 | `levuka_tue_eco` | K2 | kit ECO stage routed with no marker; fix and final stages, views, own checks and sign-off running |
 | `levuka_tue_lp` | L4 | built to global route; detailed route, repair, final stages and sign-off not run |
 
+Release 1.2 was laid out anew. Its pins keep their edges, layers and order,
+but 940 of them lie one or two tracks from their places in releases 1.0
+and 1.1 (integration notes, section 2).
+
 ## Targets and results
 
 The table gives each level's figures from the run named in its heading:
