@@ -103,6 +103,31 @@ registers of clk_core lie within 45.7 ps of their mean arrival at SS,
 40.9 ps at TT and 38.1 ps at FF (sign-off, run K1). The four
 copies of the block are balanced to these figures.
 
+The original level of release 1.2 was laid out anew (run P10), so its clock
+tree differs from release 1.0's. Its insertion delays are listed below in
+ps, timed as above on its fix stage's database and extraction (``make
+clock-report``, runs/reports/p10_clocks.txt).
+
+=======================  ======  ============================  ============================
+Clock or branch          Sinks   SS min / mean / max, skew     FF min / mean / max, skew
+=======================  ======  ============================  ============================
+clk_core, all sinks      15,397  440.1 / 478.5 / 516.4, 76.4   275.9 / 302.2 / 323.4, 47.5
+clk_core, ungated        6,577   452.4 / 470.5 / 502.2, 49.8   284.8 / 299.0 / 321.3, 36.4
+group 0 gate branch      1,764   449.2 / 485.1 / 502.6, 53.3   288.6 / 310.8 / 321.9, 33.3
+group 1 gate branch      1,764   476.1 / 504.0 / 516.4, 40.4   298.4 / 314.3 / 323.4, 25.0
+group 2 gate branch      1,764   440.1 / 469.2 / 478.9, 38.8   275.9 / 292.4 / 299.1, 23.2
+group 3 gate branch      1,764   449.0 / 475.3 / 485.2, 36.2   283.6 / 298.2 / 304.6, 21.0
+group 4 gate branch      1,764   454.8 / 489.0 / 506.7, 51.9   287.9 / 307.5 / 318.9, 31.0
+clk_reg                  83      67.2 / 67.9 / 68.6, 1.4       39.5 / 40.1 / 41.0, 1.5
+=======================  ======  ============================  ============================
+
+clk_reg has 83 sinks here against 82 in release 1.0, since the repaired
+register port has one register more (chain 15 in section 4). Its port registers of
+clk_core lie within 32.9 ps of their mean arrival at SS, 22.8 ps at TT and
+17.8 ps at FF (sign-off, run P10). The clock tables of the ECO and
+low-power levels of release 1.2 are not yet written, since neither level
+has a final database.
+
 ==================
 4 Resets and test
 ==================
@@ -221,6 +246,7 @@ Release              VDD drop         VSS drop         Power on workload
 ===================  ===============  ===============  ==================
 1.0 (ECO, run K1)    0.71% (5.0 mV)   0.73% (5.1 mV)   113.9 mW at TT
 original (run P9)    0.69%            0.73%            112.8 mW at TT
+1.2, original (P10)  0.66%            0.73%            111.57 mW at TT
 ===================  ===============  ===============  ==================
 
 The SRAM power is taken from the requirements' figures, so both the power
@@ -330,6 +356,12 @@ scan_out    16     16     -229.7  -228.6  1.1    -2.9 scan_out[15]    1.2
 ==========  =====  =====  ======  ======  =====  ===================  ============
 
 Its self-test fails on the moved ``in_valid`` arc by -99.3 ps.
+
+On the views of release 1.2's original level (run P10) the check passes
+over the same eight groups, with its largest port difference -7.1 ps at
+``reg_rdata[16]``, and its self-test fails on the moved ``in_valid`` arc by
+-99.8 ps (runs/reports/p10_own_checks.txt). The table of its groups was not
+kept.
 
 ====================================
 10 Changes in the ECO release

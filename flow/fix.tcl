@@ -197,33 +197,10 @@ if {$misses_before > 0 || $timing_missed} {
     global_route -end_incremental
     utl::info FLW 111 "[llength $torn] nets changed and lost their wires: [lrange $torn 0 19]"
 
-    # The router may stop on a pin without access point next to a new cell,
-    # on a net that was not torn. Tearing that net alone and routing again
-    # stalled at 2,311 markers in run R1, so every signal net but the clock
-    # nets loses its wires and the router starts again from the guides.
-    while {1} {
-        set failed [catch {
-            detailed_route \
-                -output_drc      $reports/${stage}_drc.rpt \
-                -droute_end_iter $route_end_iteration \
-                -or_seed 1 \
-                -verbose 1
-        } message]
-        if {!$failed} break
-        if {$message ne "DRT-1231" || $retries > 0} {
-            utl::error FLW 112 "detailed route failed: $message"
-        }
-
-        # The error names only its code, so the pin is read from the
-        # stage's log, the last one that the router named.
-        set pin_name "unknown"
-        if {[info exists ::env(FIX_LOG)] && [file exists $::env(FIX_LOG)]} {
-            set log [open $::env(FIX_LOG) r]
-            foreach line [split [read $log] "\n"] {
-                regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
-            }
-            close $log
-        }
+    # Every signal net but the clock nets loses its wires, and the router
+    # starts again from the guides. The ECO stages route this way, and their
+    # routes ended clean in every run.
+    proc tear_signal_nets {block} {
         set torn {}
         foreach net [$block getNets] {
             if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
@@ -233,8 +210,49 @@ if {$misses_before > 0 || $timing_missed} {
             }
             lappend torn [$net getName]
         }
-        utl::warn FLW 113 "no access point on $pin_name, [llength $torn] signal nets are routed again from their guides"
+        return $torn
+    }
+
+    # The route among the old wires gets a bounded number of passes. Those
+    # that ended clean (runs K1, L2, L3) needed at most eight, and those that
+    # stalled (P8 at 229 markers, R1 at 2,311) stood still for over 50. One
+    # that leaves markers after its passes, or stops on a pin without access
+    # point next to a new cell (tearing that net alone led to R1's stall),
+    # is followed by one route of every signal net from the guides.
+    set old_wire_passes 16
+    set passes $old_wire_passes
+    while {1} {
+        set failed [catch {
+            detailed_route \
+                -output_drc      $reports/${stage}_drc.rpt \
+                -droute_end_iter $passes \
+                -or_seed 1 \
+                -verbose 1
+        } message]
+        if {$failed} {
+            if {$message ne "DRT-1231" || $retries > 0} {
+                utl::error FLW 112 "detailed route failed: $message"
+            }
+            # The error names only its code, so the pin is read from the
+            # stage's log, the last one that the router named.
+            set pin_name "unknown"
+            if {[info exists ::env(FIX_LOG)] && [file exists $::env(FIX_LOG)]} {
+                set log [open $::env(FIX_LOG) r]
+                foreach line [split [read $log] "\n"] {
+                    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+                }
+                close $log
+            }
+            set torn [tear_signal_nets $block]
+            utl::warn FLW 113 "no access point on $pin_name, [llength $torn] signal nets are routed again from their guides"
+        } else {
+            set markers [count_markers $reports/${stage}_drc.rpt]
+            if {$markers == 0 || $retries > 0} break
+            set torn [tear_signal_nets $block]
+            utl::warn FLW 117 "$markers router markers after $passes passes among the old wires, [llength $torn] signal nets are routed again from their guides"
+        }
         incr retries
+        set passes $route_end_iteration
     }
     set markers [count_markers $reports/${stage}_drc.rpt]
     if {$markers > 0} {
