@@ -44,8 +44,8 @@ empty. Its state per level:
 | Level | Run | State |
 |---|---|---|
 | `levuka_tue` | P10 | SIGNOFF PASS of the final database with `--record` (29 checks), own checks pass (runs/p10_register_port.rst, section 7) |
-| `levuka_tue_eco` | K2 | kit ECO stage routed with no marker; fix and final stages, views, own checks and sign-off running |
-| `levuka_tue_lp` | L4 | built to global route; detailed route, repair, final stages and sign-off not run |
+| `levuka_tue_eco` | K2 | kit ECO stage routed with no marker; its database was lost with the machine before the kit fix stage ended, so no fix or final stage, views, own checks or sign-off exist. Run P11 rebuilds its start, P10's final database (runs/p11_rebuild.rst) |
+| `levuka_tue_lp` | L5 | rebuilt from an empty build folder after L4's machine was replaced; detailed route running (runs/l5_register_port.rst) |
 
 Release 1.2 was laid out anew. Its pins keep their edges, layers and order,
 but 940 of them lie one or two tracks from their places in releases 1.0
@@ -98,16 +98,22 @@ Closed:
 - Each own check has a self-test that fails on a damaged copy.
 
 Open:
-- Release 1.2 of the ECO level (run K2) is not yet signed off: its kit
-  ECO stage routed with no marker, and its fix and final stages, views,
-  own checks and sign-off are running.
-- Release 1.2 of the low-power level (run L4) stopped after global
-  routing, because no route may run beside another. Its hold after global
-  routing is +0.5 ps at FF, so its repair stage after routing will have
-  more to mend than run R1's. That stage now reroutes every signal net from
-  its guides when the router stops on a pin without access point, a change
-  no run has tested yet. The cause of R1's stall (2,311 markers) is not
-  proven (runs/r1_register_crossing.rst, section 6).
+- Release 1.2 of the ECO level is not signed off. The machine of runs
+  P10, K2 and L4 was replaced and their build folder was lost: K2 had
+  routed its kit ECO stage with no marker, and its kit fix stage had not
+  ended. The ECO level needs P10's final database again, which run P11
+  rebuilds at P10's thread count; to global route P11 repeats P10's
+  figures.
+- Release 1.2 of the low-power level is not signed off; run L5 rebuilds
+  it from an empty build folder. Its global route stage did not repeat
+  L4's figures (hold +10.4 ps at FF against +0.5 ps), so that stage does
+  not repeat from run to run, and the step that differs was not found.
+- The repair stages after routing (`flow/fix.tcl`, `flow/lp/fix.tcl`) give
+  the route among the old wires 16 passes, then route every signal net
+  from its guides once if markers remain or the router stops on a pin
+  without access point. No run has taken that second route yet. The cause
+  of R1's stall (2,311 markers) is not proven
+  (runs/r1_register_crossing.rst, section 6).
 - The integration notes' clock table and the verification record's own
   check results still give the figures of runs K1 and C2.
 - `make signoff` has never run over every level as one command, and the
