@@ -5,8 +5,12 @@
 BUILD   ?= build
 THREADS ?= 8
 SIGNOFF ?= signoff
+# The sessions that run the detailed router (route, ECO, fix and hold
+# stages of every level) use ROUTE_THREADS cores; every other stage uses
+# THREADS.
+ROUTE_THREADS ?= $(THREADS)
 
-export BUILD THREADS
+export BUILD THREADS ROUTE_THREADS
 
 # One target at a time, even under make -j: each level's detailed route
 # takes up to 42 GB of the machine's 47, and each tool already runs on

@@ -4,12 +4,15 @@
 
 BUILD    ?= build
 THREADS  ?= 8
+ROUTE_THREADS ?= $(THREADS)
 FLOW_DIR := $(BUILD)/flow
 
 # RTL from design.json where it exists
 RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.v)))
 
 FLOW_ENV    := BUILD=$(BUILD) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)"
+# A session of the detailed router, on ROUTE_THREADS cores
+ROUTE_TOOL  := env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 # The constraints that the stages read. The shift mode's own file is read by
 # sign-off alone.
@@ -113,12 +116,12 @@ $(FLOW_DIR)/5_groute.odb: $(FLOW_DIR)/groute.sum
 	$(call stage,groute,openroad -exit -no_init -threads $(THREADS) flow/groute.tcl)
 
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/route.sum
-	$(call stage,route,openroad -exit -no_init -threads $(THREADS) flow/route.tcl)
+	$(call stage,route,$(ROUTE_TOOL) flow/route.tcl)
 
 # Repairs only what the extracted timing misses
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.sum
 	$(call stage,eco,env EXTRACT_START=6_route openroad -exit -no_init -threads $(THREADS) flow/extract.tcl)
-	@$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) flow/eco.tcl >> $(FLOW_DIR)/logs/eco.log 2>&1 || \
+	@$(FLOW_ENV) $(ROUTE_TOOL) flow/eco.tcl >> $(FLOW_DIR)/logs/eco.log 2>&1 || \
 	    { tail -n 20 $(FLOW_DIR)/logs/eco.log; rm -f $@; exit 1; }
 
 
@@ -126,7 +129,7 @@ $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.sum
 # extracted in a session of their own, and routes only the changed nets
 $(FLOW_DIR)/6_fix.odb: $(FLOW_DIR)/fix.sum
 	$(call stage,fix,env EXTRACT_START=6_eco EXTRACT_NAME=6_fix_start openroad -exit -no_init -threads $(THREADS) flow/extract.tcl)
-	@$(FLOW_ENV) FIX_LOG=$(FLOW_DIR)/logs/fix.log openroad -exit -no_init -threads $(THREADS) flow/fix.tcl >> $(FLOW_DIR)/logs/fix.log 2>&1 || \
+	@$(FLOW_ENV) FIX_LOG=$(FLOW_DIR)/logs/fix.log $(ROUTE_TOOL) flow/fix.tcl >> $(FLOW_DIR)/logs/fix.log 2>&1 || \
 	    { tail -n 20 $(FLOW_DIR)/logs/fix.log; rm -f $@; exit 1; }
 
 # The DEF, netlist and parasitics come with the final database.

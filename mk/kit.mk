@@ -124,7 +124,7 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/kit_eco.sum
 	$(call stage,kit_eco,env $(KIT_ENV) EXTRACT_START=6_final EXTRACT_NAME=7_eco_start \
 	    openroad -exit -no_init -threads $(THREADS) flow/extract.tcl)
 	@$(FLOW_ENV) $(KIT_ENV) ECO_START=6_final ECO_SPEF=7_eco_start ECO_NAME=7_eco ECO_EDIT=flow/kit_swap.tcl \
-	    openroad -exit -no_init -threads $(THREADS) flow/eco.tcl >> $(FLOW_DIR)/logs/kit_eco.log 2>&1 || \
+	    $(ROUTE_TOOL) flow/eco.tcl >> $(FLOW_DIR)/logs/kit_eco.log 2>&1 || \
 	    { tail -n 20 $(FLOW_DIR)/logs/kit_eco.log; rm -f $@; exit 1; }
 
 
@@ -132,7 +132,7 @@ $(FLOW_DIR)/7_fix.odb: $(FLOW_DIR)/kit_fix.sum
 	$(call stage,kit_fix,env $(KIT_ENV) EXTRACT_START=7_eco EXTRACT_NAME=7_fix_start \
 	    openroad -exit -no_init -threads $(THREADS) flow/extract.tcl)
 	@$(FLOW_ENV) $(KIT_ENV) FIX_START=7_eco FIX_NAME=7_fix FIX_LOG=$(FLOW_DIR)/logs/kit_fix.log \
-	    openroad -exit -no_init -threads $(THREADS) flow/kit_fix.tcl >> $(FLOW_DIR)/logs/kit_fix.log 2>&1 || \
+	    $(ROUTE_TOOL) flow/kit_fix.tcl >> $(FLOW_DIR)/logs/kit_fix.log 2>&1 || \
 	    { tail -n 20 $(FLOW_DIR)/logs/kit_fix.log; rm -f $@; exit 1; }
 
 $(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/kit_final.sum

@@ -19,6 +19,8 @@ LP_ENV    := BUILD=$(LP_BUILD) THREADS=$(THREADS) RTL_FILES="$(LP_RTL)" \
              LP_KIT=$(abspath $(KIT_DIR)) LP_FLOORPLAN_REF=$(abspath $(LP_REF))
 LP_COMMON := $(FLOW_COMMON) flow/lp/settings.tcl flow/lp/stage.tcl $(KIT_DIR)/kit_update.tcl
 LP_TCL    := openroad -exit -no_init -threads $(THREADS) flow/lp/stage.tcl
+# A session of the detailed router, on ROUTE_THREADS cores
+LP_ROUTE_TCL := env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/lp/stage.tcl
 
 .PHONY: lp lp-synth lp-floorplan lp-pdn lp-place lp-cts lp-groute lp-route lp-fix lp-hold lp-final lp-gds
 
@@ -119,15 +121,15 @@ $(LP_DIR)/5_groute.odb: $(LP_DIR)/groute.sum
 	$(call lp_stage,groute,env LP_STAGE=flow/lp/groute.tcl $(LP_TCL))
 
 $(LP_DIR)/6_route.odb: $(LP_DIR)/route.sum
-	$(call lp_stage,route,env LP_STAGE=flow/route.tcl $(LP_TCL))
+	$(call lp_stage,route,env LP_STAGE=flow/route.tcl $(LP_ROUTE_TCL))
 
 $(LP_DIR)/6_fix.odb: $(LP_DIR)/fix.sum
 	$(call lp_stage,fix,env LP_STAGE=flow/extract.tcl EXTRACT_START=6_route EXTRACT_NAME=6_fix_start $(LP_TCL))
-	$(call lp_more,env LP_STAGE=flow/lp/fix.tcl FIX_LOG=$(LP_DIR)/logs/fix.log $(LP_TCL),fix)
+	$(call lp_more,env LP_STAGE=flow/lp/fix.tcl FIX_LOG=$(LP_DIR)/logs/fix.log $(LP_ROUTE_TCL),fix)
 
 $(LP_DIR)/6_hold.odb: $(LP_DIR)/hold.sum
 	$(call lp_stage,hold,env LP_STAGE=flow/extract.tcl EXTRACT_START=6_fix EXTRACT_NAME=6_hold_start $(LP_TCL))
-	$(call lp_more,env LP_STAGE=flow/lp/hold.tcl $(LP_TCL),hold)
+	$(call lp_more,env LP_STAGE=flow/lp/hold.tcl $(LP_ROUTE_TCL),hold)
 
 $(LP_DIR)/6_final.odb: $(LP_DIR)/final.sum
 	$(call lp_stage,final,env LP_STAGE=flow/final.tcl FINAL_START=6_hold $(LP_TCL))
