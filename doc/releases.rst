@@ -21,7 +21,8 @@ taken from the original level's routed database. ``levuka_tue_lp`` is the
 low-power level on the updated kit. Releases 1.0, 1.0.1 and 1.1 were signed
 off on runs P9, K1, C2 and L2. Release 1.2 carries the repaired register
 port and full scan in all three levels (section 10), and makes each of
-them again from synthesis (runs P10, K2 and L4). Every run is listed in the run table (runs/index.rst).
+them again from synthesis (runs P10 to P12, K2 and L4 to L6); none of its
+levels is signed off. Every run is listed in the run table (runs/index.rst).
 
 ============
 1 RTL freeze
@@ -985,4 +986,18 @@ The checks run so far on release 1.2 are listed below.
        netlist it passes with 15,465 of 15,465
    * - whole sign-off run and own checks, original level
      - SIGNOFF PASS with ``--record`` (run P10): setup +27.9 ps, hold
-       +8.6 ps, 111.57 mW; own checks pass
+       +8.6 ps, 111.57 mW. Every own check passed but ``pin_order``, which
+       passed once the pin-order file was written again from the database;
+       the whole own-check target did not run again on it, and the database
+       no longer exists
+   * - repeat of the original level's stages
+     - synthesis to detailed route give P10's figures and router markers at
+       8 threads, and the same checksums of the synthesized netlist and the
+       global route database (runs P11 and P12); the ECO, fix and final
+       stages have not run again
+   * - ECO level
+     - the kit ECO stage of P10's final database ended at setup +16.8 ps
+       at SS and hold +3.7 ps at FF (run K2); no later stage has run
+   * - low-power level
+     - laid out to the clock tree with L4's figures (runs L5 and L6); L5's
+       global route differed from L4's; no routed database

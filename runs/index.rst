@@ -336,3 +336,47 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - 
      - 
      - l4_register_port.rst
+   * - P11
+     - 5
+     - the original level of release 1.2 rebuilt from an empty build folder at 8 threads (make groute) after P10's machine was replaced; every figure to global route equals P10's; build folder lost with the next machine before the detailed route (runs/p11_rebuild.rst)
+     - 94,729 (clock tree)
+     - +10.8 (global route)
+     - 0
+     - +9.3 (global route)
+     - 0
+     - 
+     - 
+     - p11_rebuild.rst
+   * - L5
+     - 5
+     - the low-power level of release 1.2 rebuilt from an empty build folder at 7 threads (make lp-groute, then make lp-gds); global route differs from L4's (hold +10.4 ps at FF against +0.5 ps); build folder lost with the machine during the first pass of the detailed route (runs/l5_register_port.rst)
+     - 103,550 (global route)
+     - +16.7 (global route)
+     - 0
+     - +10.4 (global route)
+     - 0
+     - 
+     - 
+     - l5_register_port.rst
+   * - P12
+     - 5
+     - the original level of release 1.2 from an empty build folder at 8 threads (make final), on a machine at 2.0 GHz; every figure to global route equals P10's; routed with 0 markers in 2 h 28 min, P10's markers pass for pass; stopped before the ECO stage, which could not end with its sign-off run before the session had to land; router probes at 14 threads and with a smaller allocator (runs/p12_register_port.rst)
+     - 94,729 (clock tree)
+     - +10.8 (global route)
+     - 0
+     - +9.3 (global route)
+     - 0
+     - 0 router markers
+     - 
+     - p12_register_port.rst
+   * - L6
+     - 5
+     - the low-power level of release 1.2 from an empty build folder at 7 threads (make lp-cts) beside P12; every figure to the clock tree equals L4's and L5's (runs/l6_register_port.rst)
+     - 95,389 (clock tree)
+     - +2.8 (clock tree)
+     - 0
+     - +5.3 (clock tree)
+     - 
+     - 
+     - 
+     - l6_register_port.rst

@@ -42,3 +42,11 @@ setup buffers, 1,009 hold buffers and 43 slew buffers in 30 nets. The same
 scripts ran at the same thread count, so one of the stage's steps does not
 repeat from run to run; which one was not read, and L4's log was lost with
 its machine.
+
+3 End of the run
+================
+
+The detailed route started at 22:13 and was at 20% of its first pass with
+no marker at 22:38, at 27 GB. The machine was then replaced, and the build
+folder was lost with it, so L5 has no routed database and no log after
+that reading.

@@ -37,3 +37,10 @@ holds none. The checksum of the synthesized netlist
 
 The detailed route waits until the low-power level's routing stages have
 ended, because a route takes up to 42 GB of the 47 GB.
+
+3 End of the run
+================
+
+The machine was replaced again before the detailed route started, and the
+build folder was lost with it. P11 has no stage after global routing. Run
+P12 repeats it from an empty build folder (runs/p12_register_port.rst).

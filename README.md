@@ -33,23 +33,22 @@ its commit.
 | 1.0 | `levuka_tue_eco`, the kit update as an ECO of the frozen database | `12993e6` (run K1) | SIGNOFF PASS, runs K1 and C2 |
 | 1.0.1 | both levels above, GDS streamed without header dates | `36446dd` (run C2) | SIGNOFF PASS of both, run C2 `--release` |
 | 1.1 | `levuka_tue_lp`, clock gating by enable and SRAM clock gating | `5db5215` (run L2) | SIGNOFF PASS, run L2 `--record` and `--release` |
-| 1.2 (in progress) | all three levels with the register port repaired for resets of one domain and every flop on a scan chain | this commit | see below |
+| 1.2, original level | `levuka_tue` with the repaired register port and every flop on a scan chain | `09ae831` (stages as run P10's) | open: run P10's final database reached SIGNOFF PASS with `--record`, but it no longer exists, and its own checks did not pass in one run. Runs P11 and P12 repeat it up to the detailed route |
+| 1.2, ECO level | `levuka_tue_eco`, the kit update as an ECO of release 1.2's original level | not laid out to its end | open; the level's last signed-off layout is release 1.0.1 (`36446dd`), which has the old register port |
+| 1.2, low-power level | `levuka_tue_lp` with the repaired register port | not laid out to its end | open; the level's last signed-off layout is release 1.1 (`5db5215`), which has the old register port |
 
-Releases up to 1.1 were signed off under an earlier testbench. The current
-testbench's `+test=resets` fails on their shared register port, so those
-databases no longer pass under it. Release 1.2 repairs the port in every
-level that the tree builds (releases record, section 10), and tb/pending is
-empty. Its state per level:
+Releases up to 1.1 have the old register port, and the current testbench's
+`+test=resets` fails on it: the register reset lets a request that no host
+access carried reach the core, and an acknowledge can rise after a core
+reset that undid its write. Release 1.2 repairs the port in the RTL of
+every level (releases record, section 10), and tb/pending is empty. No
+level of release 1.2 has a final database on which its own checks and its
+sign-off run both pass, so the handed-off releases (the frozen original,
+1.0, 1.0.1 and 1.1) are the ones to use, and they have the old port.
 
-| Level | Run | State |
-|---|---|---|
-| `levuka_tue` | P10 | SIGNOFF PASS of the final database with `--record` (29 checks), own checks pass (runs/p10_register_port.rst, section 7) |
-| `levuka_tue_eco` | K2 | kit ECO stage routed with no marker; its database was lost with the machine before the kit fix stage ended, so no fix or final stage, views, own checks or sign-off exist. Run P11 rebuilds its start, P10's final database (runs/p11_rebuild.rst) |
-| `levuka_tue_lp` | L5 | rebuilt from an empty build folder after L4's machine was replaced; detailed route running (runs/l5_register_port.rst) |
-
-Release 1.2 was laid out anew. Its pins keep their edges, layers and order,
-but 940 of them lie one or two tracks from their places in releases 1.0
-and 1.1 (integration notes, section 2).
+Release 1.2's pins keep their edges, layers and order, but 940 of them lie
+one or two tracks from their places in releases 1.0 and 1.1 (integration
+notes, section 2).
 
 ## Targets and results
 
@@ -83,44 +82,59 @@ Closed:
 - Releases 1.0, 1.0.1 and 1.1 were signed off under the testbench of their
   time (runs P9, K1, C2 and L2). Release 1.1 meets both power goals with
   4.6 and 4.8 mW to spare.
-- The register port is repaired in every level. The locked testbench
+- The register port is repaired in every level's RTL. The locked testbench
   passes on the RTL of the original and low-power levels, both runs of
   `+test=resets` included, with 100% of lines and 99.66% of branches and
   mutants 27 of 30 and 19 of 20 on each (runs P10 and L4).
 - Every flip-flop is on a scan chain. The flop with the asynchronous clear
   gets its own scan multiplexer from the flow. The scan-shift check counts
-  every flop and failed on run R1's netlist (15,460 of 15,461 on chains).
-  It passes on P10's placed netlist (15,465 of 15,465). `check-floorplan`
-  and the scan-shift check each have a self-test that takes that flop off
-  its chain.
+  every flop and failed on run R1's netlist (15,460 of 15,461 on chains);
+  it passes on P10's placed and final netlists (15,465 of 15,465).
+  `check-floorplan` and the scan-shift check each have a self-test that
+  takes that flop off its chain.
 - The crossings and structure checks pass on the placed databases of the
   original and low-power levels, and the early checks on every level.
 - Each own check has a self-test that fails on a damaged copy.
 
 Open:
-- Release 1.2 of the ECO level is not signed off. The machine of runs
-  P10, K2 and L4 was replaced and their build folder was lost: K2 had
-  routed its kit ECO stage with no marker, and its kit fix stage had not
-  ended. The ECO level needs P10's final database again, which run P11
-  rebuilds at P10's thread count; to global route P11 repeats P10's
-  figures.
-- Release 1.2 of the low-power level is not signed off; run L5 rebuilds
-  it from an empty build folder. Its global route stage did not repeat
-  L4's figures (hold +10.4 ps at FF against +0.5 ps), so that stage does
-  not repeat from run to run, and the step that differs was not found.
+- Release 1.2 of the original level is not signed off. Run P10's final
+  database reached SIGNOFF PASS with `--record` (the column above), but
+  its pin-order check failed until the pin-order file was written again
+  from it, the own checks did not then run again in full, and the database
+  no longer exists. The stages repeat P10 byte for byte up to the detailed
+  route (runs P11 and P12, at 8 threads).
+- Release 1.2 of the ECO level is not signed off. Its kit ECO stage ran
+  once (run K2) and ended at setup +16.8 ps at SS and hold +3.7 ps at FF,
+  short of the targets, so its kit fix stage must repair; no kit fix,
+  final database, views, own checks or sign-off of this level exist.
+- Release 1.2 of the low-power level is not signed off. It has been laid
+  out to its clock tree (run L6) and once into its first route pass (run
+  L5). Its global route stage did not repeat L4's figures in L5 (hold
+  +10.4 ps at FF against +0.5 ps), and the step that differs was not
+  found.
+- On a machine whose cores run at 2.0 GHz (run P12) one detailed route of
+  the original level takes 2 h 28 min at 8 threads, so the original level
+  takes about 7 hours from synthesis to its sign-off run, and the ECO level
+  needs about 4 more. At 14 threads the router ran 1.6 to 1.9 times as
+  fast, with 1.3 GB more memory in its first pass and the same markers
+  (`ROUTE_THREADS`, below); a whole route at 14 threads had not ended at
+  this commit.
 - The repair stages after routing (`flow/fix.tcl`, `flow/lp/fix.tcl`) give
   the route among the old wires 16 passes, then route every signal net
   from its guides once if markers remain or the router stops on a pin
-  without access point. No run has taken that second route yet. The cause
-  of R1's stall (2,311 markers) is not proven
+  without access point. No run of this design has taken that second route.
+  Clock nets keep their wires in it, so it cannot clear a marker on a
+  clock wire. The cause of R1's stall (2,311 markers) is not proven
   (runs/r1_register_crossing.rst, section 6).
-- The integration notes' clock table and the verification record's own
-  check results still give the figures of runs K1 and C2.
+- Two makes of different levels started side by side can run one stage of
+  the original level at the same time, since the low-power level's
+  floorplan reads the original level's. In run P12 both wrote the same
+  bytes.
 - `make signoff` has never run over every level as one command, and the
   SRAM-place check of the final DEFs has not run on release 1.2.
 - The low-power level's clock tree is deeper than the original level's
-  (539.7 ps mean insertion at SS after the tree in L4, against 464.0 ps in
-  P10). A shallower tree was not tried.
+  (539.7 ps mean insertion at SS after the tree in L4 and L6, against
+  464.0 ps in P10 and P12). A shallower tree was not tried.
 - Three mutants (and one control mutant) survive on each RTL. Each has an
   own check or a proof that it changes no output (verification record,
   sections 3 and 6).
@@ -151,7 +165,12 @@ Every stage reruns when the content of its inputs changes, never on a date.
 
 A detailed route takes up to 42 GB, so no routing stage may run beside
 another or beside a sign-off run on a 47 GB machine. The Makefile is
-`.NOTPARALLEL` for that reason.
+`.NOTPARALLEL` for that reason. `THREADS` (8 unless given) pins the thread
+count of every stage, and `ROUTE_THREADS` (`THREADS` unless given) that of
+the sessions that run the detailed router: the route, ECO, fix and hold
+stages of each level. The released databases were built with both at 8 (7
+for the low-power level). Only the first pass of the original level's route
+was compared at 14 threads (run P12, section 5).
 
 The design is described in doc/: the specification, the interface and
 integration notes, the verification record, the design review, the
