@@ -360,7 +360,7 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - l5_register_port.rst
    * - P12
      - 5
-     - the original level of release 1.2 from an empty build folder at 8 threads (make final), on a machine at 2.0 GHz; every figure to global route equals P10's; routed with 0 markers in 2 h 28 min, P10's markers pass for pass; stopped before the ECO stage, which could not end with its sign-off run before the session had to land; router probes at 14 threads and with a smaller allocator (runs/p12_register_port.rst)
+     - the original level of release 1.2 from an empty build folder at 8 threads (make final), on a machine at 2.0 GHz; every figure to global route equals P10's; routed with 0 markers in 2 h 28 min, P10's markers pass for pass; stopped before the ECO stage, which could not end with its sign-off run before the session had to land; router probes at 14 threads (same markers to 60% of the second pass, 1.5 to 1.9 times as fast) and with a smaller allocator (slower) (runs/p12_register_port.rst)
      - 94,729 (clock tree)
      - +10.8 (global route)
      - 0

@@ -79,10 +79,14 @@ P12, 8 threads           9 min 26 s       8 min 7 s        39 min 28 s      peak
 - With ``MALLOC_ARENA_MAX=2`` the router's pin access had not ended after
   20 minutes, more than twice P12's, so a smaller allocator footprint costs
   more time than the route can give. The probe was stopped.
-- At 14 threads every part ran 1.6 to 1.9 times as fast, with 1.0 to
-  1.3 GB more memory at each tenth of the first pass. The first pass ended
-  with 28,560 markers, as at 8 threads, and the marker counts at each tenth
-  of it were P12's.
+- At 14 threads every part ran 1.5 to 1.9 times as fast, with 1.0 to
+  1.3 GB more memory at each tenth of the first pass and up to 38.1 GB in
+  the second (P12: 36.4 GB). The first pass ended with 28,560 markers, as
+  at 8 threads, and the marker counts at each tenth of the first pass and
+  of the second up to 60% were P12's. The probe's own time limit of 50
+  minutes then ended it, at 60% of the second pass (16 min 49 s against
+  P12's 25 min 46 s), so the whole route at 14 threads and its database
+  were not compared with P12's.
 
 A third probe ran the repair stages' fallback on the installed flow's small
 example design (``gcd`` on the same kit, routed by the installed flow with

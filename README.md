@@ -113,12 +113,15 @@ Open:
   +10.4 ps at FF against +0.5 ps), and the step that differs was not
   found.
 - On a machine whose cores run at 2.0 GHz (run P12) one detailed route of
-  the original level takes 2 h 28 min at 8 threads, so the original level
-  takes about 7 hours from synthesis to its sign-off run, and the ECO level
-  needs about 4 more. At 14 threads the router ran 1.6 to 1.9 times as
-  fast, with 1.3 GB more memory in its first pass and the same markers
-  (`ROUTE_THREADS`, below); a whole route at 14 threads had not ended at
-  this commit.
+  the original level takes 2 h 28 min at 8 threads, 2.1 times P10's. With
+  P10's other stage times scaled by the same factor, an estimate and not a
+  run, the original level needs about 9 hours from synthesis to the end of
+  its sign-off run, and the ECO level about 5 more, longer than one
+  session of work on a machine whose build folder does not outlive it. At 14 threads the router ran 1.5 to 1.9 times as
+  fast, with up to 1.7 GB more memory and the same markers as far as it
+  was compared (`ROUTE_THREADS`, below), but no whole route at 14 threads
+  has run, so whether its database equals the one at 8 threads is not
+  known.
 - The repair stages after routing (`flow/fix.tcl`, `flow/lp/fix.tcl`) give
   the route among the old wires 16 passes, then route every signal net
   from its guides once if markers remain or the router stops on a pin
@@ -169,8 +172,8 @@ another or beside a sign-off run on a 47 GB machine. The Makefile is
 count of every stage, and `ROUTE_THREADS` (`THREADS` unless given) that of
 the sessions that run the detailed router: the route, ECO, fix and hold
 stages of each level. The released databases were built with both at 8 (7
-for the low-power level). Only the first pass of the original level's route
-was compared at 14 threads (run P12, section 5).
+for the low-power level). At 14 threads only the original level's route
+was tried, to 60% of its second pass (run P12, section 5).
 
 The design is described in doc/: the specification, the interface and
 integration notes, the verification record, the design review, the
