@@ -101,3 +101,9 @@ in a new session showed the same 4 in its first pass. So a marker on a
 kept clock wire stays through the fallback. In this design's ECO stages
 the clock nets keep their wires too, and those stages ended with no
 marker in every run.
+
+A last probe wrote P12's routed database as DEF (127 MB, 9.9 MB after
+``xz -9``), read it back with the kit's LEF into a new database and wrote
+that as DEF again. The two DEF files differ only in the order of the
+members of the clk_reg strip's group. Whether an ECO could start from such
+a copy, which holds no global route guides, was not tried.
