@@ -112,16 +112,13 @@ Open:
   L5). Its global route stage did not repeat L4's figures in L5 (hold
   +10.4 ps at FF against +0.5 ps), and the step that differs was not
   found.
-- On a machine whose cores run at 2.0 GHz (run P12) one detailed route of
-  the original level takes 2 h 28 min at 8 threads, 2.1 times P10's. With
-  P10's other stage times scaled by the same factor, an estimate and not a
-  run, the original level needs about 9 hours from synthesis to the end of
-  its sign-off run, and the ECO level about 5 more, longer than one
-  session of work on a machine whose build folder does not outlive it. At 14 threads the router ran 1.5 to 1.9 times as
-  fast, with up to 1.7 GB more memory and the same markers as far as it
-  was compared (`ROUTE_THREADS`, below), but no whole route at 14 threads
-  has run, so whether its database equals the one at 8 threads is not
-  known.
+- On a machine whose cores run at 2.0 GHz one detailed route of the
+  original level takes 2 h 28 min at 8 threads (run P12) and 1 h 40 min at
+  14 (run P13), with the same routed database. With P10's other stage
+  times scaled to such a machine, an estimate and not a run, the ECO level
+  needs about 5 hours from the original level's final database to the end
+  of its sign-off run, more than is left of one session of work after the
+  original level, on a machine whose build folder does not outlive it.
 - The repair stages after routing (`flow/fix.tcl`, `flow/lp/fix.tcl`) give
   the route among the old wires 16 passes, then route every signal net
   from its guides once if markers remain or the router stops on a pin
@@ -171,9 +168,10 @@ another or beside a sign-off run on a 47 GB machine. The Makefile is
 `.NOTPARALLEL` for that reason. `THREADS` (8 unless given) pins the thread
 count of every stage, and `ROUTE_THREADS` (`THREADS` unless given) that of
 the sessions that run the detailed router: the route, ECO, fix and hold
-stages of each level. The released databases were built with both at 8 (7
-for the low-power level). At 14 threads only the original level's route
-was tried, to 60% of its second pass (run P12, section 5).
+stages of each level. Releases up to 1.1 were built with both at 8 (7 for
+the low-power level). At 14 threads the original level's detailed route
+gives the database of the route at 8 threads, byte for byte, 1.5 times as
+fast, at a peak of 38.7 GB (run P13, section 3).
 
 The design is described in doc/: the specification, the interface and
 integration notes, the verification record, the design review, the
