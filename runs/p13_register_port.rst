@@ -45,3 +45,29 @@ pin access and 1 h 32 min in the router), with the router's markers by pass
 38.7 GB and the machine's 39.2 GB. The routed database has P12's checksum
 (``b4e60b7e...67d9``), so at 14 threads the route gives the bytes of the
 route at 8 threads, 1.5 times as fast as P12's 2 h 28 min.
+
+4 ECO and fix stages
+====================
+
+The ECO stage ran from 17:39 to 19:32 and repeated P10's stage in every
+figure of its summary (``6_eco_summary.txt``): setup +35.9 ps at SS and
+hold -2.8 ps at FF and +10.0 ps at TT on the routed extraction, 191
+buffers in 142 nets for slew and 1,111 hold buffers, 1,412 routed nets
+changed, and every signal net but 1,991 clock nets routed again from the
+guides, with the router's markers 28,542, 3,940, 2,515, 58, 4, 4 and 0.
+The router took 1 h 37 min at a peak of 42.4 GB (the machine: 43.1 GB),
+against P10's 80 minutes at 8 threads on a faster machine. The stage ended
+with setup +32.0 ps at SS, hold +8.6 ps at FF and +18.2 ps at TT, and
+102,621 cells.
+
+5 Final database and views
+==========================
+
+The fix stage found nothing under its margins (setup +32.0 ps at SS, hold
++8.6 ps at FF and +18.2 ps at TT on its extraction) and changed no cell.
+The final stage and the GDS stream ended at 19:43 with 102,621 cells. The
+final database, GDS, netlist and DEF have P10's checksums
+(runs/reports/p13_checksums.txt), so P13's final database is P10's, byte
+for byte. ``make views-commit`` wrote the views at 19:57, each equal to the
+committed one. ``make clock-report`` gives P10's clock tables
+(runs/reports/p13_clocks.txt).
