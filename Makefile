@@ -62,9 +62,9 @@ signoff-early-lp: kit
 	$(SIGNOFF) run signoff/levuka_tue_lp.toml --early $(BUILD)/lp/flow/1_synth_bus.v \
 	    --out $(SIGNOFF_OUT)/early_lp -j $(THREADS)
 
-# The function checks of both RTL versions, and the synthesis and early
-# check of the low-power level
-ci-function: signoff-function signoff-function-lp signoff-early-lp
+# The function checks of both RTL versions, the synthesis and early check
+# of the low-power level, and the archived original database
+ci-function: signoff-function signoff-function-lp signoff-early-lp archive-check archive-check-selftest
 
 # The flow through placement, the early check, the floorplan check with its
 # self-test and the early check of the ECO level

@@ -132,9 +132,20 @@ $(FLOW_DIR)/6_fix.odb: $(FLOW_DIR)/fix.sum
 	@$(FLOW_ENV) FIX_LOG=$(FLOW_DIR)/logs/fix.log $(ROUTE_TOOL) flow/fix.tcl >> $(FLOW_DIR)/logs/fix.log 2>&1 || \
 	    { tail -n 20 $(FLOW_DIR)/logs/fix.log; rm -f $@; exit 1; }
 
-# The DEF, netlist and parasitics come with the final database.
+# The DEF and netlist come with the final database. With ORIGINAL_ARCHIVE=1
+# the three come from the compressed copy in archive/ instead
+# (mk/original_archive.mk), checked against the checksums stored with it,
+# and no stage before them runs.
+ifeq ($(ORIGINAL_ARCHIVE),1)
+$(FLOW_DIR)/archive.sum: flow-always
+	$(call stamp,archive/levuka_tue_6_final.odb.xz archive/levuka_tue_6_final.v.xz archive/SHA256SUMS,)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/archive.sum
+	$(call archive_restore)
+else
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sum
 	$(call stage,final,env FINAL_START=6_fix openroad -exit -no_init -threads $(THREADS) flow/final.tcl)
+endif
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.sum
 	$(call stage,gds,klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/6_final.def \
