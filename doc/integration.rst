@@ -103,10 +103,11 @@ registers of clk_core lie within 45.7 ps of their mean arrival at SS,
 40.9 ps at TT and 38.1 ps at FF (sign-off, run K1). The four
 copies of the block are balanced to these figures.
 
-The original level of release 1.2 was laid out anew (run P10), so its clock
-tree differs from release 1.0's. Its insertion delays are listed below in
-ps, timed as above on its fix stage's database and extraction (``make
-clock-report``, runs/reports/p10_clocks.txt).
+The original level of release 1.2 was laid out anew (run P10, and again
+byte for byte in run P13), so its clock tree differs from release 1.0's.
+Its insertion delays are listed below in ps, timed as above on its fix
+stage's database and extraction (``make clock-report``,
+runs/reports/p13_clocks.txt, equal to P10's).
 
 =======================  ======  ============================  ============================
 Clock or branch          Sinks   SS min / mean / max, skew     FF min / mean / max, skew
@@ -124,7 +125,7 @@ clk_reg                  83      67.2 / 67.9 / 68.6, 1.4       39.5 / 40.1 / 41.
 clk_reg has 83 sinks here against 82 in release 1.0, since the repaired
 register port has one register more (chain 15 in section 4). Its port registers of
 clk_core lie within 32.9 ps of their mean arrival at SS, 22.8 ps at TT and
-17.8 ps at FF (sign-off, run P10). The clock tables of the ECO and
+17.8 ps at FF (sign-off, runs P10 and P13). The clock tables of the ECO and
 low-power levels of release 1.2 are not yet written, since neither level
 has a final database.
 
@@ -246,7 +247,7 @@ Release              VDD drop         VSS drop         Power on workload
 ===================  ===============  ===============  ==================
 1.0 (ECO, run K1)    0.71% (5.0 mV)   0.73% (5.1 mV)   113.9 mW at TT
 original (run P9)    0.69%            0.73%            112.8 mW at TT
-1.2, original (P10)  0.66%            0.73%            111.57 mW at TT
+1.2, original (P13)  0.66%            0.73%            111.57 mW at TT
 ===================  ===============  ===============  ==================
 
 The SRAM power is taken from the requirements' figures, so both the power
@@ -357,10 +358,10 @@ scan_out    16     16     -229.7  -228.6  1.1    -2.9 scan_out[15]    1.2
 
 Its self-test fails on the moved ``in_valid`` arc by -99.3 ps.
 
-On the views of release 1.2's original level (run P10) the check passes
+On the views of release 1.2's original level (runs P10 and P13) the check passes
 over the same eight groups, with its largest port difference -7.1 ps at
 ``reg_rdata[16]``, and its self-test fails on the moved ``in_valid`` arc by
--99.8 ps (runs/reports/p10_own_checks.txt). The table of its groups was not
+-99.8 ps (runs/reports/p13_own_checks.txt). The table of its groups was not
 kept.
 
 ====================================

@@ -21,8 +21,9 @@ taken from the original level's routed database. ``levuka_tue_lp`` is the
 low-power level on the updated kit. Releases 1.0, 1.0.1 and 1.1 were signed
 off on runs P9, K1, C2 and L2. Release 1.2 carries the repaired register
 port and full scan in all three levels (section 10), and makes each of
-them again from synthesis (runs P10 to P12, K2 and L4 to L6); none of its
-levels is signed off. Every run is listed in the run table (runs/index.rst).
+them again from synthesis (runs P10 to P13, K2 and L4 to L6). Its
+original level is signed off (run P13); its ECO and low-power levels are
+not. Every run is listed in the run table (runs/index.rst).
 
 ============
 1 RTL freeze
@@ -118,7 +119,8 @@ the clock-tree changes in the K1 record, section 4.
 the ECO release on the updated kit), drawn by ``make picture-routed-eco``
 with M2 to M7 in colour and the M8 and M9 supply straps in grey. The dense
 vertical bands are the M5 and M7 supply straps. ``doc/images/routed.png``
-shows the original level of release 1.2 (run P10) in the same way, and the
+shows the original level of release 1.2 (run P10, whose final database
+run P13 built again byte for byte) in the same way, and the
 picture of run P9 stands at that run's commit. The 15 SRAMs stand flush with the north edge, one
 slice a group from west to east, and the hub lies between groups 1 and 2
 above the south ingest pins. ``doc/images/placement_units.png`` colours the
@@ -985,19 +987,22 @@ The checks run so far on release 1.2 are listed below.
        takes the flop off its chain fails, as it must. On P10's final
        netlist it passes with 15,465 of 15,465
    * - whole sign-off run and own checks, original level
-     - SIGNOFF PASS with ``--record`` (run P10): setup +27.9 ps, hold
-       +8.6 ps, 111.57 mW. Every own check passed but ``pin_order``, which
-       passed once the pin-order file was written again from the database;
-       the whole own-check target did not run again on it, and the database
-       no longer exists
+     - SIGNOFF PASS with ``--record`` (run P13): 29 passed, setup +27.9 ps,
+       hold +8.6 ps, 111.57 mW, P10's figures. ``make -k -j4 own-checks``
+       beside it passed every check and self-test, ``pin_order`` and the
+       scan-shift count (15,465 of 15,465 flops on the 16 chains) included
+       (runs/reports/p13_own_checks.txt). ``+test=resets`` passed with both
+       seeds on the RTL and on the synthesized and final netlists
    * - repeat of the original level's stages
-     - synthesis to detailed route give P10's figures and router markers at
-       8 threads, and the same checksums of the synthesized netlist and the
-       global route database (runs P11 and P12); the ECO, fix and final
-       stages have not run again
+     - run P13 built the level from an empty build folder, with the
+       detailed router at 14 threads, into a final database, GDS, netlist
+       and DEF with P10's checksums; runs P11 and P12 had repeated P10 to
+       the global route and the detailed route at 8 threads. ``archive/``
+       keeps P13's final database (``make archive-original``)
    * - ECO level
      - the kit ECO stage of P10's final database ended at setup +16.8 ps
-       at SS and hold +3.7 ps at FF (run K2); no later stage has run
+       at SS and hold +3.7 ps at FF (run K2); no later stage has run, and
+       no stage has yet started from the archived database
    * - low-power level
      - laid out to the clock tree with L4's figures (runs L5 and L6); L5's
        global route differed from L4's; no routed database

@@ -380,3 +380,14 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - 
      - 
      - l6_register_port.rst
+   * - P13
+     - 5
+     - the original level of release 1.2 from an empty build folder (commit 510cb7b), stages at 8 threads and the detailed router at 14, on a machine at 2.0 GHz; routed database, final database, GDS, netlist and DEF with P10's checksums; views equal to the committed ones; own checks pass (make -k -j4 own-checks) and the whole sign-off run with --record gives SIGNOFF PASS of levuka_tue; final database archived in archive/ (runs/p13_register_port.rst)
+     - 96,661
+     - +27.9
+     - 0
+     - +8.6
+     - 0
+     - 0 router markers
+     - 13,449
+     - p13_register_port.rst

@@ -33,7 +33,7 @@ its commit.
 | 1.0 | `levuka_tue_eco`, the kit update as an ECO of the frozen database | `12993e6` (run K1) | SIGNOFF PASS, runs K1 and C2 |
 | 1.0.1 | both levels above, GDS streamed without header dates | `36446dd` (run C2) | SIGNOFF PASS of both, run C2 `--release` |
 | 1.1 | `levuka_tue_lp`, clock gating by enable and SRAM clock gating | `5db5215` (run L2) | SIGNOFF PASS, run L2 `--record` and `--release` |
-| 1.2, original level | `levuka_tue` with the repaired register port and every flop on a scan chain | `09ae831` (stages as run P10's) | open: run P10's final database reached SIGNOFF PASS with `--record`, but it no longer exists, and its own checks did not pass in one run. Runs P11 and P12 repeat it up to the detailed route |
+| 1.2, original level | `levuka_tue` with the repaired register port and every flop on a scan chain | `510cb7b` (run P13, the same final database as run P10) | SIGNOFF PASS, run P13 `--record`, with every own check passing |
 | 1.2, ECO level | `levuka_tue_eco`, the kit update as an ECO of release 1.2's original level | not laid out to its end | open; the level's last signed-off layout is release 1.0.1 (`36446dd`), which has the old register port |
 | 1.2, low-power level | `levuka_tue_lp` with the repaired register port | not laid out to its end | open; the level's last signed-off layout is release 1.1 (`5db5215`), which has the old register port |
 
@@ -41,10 +41,10 @@ Releases up to 1.1 have the old register port, and the current testbench's
 `+test=resets` fails on it: the register reset lets a request that no host
 access carried reach the core, and an acknowledge can rise after a core
 reset that undid its write. Release 1.2 repairs the port in the RTL of
-every level (releases record, section 10), and tb/pending is empty. No
-level of release 1.2 has a final database on which its own checks and its
-sign-off run both pass, so the handed-off releases (the frozen original,
-1.0, 1.0.1 and 1.1) are the ones to use, and they have the old port.
+every level (releases record, section 10), and tb/pending is empty. Of
+release 1.2 only the original level is signed off (run P13). Its ECO and
+low-power levels are not, so for the updated kit the handed-off releases
+1.0.1 and 1.1 are the ones to use, and they have the old port.
 
 Release 1.2's pins keep their edges, layers and order, but 940 of them lie
 one or two tracks from their places in releases 1.0 and 1.1 (integration
@@ -57,7 +57,7 @@ the whole sign-off run on its final database and the level's own checks,
 under the testbench of that time. A figure marked with an asterisk is held
 by no committed report excerpt.
 
-| Target | Limit | Original (P9) | Release 1.0 (K1) | Release 1.1 (L2) | Original, release 1.2 (P10) |
+| Target | Limit | Original (P9) | Release 1.0 (K1) | Release 1.1 (L2) | Original, release 1.2 (P13) |
 |---|---|---|---|---|---|
 | Setup at SS, 850 MHz | +20 ps | +49.9 ps | +29.2 ps | +25.2 ps | +27.9 ps |
 | Hold at FF / TT / SS | +5 ps | +8.3 / +16.6 / +29.4 ps | +9.1 / +16.8 / +27.7 ps | +8.7 / +12.1 / +12.1 ps | +8.6 / +18.2 / +28.9 ps |
@@ -79,6 +79,14 @@ by no committed report excerpt.
 ## Status
 
 Closed:
+- Release 1.2 of the original level is signed off. Run P13 built it from
+  an empty build folder (commit `510cb7b`, router at 14 threads) into a
+  final database with run P10's checksums, and its sign-off run with
+  `--record` gave SIGNOFF PASS (29 passed) beside `make -k -j4
+  own-checks`, in which every own check passed, `pin_order` and the
+  scan-shift count (15,465 of 15,465 flops on the 16 chains) included.
+  `archive/` keeps a compressed copy of that final database, which the
+  ECO level can start from (`ORIGINAL_ARCHIVE=1`, below).
 - Releases 1.0, 1.0.1 and 1.1 were signed off under the testbench of their
   time (runs P9, K1, C2 and L2). Release 1.1 meets both power goals with
   4.6 and 4.8 mW to spare.
@@ -89,7 +97,8 @@ Closed:
 - Every flip-flop is on a scan chain. The flop with the asynchronous clear
   gets its own scan multiplexer from the flow. The scan-shift check counts
   every flop and failed on run R1's netlist (15,460 of 15,461 on chains);
-  it passes on P10's placed and final netlists (15,465 of 15,465).
+  it passes on P10's placed netlist and on the final netlist of P10 and
+  P13 (15,465 of 15,465).
   `check-floorplan` and the scan-shift check each have a self-test that
   takes that flop off its chain.
 - The crossings and structure checks pass on the placed databases of the
@@ -97,16 +106,12 @@ Closed:
 - Each own check has a self-test that fails on a damaged copy.
 
 Open:
-- Release 1.2 of the original level is not signed off. Run P10's final
-  database reached SIGNOFF PASS with `--record` (the column above), but
-  its pin-order check failed until the pin-order file was written again
-  from it, the own checks did not then run again in full, and the database
-  no longer exists. The stages repeat P10 byte for byte up to the detailed
-  route (runs P11 and P12, at 8 threads).
 - Release 1.2 of the ECO level is not signed off. Its kit ECO stage ran
   once (run K2) and ended at setup +16.8 ps at SS and hold +3.7 ps at FF,
   short of the targets, so its kit fix stage must repair; no kit fix,
-  final database, views, own checks or sign-off of this level exist.
+  final database, views, own checks or sign-off of this level exist. Its
+  start is the archived final database of run P13, byte for byte P10's,
+  which K2 started from.
 - Release 1.2 of the low-power level is not signed off. It has been laid
   out to its clock tree (run L6) and once into its first route pass (run
   L5). Its global route stage did not repeat L4's figures in L5 (hold
@@ -114,11 +119,18 @@ Open:
   found.
 - On a machine whose cores run at 2.0 GHz one detailed route of the
   original level takes 2 h 28 min at 8 threads (run P12) and 1 h 40 min at
-  14 (run P13), with the same routed database. With P10's other stage
-  times scaled to such a machine, an estimate and not a run, the ECO level
-  needs about 5 hours from the original level's final database to the end
-  of its sign-off run, more than is left of one session of work after the
-  original level, on a machine whose build folder does not outlive it.
+  14 (run P13), with the same routed database. Run P13 took 4 h 20 min
+  from synthesis to the final GDS and 1 h 7 min more to the end of its
+  views, own checks and sign-off run. With run K2's and P10's stage times scaled
+  to such a machine, an estimate and not a run, the ECO level needs about
+  5 hours from the archived final database to the end of its sign-off
+  run. The archive's restore has run (`make archive-check`, and the
+  restore into an empty build folder), but no ECO stage has yet started
+  from it.
+- `archive/` holds a database in the installed OpenROAD's format. The
+  archive check holds only its checksums; a restore under another
+  OpenROAD that cannot read the database fails in its DEF step, and the
+  ECO level must then start from a build of the original level.
 - The repair stages after routing (`flow/fix.tcl`, `flow/lp/fix.tcl`) give
   the route among the old wires 16 passes, then route every signal net
   from its guides once if markers remain or the router stops on a pin
@@ -155,13 +167,15 @@ Every stage reruns when the content of its inputs changes, never on a date.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sign-off function checks on both RTL versions, flow through placement, floorplan check and its self-test, early sign-off of every level |
+| `make test` | the CI test: sign-off function checks on both RTL versions, flow through placement, floorplan check and its self-test, early sign-off of every level, the archive check and its self-test |
 | `make gds` | every level from synthesis at 8 threads, one stage at a time: `build/flow/6_final.gds`, `7_final.gds` and `build/lp/flow/6_final.gds` |
 | `make kit-gds`, `make lp-gds` | the original level with the ECO level, or the low-power level, alone (`lp-place`, `lp-route` and the other stages too) |
 | `make signoff` | each level in turn: its views, its own checks and every sign-off check (`signoff-original`, `signoff-eco`, `signoff-lp` for one) |
 | `make sim`, `make model` | testbench runs on the RTL, Rumur protocol models |
 | `make views-lp`, `make views-lp-check` | the low-power level's hand-off views and their black-box timing test (`views`, `views-eco` for the others) |
 | `make picture-layout-lp` | the picture above |
+| `make kit-gds ORIGINAL_ARCHIVE=1` | the ECO level from the original level's final database in `archive/` (run P13's), checked against its stored checksums, with no stage of the original level run |
+| `make archive-check`, `make archive-original` | the archive unpacked and held to its checksums, and to the built final files where they exist; the generator of `archive/` |
 
 A detailed route takes up to 42 GB, so no routing stage may run beside
 another or beside a sign-off run on a 47 GB machine. The Makefile is
