@@ -1001,8 +1001,9 @@ The checks run so far on release 1.2 are listed below.
        keeps P13's final database (``make archive-original``)
    * - ECO level
      - the kit ECO stage of P10's final database ended at setup +16.8 ps
-       at SS and hold +3.7 ps at FF (run K2); no later stage has run, and
-       no stage has yet started from the archived database
+       at SS and hold +3.7 ps at FF (run K2); no later stage has run. From
+       the archived database the kit ECO stage timed the start and made
+       K2's edits (run K3); its reroute was not recorded to its end
    * - low-power level
      - laid out to the clock tree with L4's figures (runs L5 and L6); L5's
        global route differed from L4's; no routed database

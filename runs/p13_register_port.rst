@@ -124,7 +124,7 @@ holds the built files to them; its self-test fails on a changed checksum of
 the database. With ``ORIGINAL_ARCHIVE=1`` a make into an empty build folder
 restored the three files in 18 s, the DEF written again from the database
 with P13's checksum, and then took the kit ECO stage's input stamp without
-building any stage of the original level. No ECO stage ran from it.
+building any stage of the original level. Run K3 then started the kit ECO stage from it (runs/k3_kit_eco_archive.rst).
 
 8 Times
 =======

@@ -124,9 +124,8 @@ Open:
   views, own checks and sign-off run. With run K2's and P10's stage times scaled
   to such a machine, an estimate and not a run, the ECO level needs about
   5 hours from the archived final database to the end of its sign-off
-  run. The archive's restore has run (`make archive-check`, and the
-  restore into an empty build folder), but no ECO stage has yet started
-  from it.
+  run. From the archive the kit ECO stage timed the start and made the
+  edits of run K2 (run K3); its reroute was not recorded to its end.
 - `archive/` holds a database in the installed OpenROAD's format. The
   archive check holds only its checksums; a restore under another
   OpenROAD that cannot read the database fails in its DEF step, and the
