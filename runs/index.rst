@@ -393,7 +393,7 @@ that stock blocks do not break. A stage that failed is named with the cause.
      - p13_register_port.rst
    * - K3
      - 5
-     - the ECO level of release 1.2 from the archived final database of run P13 (make kit-eco ORIGINAL_ARCHIVE=1, router at 14 threads); restore matched all three checksums; the kit ECO stage timed the start and made the edits of run K2 (10,463 banned instances replaced, 89 slew and 340 hold buffers, 19,410 nets torn); its reroute was not recorded to its end (runs/k3_kit_eco_archive.rst)
+     - the ECO level of release 1.2 from the archived final database of run P13 (make kit-eco ORIGINAL_ARCHIVE=1, router at 14 threads); restore matched all three checksums; the kit ECO stage timed the start and made the edits of run K2 (10,463 banned instances replaced, 89 slew and 340 hold buffers, 19,410 nets torn); its reroute gave K2's markers in its first seven passes (29,698 to 11) and was not recorded to its end (runs/k3_kit_eco_archive.rst)
      - 
      - +14.9 (start)
      - 

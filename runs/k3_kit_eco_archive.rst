@@ -28,7 +28,10 @@ timed the start as run K2 did (``kit_eco.log``)::
 and made K2's edits: 89 buffers in 57 nets for slew, 2 cells changed in
 threshold for 2 setup endpoints, 340 hold buffers for 511 endpoints, 19,410
 nets torn and 1,972 clock nets keeping their wires. Its reroute from the
-guides began at about 21:20. Its end, the kit fix, final and GDS stages,
-views, own checks and sign-off are not in this record: at this machine's
-router speed the reroute ends near the end of the session, and the build
-folder does not outlive it.
+guides began at about 21:20 and gave K2's markers in each of its first
+seven passes: 29,698, 3,870, 2,519, 74, 13, 11 and 11 (K2's eighth pass
+ended with 0), at a peak of 42.2 GB in the router by 22:41. The record was
+written at 22:56, in the eighth pass. The end of the reroute, the kit fix,
+final and GDS stages, views, own checks and sign-off are not in this
+record: the session ended within about half an hour, and the build folder
+does not outlive it.

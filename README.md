@@ -125,7 +125,8 @@ Open:
   to such a machine, an estimate and not a run, the ECO level needs about
   5 hours from the archived final database to the end of its sign-off
   run. From the archive the kit ECO stage timed the start and made the
-  edits of run K2 (run K3); its reroute was not recorded to its end.
+  edits of run K2 (run K3), and its reroute gave K2's markers in its
+  first seven passes; it was not recorded to its end.
 - `archive/` holds a database in the installed OpenROAD's format. The
   archive check holds only its checksums; a restore under another
   OpenROAD that cannot read the database fails in its DEF step, and the
